@@ -1,0 +1,630 @@
+Barrow-ACQ interface specification
+==================================
+
+Barrow-ACQ searches a 12.8 ms capture of the NB-IoT downlink for the NPSS over
+1,200 timing cells and ``LANES`` frequency bins, accumulates the result over a
+run of 1 to 32 captures, and hands the best cell to the demodulator. It also
+closes a frequency-locked loop (FLL) on the demodulator's pilot cross-products
+and keeps the 20-bit oscillator trim, which the sleep unit corrects for
+temperature while the core clock is stopped.
+
+This document gives everything that is seen at the ports and the registers,
+to the bit. The reference model implements the arithmetic sections exactly,
+and the testbench checks against it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - south
+     - 75 MHz core clock, may stop at any time
+   * - ``clk_apb``
+     - in
+     - 1
+     - 
+     - north
+     - 25 MHz APB clock, stopped by the host at will
+   * - ``clk_sleep``
+     - in
+     - 1
+     - 
+     - east
+     - 32.768 kHz sleep clock, never stopped
+   * - ``clk_scan``
+     - in
+     - 1
+     - 
+     - south
+     - 25 MHz scan clock, test only
+   * - ``rst_core_n``, ``rst_apb_n``, ``rst_sleep_n``
+     - in
+     - 1 each
+     - async
+     - south, north, east
+     - domain resets, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - ``clk_scan``
+     - south
+     - test clock and reset bypass, scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - ``clk_scan``
+     - south
+     - scan chains
+   * - ``fe_i``, ``fe_q``
+     - in
+     - 12 each
+     - ``clk_core``
+     - west
+     - front-end samples, two's complement, 1.92 Msps nominal
+   * - ``fe_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - sample strobe, may be high in every cycle
+   * - ``fe_gain``
+     - out
+     - 6
+     - ``clk_core``
+     - west
+     - AGC gain code for the front end
+   * - ``dm_peak_valid``, ``dm_peak_ready``
+     - out, in
+     - 1 each
+     - ``clk_core``
+     - north
+     - peak result handshake
+   * - ``dm_peak_data``
+     - out
+     - 32
+     - ``clk_core``
+     - north
+     - peak result word
+   * - ``dm_pilot_valid``, ``dm_pilot_ready``
+     - in, out
+     - 1 each
+     - ``clk_core``
+     - north
+     - pilot handshake
+   * - ``dm_pilot_data``
+     - in
+     - 32
+     - ``clk_core``
+     - north
+     - pilot cross-product, real part in [15:0], imaginary part in [31:16]
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``clk_apb``
+     - north
+     - APB4 byte address
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``clk_apb``
+     - north
+     - APB4 control
+   * - ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
+     - in
+     - 32, 4, 3
+     - ``clk_apb``
+     - north
+     - APB4 write data, byte strobes, protection
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - ``clk_apb``
+     - north
+     - APB4 response
+   * - ``slp_temp``
+     - in
+     - 10
+     - ``clk_sleep``
+     - east
+     - temperature code
+   * - ``slp_req``
+     - in
+     - 1
+     - ``clk_sleep``
+     - east
+     - sleep request
+   * - ``slp_trim``
+     - out
+     - 20
+     - ``clk_sleep``
+     - east
+     - oscillator trim
+   * - ``slp_ack``
+     - out
+     - 1
+     - ``clk_sleep``
+     - east
+     - sleep acknowledge
+
+Handshakes on ``dm_`` ports follow the usual valid and ready rule. A word is
+transferred in a cycle where both are high, and ``dm_peak_data`` holds while
+``dm_peak_valid`` is high and ``dm_peak_ready`` is low.
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives
+10 fF, in every mode. Clock and reset ports take the same driver. Input and
+output delays are the specification's port budgets, counted from the mean
+clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``fe_*``
+     - ``clk_core``
+     - 0, 8.7 ns
+     - 0, 8.7 ns
+   * - ``dm_*``
+     - ``clk_core``
+     - 0, 6.0 ns
+     - 0, 6.0 ns
+   * - ``apb_*``
+     - ``clk_apb``
+     - 0, 20 ns
+     - 0, 20 ns
+   * - ``slp_*``
+     - ``clk_sleep``
+     - 0, 50% of the period
+     - 0, 50% of the period
+   * - ``scan_*``, ``test_mode``
+     - ``clk_scan``
+     - 0, 20 ns
+     - 0, 20 ns
+   * - ``rst_*`` in shift mode
+     - ``clk_scan``
+     - 0, 20 ns
+     - 
+
+Parameters
+----------
+
+``LANES`` is the number of frequency bins, 4 to 7. Bin ``b`` (0 to
+``LANES`` - 1) is centred at f_b = -30 + 60·b/(``LANES`` - 1) kHz. The ``ID``
+register reports it.
+
+Sample path
+-----------
+
+Decimation
+~~~~~~~~~~
+
+A run starts when the core takes a ``START`` command. From then on the intake
+counts the samples that arrive with ``fe_valid`` high, from t = 0. Decimated
+sample j is the floor of the sum of samples 8j to 8j+7 divided by 128:
+
+.. code-block:: text
+
+   I[j] = (fe_i[8j] + ... + fe_i[8j+7]) >>> 7
+   Q[j] = (fe_q[8j] + ... + fe_q[8j+7]) >>> 7
+
+``>>>`` is an arithmetic shift, so the result is 8-bit signed and never
+saturates.
+
+Captures
+~~~~~~~~
+
+The run takes N = ``CONFIG.CAPTURES`` + 1 captures, one every 4,800 decimated
+samples (two 10 ms frames), so that the NPSS stands at the same timing cell in
+every capture. Capture k holds decimated samples 4800·k to 4800·k + 3071 as
+capture samples s = 0 to 3071. Samples outside these windows are counted and
+not stored. The intake never stops counting during a run, so a pass (about
+5,200 core cycles) always ends before the next capture starts, even when
+``fe_valid`` is high in every cycle.
+
+Two capture samples share a word. Word w (0 to 1535) is
+``{Q[2w+1], I[2w+1], Q[2w], I[2w]}`` from bit 31 down to bit 0, and is
+stored in capture macro w mod 3 at address w div 3.
+
+Gain control
+~~~~~~~~~~~~
+
+``fe_gain`` takes ``CONFIG.GAIN`` when a run starts. During capture k the
+intake keeps the largest of |I[j]| and |Q[j]| over the capture (|-128| is
+128). After the capture's last sample, and with ``CONFIG.AGC`` set, the gain
+steps down by one if that peak is 96 or more and the gain is above 0, or up by
+one if the peak is below 32 and the gain is below 63. ``fe_gain`` therefore
+never changes during a capture.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+The NPSS symbol at 240 ksps, without its cyclic prefix, is
+
+.. code-block:: text
+
+   r[t] = sum over k = 0..10 of exp(-j·π·5·k·(k+1)/11) · exp(j·2π·(k - 5.5)·t/16),   t = 0..15
+
+Two references are taken from it, turned by -15 kHz and +15 kHz:
+
+.. code-block:: text
+
+   r-[t] = r[t] · exp(-j·2π·15·t/240)        r+[t] = r[t] · exp(+j·2π·15·t/240)
+
+Both are scaled by 7/p, where p is the largest real or imaginary part of
+either, and rounded by round(v) = floor(v + 0.5) to 4-bit signed parts
+R-[t] and R+[t] in -7 to 7. The model prints the tables, and the RTL package
+holds the same numbers.
+
+For hypothesis n (0 to 2,570) of a pass and each reference, segment s (0 to
+3) sums four products with the conjugate reference:
+
+.. code-block:: text
+
+   S[s](n) = sum over t = 4s..4s+3 of x[n+t] · conj(R[t])
+   re = xI·RI + xQ·RQ        im = xQ·RI - xI·RQ
+
+where x[i] = I[i] + j·Q[i] of the capture. The filter passes
+B[s] = S[s] >>> 4 on each part (10-bit signed) to the lanes. Lane b uses
+the minus set if f_b < 0 and the plus set otherwise.
+
+The two references keep the outermost bins apart. With a single reference the
+step between 4-sample segments is π at both +30 and -30 kHz, so those lanes
+would compute the same filter output.
+
+Bin lanes
+~~~~~~~~~
+
+Lane b removes the residual offset d_b = f_b + 15 kHz (minus set) or
+f_b - 15 kHz (plus set) between segments:
+
+.. code-block:: text
+
+   W[b][s] = round(64·cos(-2π·d_b·s/60)) + j·round(64·sin(-2π·d_b·s/60))     (d_b in kHz)
+   A(n)    = sum over s of B[s](n) · W[b][s]
+   M(n)    = clamp((A >>> (6 + CONFIG.SHIFT)), -31, 31)                      (each part)
+
+With H[i] = M(m - i) for the newest hypothesis m, the lane forms, for
+m = 171 to 2,570 and hypothesis h = m - 171, ten products
+
+.. code-block:: text
+
+   P(a, c) = H[a] · conj(H[c]):   re = Ar·Cr + Ai·Ci,   im = Ai·Cr - Ar·Ci
+
+over the pairs (a, c) = (154, 171), (137, 154), (120, 137), (102, 120),
+(85, 102), (68, 85), (51, 68), (34, 51), (17, 34) and (0, 17), which are the
+NPSS symbols at 0, 17, 34, 51, 69, 86, 103, 120, 137, 154 and 171 samples.
+The fourth pair spans 18 samples and is turned back by one sample of the
+bin's offset:
+
+.. code-block:: text
+
+   R[b] = round(64·cos(-2π·f_b/240)) + j·round(64·sin(-2π·f_b/240))
+   Q    = ((Pr·Rr - Pi·Ri) >>> 6) + j·((Pr·Ri + Pi·Rr) >>> 6)
+
+The sum takes the products with the signs of the cover code's neighbours,
++1, +1, +1, -1, +1, -1, +1, +1, -1, -1 in the order above (Q in the fourth
+place):
+
+.. code-block:: text
+
+   Z(h)   = sum of sign_i · P_i
+   mag(h) = max(|Zr|, |Zi|) + (min(|Zr|, |Zi|) >> 1)
+
+Timing cell c (0 to 1,199) takes v_c = max(mag(2c), mag(2c+1)) >> 6. The
+largest possible v_c is 450.
+
+Accumulation
+~~~~~~~~~~~~
+
+Every lane keeps the metrics of its bin in its own macro. Word a (0 to 399)
+holds cells 3a, 3a+1 and 3a+2 in bits [9:0], [19:10] and [29:20], and bits
+[31:30] are written as 0. All lanes share one exponent E, which is 0 at the
+start of a run. The first capture's pass writes m_c = v_c without reading.
+Each later pass writes
+
+.. code-block:: text
+
+   m_c = (H ? m_c_old >> 1 : m_c_old) + (v_c >> E)
+
+If any metric of any lane written in a pass exceeds 511, E increases by one
+and H is 1 for the next pass, otherwise H is 0. A metric never exceeds 1023,
+since without halving every stored metric is at most 511 and v_c >> E is at
+most 450, and with halving the stored part is at most 511. Weak cells
+therefore keep their full value until the strongest cell has grown past 511.
+
+Peak
+~~~~
+
+During the last pass of a run the peak unit keeps the largest metric over all
+cells and lanes. Ties go to the lower timing cell, then the lower bin. It
+also sums every metric of that pass into ``METRIC_SUM``. The result word is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [9:0]
+     - metric m of the best cell
+   * - [20:10]
+     - timing cell c
+   * - [23:21]
+     - bin b
+   * - [28:24]
+     - exponent E of the last pass
+   * - [31:29]
+     - run tag, the number of earlier completed runs modulo 8
+
+It is offered on ``dm_peak_data`` with ``dm_peak_valid`` until the demodulator
+takes it, and copied into the ``PEAK`` register. The run ends, and the tag
+increases, when the word is taken. ``FIGURE capture_cycles`` counts core
+cycles from the last front-end sample of the final capture to
+``dm_peak_valid``, at most 5,999.
+
+Frequency-locked loop
+---------------------
+
+A pilot is accepted in a cycle where ``dm_pilot_valid`` and
+``dm_pilot_ready`` are both high. With re and im the signed halves of
+``dm_pilot_data``, the FLL computes
+
+.. code-block:: text
+
+   e    = (re · im) >>> 15                               (17-bit signed)
+   T    = clamp(T + (e >>> KI) + ((e - e_prev) >>> KP), 0, 2^20 - 1)
+   e_prev = e
+
+KI and KP are ``CONFIG.KI`` and ``CONFIG.KP``. T resets to 0x80000 and
+e_prev to 0. The FLL takes at most one pilot every four core cycles.
+``dm_pilot_ready`` is low while the FLL waits for the sleep unit's reload
+word, while the core prepares to park, and while the core domain is in
+reset.
+
+The oscillator trim ``slp_trim`` is the sleep unit's copy of T. The FLL sends
+T to the sleep unit whenever it differs from the value last sent and the link
+is free, so intermediate values may be skipped, and the final value always
+arrives.
+
+Sleep unit and temperature correction
+-------------------------------------
+
+The sleep unit holds the trim T_s, a valid flag, the temperature reference
+t_ref and a table of 16 signed 12-bit slopes, which reset to 0. ``slp_trim``
+is T_s. T_s resets to 0x80000 and is invalid until a trim arrives from the FLL.
+
+While ``slp_ack`` is high and the core is parked, the unit steps t_ref by one
+code per sleep cycle toward ``slp_temp`` as registered in the previous cycle:
+
+.. code-block:: text
+
+   up   (t_ref < temp):  T_s = clamp(T_s + slope[t_ref >> 6], 0, 2^20 - 1);        t_ref = t_ref + 1
+   down (t_ref > temp):  T_s = clamp(T_s - slope[(t_ref - 1) >> 6], 0, 2^20 - 1);  t_ref = t_ref - 1
+
+A step between codes t and t+1 uses the segment that holds t in both
+directions, so away from the clamp a step down undoes the same step up
+exactly, and the correction depends only on the final code.
+
+Sleep and wake
+--------------
+
+#. ``slp_req`` rises. The sleep unit drops ``run``.
+#. The core finishes any run in progress, including the hand-off of its peak
+   word, stops taking pilots, and sends its final trim.
+#. The clock controller closes the core clock gate and raises ``parked``.
+#. The sleep unit loads t_ref from ``slp_temp``, raises ``slp_ack`` and starts
+   the temperature steps.
+#. ``slp_req`` falls. The sleep unit stops stepping and raises ``run``.
+#. The clock controller opens the gate. The first front-end sample is
+   accepted at most 6 core cycles after ``run`` reaches the controller's
+   synchronizer (two synchronizer stages, the gate enable, the first gated
+   edge).
+#. ``parked`` falls, and the sleep unit drops ``slp_ack``.
+#. The FLL asks the sleep unit for its trim. It loads T_s if the sleep unit
+   marks it valid and otherwise sends its own T. It takes no pilot and sends
+   no trim until the answer has arrived.
+
+A ``START`` that arrives while the core is parked stays pending until the
+core wakes. A ``slp_req`` that rises and falls again while the core is still
+preparing to park completes a whole park and wake cycle.
+
+Registers
+---------
+
+The APB slave has no wait states, except a ``SLOPE`` write while the previous
+one has not yet reached the sleep unit, which is held until it has. Accesses
+are 32 bits wide at word addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4241_01LL
+     - [7:0] ``LANES``, [15:8] version 1, [31:16] 0x4241
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - 0x0024_5081
+     - [4:0] ``CAPTURES`` (N - 1, reset 1), [7:5] ``SHIFT`` (reset 4),
+       [8] ``AGC`` (reset 0), [14:9] ``GAIN`` (reset 40),
+       [19:16] ``KI`` (reset 4), [23:20] ``KP`` (reset 2); other bits read 0
+   * - 0x008
+     - ``COMMAND``
+     - W, R
+     - 0
+     - write [0] ``START``; read [0] start pending
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x0000_000C
+     - [0] start pending, [1] run busy, [2] core in reset, [3] sleep in
+       reset, [6:4] run tag, [11:7] current capture k, [12] trim valid
+   * - 0x010
+     - ``PEAK``
+     - RO
+     - 0
+     - last peak word
+   * - 0x014
+     - ``METRIC_SUM``
+     - RO
+     - 0
+     - [23:0] sum of the last run's final metrics
+   * - 0x018
+     - ``TRIM``
+     - RO
+     - 0x0008_0000
+     - [19:0] T_s, [20] valid
+   * - 0x01C
+     - ``TEMP``
+     - RO
+     - 0
+     - [9:0] ``slp_temp`` as last sampled by the sleep unit
+   * - 0x020
+     - ``SLOPE``
+     - W
+     - 
+     - [11:0] slope, [19:16] table index
+
+``CONFIG`` honours the byte strobes. Every other write takes the whole word.
+The ``STATUS``, ``PEAK``, ``METRIC_SUM``, ``TRIM`` and ``TEMP`` values are
+snapshots that the core and the sleep unit send to the APB domain whenever
+they change. They lag the source by a few cycles of the slower clock.
+
+An access ends with ``apb_pslverr`` high, and has no effect, in these cases:
+
+* an address that is not in the table, or with ``apb_paddr[1:0]`` not 0;
+* an instruction access (``apb_pprot[2]`` = 1);
+* a write with ``apb_pprot[0]`` = 0 (unprivileged), or a write to
+  ``COMMAND`` or ``SLOPE`` with ``apb_pprot[1]`` = 1 (non-secure);
+* a write to a read-only register, or a read of ``SLOPE``;
+* ``START`` while a start is pending, or while the core domain is in reset;
+* ``SLOPE`` written, or ``TRIM`` or ``TEMP`` read, while the sleep domain is
+  in reset. A ``SLOPE`` write held in wait states ends so as soon as that
+  reset is asserted.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* ``CONFIG`` and ``START`` travel to the core in one word, in the order
+  written. A ``START`` word carries the ``CONFIG`` value at the moment it is
+  sent. A ``CONFIG`` write that finds the link busy is sent after the word in
+  flight, and only its newest value is sent.
+* The core takes a ``START`` word only when it is idle and not preparing to
+  park, so a start stays pending while a run is in progress or the core is
+  asleep. ``CONFIG`` words are taken at any time. ``KI`` and ``KP`` apply to
+  the next pilot, and the other fields at the next run start.
+* A ``SLOPE`` write and a temperature step in the same sleep cycle: the step
+  uses the old slope.
+* A pilot and a reload word in the same cycle: the FLL is waiting, so the
+  pilot is not accepted.
+* A trim word from the FLL replaces T_s and sets it valid in any state.
+
+Clock-domain transfers
+----------------------
+
+Data words cross between domains by a four-phase request and acknowledge with
+a link level. The sender's launch register is never reset. After its own
+reset the sender drops ``link``, waits until the receiver's echo of it is low,
+raises ``link`` again, and starts a transfer only when the echo is high and
+the acknowledge is low. Both synchronizers of the echo and the acknowledge in
+the sender reset to 1, so the sender waits for a real low even when the
+receiver's clock is stopped. The receiver takes a word while its synchronized
+request and link are high and its acknowledge is low.
+
+This gives the following outcomes, which the testbench checks.
+
+* A word is never taken twice for one request, and never taken as a mixture
+  of two words.
+* A word that had reached the receiver's synchronizer when the sender was
+  reset may still be taken once after the receiver's clock restarts. The
+  sender then sends its next word, which is not lost.
+* If the receiver is reset, the echo falls, the sender restarts the link and
+  sends the word in flight again.
+
+The levels ``run``, ``ready`` (sleep to core) and ``parked`` (core to sleep)
+are synchronized continuously by their receivers. A domain that comes out of
+reset follows the other side's current level.
+
+Resets
+------
+
+Each domain has one active-low reset, asserted asynchronously and released
+through a two-stage synchronizer on the domain's own clock. Control registers
+are reset. Datapath registers that are always written before they are read
+(sample window, lane history, launch registers, pipeline stages behind a
+valid bit) are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Does not touch
+   * - ``rst_core_n``
+     - 3 ``clk_sleep`` periods
+     - the run, metrics exponent, the FLL's T and e_prev, the peak port, the
+       clock gate (closed), the core ends of every transfer
+     - ``CONFIG``, pending start, snapshots in the APB domain, T_s, slopes
+   * - ``rst_apb_n``
+     - 3 ``clk_sleep`` periods
+     - ``CONFIG``, pending start, snapshots, the APB ends of every transfer
+     - every core and sleep register
+   * - ``rst_sleep_n``
+     - 3 ``clk_apb`` periods
+     - T_s (invalid), t_ref, slopes, ``slp_ack``, ``run``, ``ready``, the
+       sleep ends of every transfer
+     - every core and APB register
+
+The minimum lengths let every running partner's synchronizers see the link,
+request and acknowledge low before the reset ends.
+
+After ``rst_core_n`` the gate starts closed and follows ``run``. The FLL asks
+for the sleep unit's trim as after a wake, and takes no pilot until the
+answer arrives.
+
+After ``rst_sleep_n`` the sleep unit holds ``ready`` low for two sleep cycles,
+reads ``parked``, and then follows the core: if the core is running it raises
+``run``, and if it is parked it takes the asleep state when ``slp_req`` is
+high and wakes the core when it is low. While ``ready`` is low the clock
+controller keeps the gate as it is. When ``ready`` rises, the FLL sends its
+trim again, or repeats its request if it was waiting for an answer.
+
+After ``rst_apb_n`` the APB domain resends ``CONFIG`` to the core, so that the
+core's copy follows the register's reset value.
+
+No port accepts a transfer while the logic behind it is in reset.
+``dm_peak_valid`` and ``dm_pilot_ready`` are low during ``rst_core_n``,
+``fe_valid`` is ignored, ``slp_ack`` is low during ``rst_sleep_n``, and the APB
+answers the cases above with ``apb_pslverr``.
+
+Test mode
+---------
+
+With ``test_mode`` high every domain runs on ``clk_scan``, every reset
+synchronizer passes its port directly, and the reset ports are timed on
+``clk_scan``. ``scan_en`` opens every clock gate and shifts the eight chains
+from ``scan_in`` to ``scan_out``. Each chain holds flops of one functional
+domain only.
