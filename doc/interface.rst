@@ -248,8 +248,9 @@ Gain control
 intake keeps the largest of |I[j]| and |Q[j]| over the capture (|-128| is
 128). After the capture's last sample, and with ``CONFIG.AGC`` set, the gain
 steps down by one if that peak is 96 or more and the gain is above 0, or up by
-one if the peak is below 32 and the gain is below 63. ``fe_gain`` therefore
-never changes during a capture.
+one if the peak is below 32 and the gain is below 63. This also happens after
+the last capture of a run. ``fe_gain`` therefore never changes during a
+capture.
 
 Matched filter
 ~~~~~~~~~~~~~~
@@ -326,8 +327,8 @@ place):
    Z(h)   = sum of sign_i · P_i
    mag(h) = max(|Zr|, |Zi|) + (min(|Zr|, |Zi|) >> 1)
 
-Timing cell c (0 to 1,199) takes v_c = max(mag(2c), mag(2c+1)) >> 6. The
-largest possible v_c is 450.
+Timing cell c (0 to 1,199) takes v_c = max(mag(2c), mag(2c+1)) >> 6, which
+can never exceed 450.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -367,7 +368,7 @@ also sums every metric of that pass into ``METRIC_SUM``. The result word is
    * - [23:21]
      - bin b
    * - [28:24]
-     - exponent E of the last pass
+     - exponent E used by the last pass
    * - [31:29]
      - run tag, the number of earlier completed runs modulo 8
 
@@ -552,6 +553,13 @@ the acknowledge is low. Both synchronizers of the echo and the acknowledge in
 the sender reset to 1, so the sender waits for a real low even when the
 receiver's clock is stopped. The receiver takes a word while its synchronized
 request and link are high and its acknowledge is low.
+
+A receiver that leaves reset arms itself only once it has sampled the request
+low, and until then it neither takes a word nor echoes the link. Its request
+synchronizer resets to 1 for that reason. A request that was already high
+when the receiver's reset ended may belong to a word that the sender gives up
+as soon as it sees the echo low, so taking it could credit its acknowledge to
+the sender's next word.
 
 This gives the following outcomes, which the testbench checks.
 

@@ -1,0 +1,51 @@
+{
+  "top": "barrow_acq",
+  "files": [
+    "rtl/acq_pkg.sv",
+    "rtl/acq_tables_pkg.sv",
+    "rtl/acq_sync.sv",
+    "rtl/acq_rst_sync.sv",
+    "rtl/acq_icg.sv",
+    "rtl/acq_clkmux.sv",
+    "rtl/acq_sram.sv",
+    "rtl/acq_xfer_tx.sv",
+    "rtl/acq_xfer_rx.sv",
+    "rtl/acq_clkctl.sv",
+    "rtl/acq_intake.sv",
+    "rtl/acq_seq.sv",
+    "rtl/acq_mf.sv",
+    "rtl/acq_lane.sv",
+    "rtl/acq_peak.sv",
+    "rtl/acq_fll.sv",
+    "rtl/acq_sleep.sv",
+    "rtl/acq_apb.sv",
+    "rtl/barrow_acq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "clk_apb", "period_ns": 40, "target_ns": 40},
+    {"port": "clk_sleep", "period_ns": 30517.578, "target_ns": 30517.578},
+    {"port": "clk_scan", "period_ns": 40, "target_ns": 40}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_apb_n", "active": "low", "sync": false},
+    {"port": "rst_sleep_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "barrow_acq_tb",
+    "files": ["tb/barrow_acq_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": null,
+    "plusargs": []
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/acq_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
+  "goal": null,
+  "lineage": null
+}
