@@ -215,7 +215,9 @@ Decimation
 ~~~~~~~~~~
 
 A run starts when the core takes a ``START`` command. From then on the intake
-counts the samples that arrive with ``fe_valid`` high, from t = 0. Decimated
+counts the samples that arrive with ``fe_valid`` high, from t = 0, which is
+the sample on the port in the cycle that the run starts. A user that needs a
+known first sample holds ``fe_valid`` low until ``STATUS`` shows the run busy. Decimated
 sample j is the floor of the sum of samples 8j to 8j+7 divided by 128:
 
 .. code-block:: text
@@ -555,11 +557,15 @@ receiver's clock is stopped. The receiver takes a word while its synchronized
 request and link are high and its acknowledge is low.
 
 A receiver that leaves reset arms itself only once it has sampled the request
-low, and until then it neither takes a word nor echoes the link. Its request
-synchronizer resets to 1 for that reason. A request that was already high
-when the receiver's reset ended may belong to a word that the sender gives up
-as soon as it sees the echo low, so taking it could credit its acknowledge to
-the sender's next word.
+low, and until then it takes no word. It reports this on a third level,
+``arm``, beside the echo and the acknowledge. Its request and link
+synchronizers reset to 1, so that only a sampled low counts. The sender drops
+the link whenever it sees ``arm`` or the echo low, raises it again only once
+it has seen the echo low with ``arm`` high, and opens the link only once the
+echo and ``arm`` are high and the acknowledge is low. A request that was
+already high when the receiver's reset ended may belong to a word that the
+sender gives up, so taking it could credit its acknowledge to the sender's
+next word.
 
 This gives the following outcomes, which the testbench checks.
 
@@ -613,8 +619,9 @@ After ``rst_core_n`` the gate starts closed and follows ``run``. The FLL asks
 for the sleep unit's trim as after a wake, and takes no pilot until the
 answer arrives.
 
-After ``rst_sleep_n`` the sleep unit holds ``ready`` low for two sleep cycles,
-reads ``parked``, and then follows the core: if the core is running it raises
+After ``rst_sleep_n`` the sleep unit holds ``ready`` low until its
+synchronizer of ``parked`` has refilled (three sleep cycles), and then
+follows the core: if the core is running it raises
 ``run``, and if it is parked it takes the asleep state when ``slp_req`` is
 high and wakes the core when it is low. While ``ready`` is low the clock
 controller keeps the gate as it is. When ``ready`` rises, the FLL sends its

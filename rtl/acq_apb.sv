@@ -26,21 +26,25 @@ module acq_apb
   output logic        cmd_link_o,
   output logic [23:0] cmd_data_o,
   input  logic        cmd_ack_i,
+  input  logic        cmd_arm_i,
   input  logic        cmd_echo_i,
   input  logic        sts_req_i,
   input  logic        sts_link_i,
   input  logic [64:0] sts_data_i,
   output logic        sts_ack_o,
+  output logic        sts_arm_o,
   output logic        sts_echo_o,
   input  logic        snp_req_i,
   input  logic        snp_link_i,
   input  logic [30:0] snp_data_i,
   output logic        snp_ack_o,
+  output logic        snp_arm_o,
   output logic        snp_echo_o,
   output logic        slo_req_o,
   output logic        slo_link_o,
   output logic [15:0] slo_data_o,
   input  logic        slo_ack_i,
+  input  logic        slo_arm_i,
   input  logic        slo_echo_i
 );
 
@@ -227,6 +231,7 @@ module acq_apb
     .req_o  (cmd_req_o),
     .link_o (cmd_link_o),
     .ack_i  (cmd_ack_i),
+    .arm_i (cmd_arm_i),
     .echo_i (cmd_echo_i)
   );
 
@@ -252,6 +257,7 @@ module acq_apb
     .link_i (sts_link_i),
     .data_i (sts_data_i),
     .ack_o  (sts_ack_o),
+    .arm_o (sts_arm_o),
     .echo_o (sts_echo_o),
     .accept (1'b1),
     .valid  (status_arrived),
@@ -265,6 +271,7 @@ module acq_apb
     .link_i (snp_link_i),
     .data_i (snp_data_i),
     .ack_o  (snp_ack_o),
+    .arm_o (snp_arm_o),
     .echo_o (snp_echo_o),
     .accept (1'b1),
     .valid  (snapshot_arrived),
@@ -298,6 +305,7 @@ module acq_apb
     .req_o  (slo_req_o),
     .link_o (slo_link_o),
     .ack_i  (slo_ack_i),
+    .arm_i (slo_arm_i),
     .echo_i (slo_echo_i)
   );
 

@@ -17,11 +17,13 @@ module acq_fll
   output logic        trim_link_o,
   output logic [20:0] trim_data_o,
   input  logic        trim_ack_i,
+  input  logic        trim_arm_i,
   input  logic        trim_echo_i,
   input  logic        rld_req_i,
   input  logic        rld_link_i,
   input  logic [20:0] rld_data_i,
   output logic        rld_ack_o,
+  output logic        rld_arm_o,
   output logic        rld_echo_o
 );
 
@@ -203,6 +205,7 @@ module acq_fll
     .req_o  (trim_req_o),
     .link_o (trim_link_o),
     .ack_i  (trim_ack_i),
+    .arm_i (trim_arm_i),
     .echo_i (trim_echo_i)
   );
 
@@ -214,6 +217,7 @@ module acq_fll
     .link_i (rld_link_i),
     .data_i (rld_data_i),
     .ack_o  (rld_ack_o),
+    .arm_o (rld_arm_o),
     .echo_o (rld_echo_o),
     .accept (1'b1),
     .valid  (reload_valid),

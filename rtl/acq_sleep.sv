@@ -15,21 +15,25 @@ module acq_sleep
   input  logic        trim_link_i,
   input  logic [20:0] trim_data_i,
   output logic        trim_ack_o,
+  output logic        trim_arm_o,
   output logic        trim_echo_o,
   output logic        rld_req_o,
   output logic        rld_link_o,
   output logic [20:0] rld_data_o,
   input  logic        rld_ack_i,
+  input  logic        rld_arm_i,
   input  logic        rld_echo_i,
   output logic        snp_req_o,
   output logic        snp_link_o,
   output logic [30:0] snp_data_o,
   input  logic        snp_ack_i,
+  input  logic        snp_arm_i,
   input  logic        snp_echo_i,
   input  logic        slo_req_i,
   input  logic        slo_link_i,
   input  logic [15:0] slo_data_i,
   output logic        slo_ack_o,
+  output logic        slo_arm_o,
   output logic        slo_echo_o
 );
 
@@ -199,6 +203,7 @@ module acq_sleep
     .link_i (trim_link_i),
     .data_i (trim_data_i),
     .ack_o  (trim_ack_o),
+    .arm_o (trim_arm_o),
     .echo_o (trim_echo_o),
     .accept (1'b1),
     .valid  (trim_arrived),
@@ -224,6 +229,7 @@ module acq_sleep
     .req_o  (rld_req_o),
     .link_o (rld_link_o),
     .ack_i  (rld_ack_i),
+    .arm_i (rld_arm_i),
     .echo_i (rld_echo_i)
   );
 
@@ -245,6 +251,7 @@ module acq_sleep
     .link_i (slo_link_i),
     .data_i (slo_data_i),
     .ack_o  (slo_ack_o),
+    .arm_o (slo_arm_o),
     .echo_o (slo_echo_o),
     .accept (1'b1),
     .valid  (slope_arrived),
@@ -275,6 +282,7 @@ module acq_sleep
     .req_o  (snp_req_o),
     .link_o (snp_link_o),
     .ack_i  (snp_ack_i),
+    .arm_i (snp_arm_i),
     .echo_i (snp_echo_i)
   );
 

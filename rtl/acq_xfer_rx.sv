@@ -8,6 +8,7 @@ module acq_xfer_rx #(
   input  logic             link_i,
   input  logic [WIDTH-1:0] data_i,
   output logic             ack_o,
+  output logic             arm_o,
   output logic             echo_o,
   input  logic             accept,
   output logic             valid,
@@ -31,7 +32,8 @@ module acq_xfer_rx #(
     .q     (req_sync)
   );
 
-  acq_sync #(.RESET_VALUE(1'b0)) u_link_sync (
+  // The link starts at 1 too, so an echo low always reports a sampled low link.
+  acq_sync #(.RESET_VALUE(1'b1)) u_link_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (link_i),
@@ -40,7 +42,7 @@ module acq_xfer_rx #(
 
   // ARMING
   // A request already high when this end leaves reset may belong to a word the
-  // sender has given up, so nothing is taken or echoed before a low request.
+  // sender has given up, so nothing is taken before a low request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed_q <= 1'b0;
@@ -74,14 +76,18 @@ module acq_xfer_rx #(
   end
 
   assign ack_o  = ack_q;
-  assign echo_o = link_sync && armed_q;
+  assign echo_o = link_sync;
+  assign arm_o  = armed_q;
   assign valid  = valid_q;
   assign word   = data_q;
 
   // PROTOCOL CHECKS
+  /* verilator lint_off SYNCASYNCNET */
   // A request seen on a live link must carry settled data, or a word could be taken mixed.
-  settled_data: assert property (@(posedge clk) !(req_sync && link_sync && $past(req_sync) && $past(link_sync)) || (data_i === $past(data_i)));
-  ack_with_take: assert property (@(posedge clk) !(ack_q && !$past(ack_q)) || valid_q);
-  word_held: assert property (@(posedge clk) (data_q === $past(data_q)) || $past(take));
+  settled_data: assert property (@(posedge clk) disable iff (!rst_n) !(armed_q && $past(armed_q) && req_sync && link_sync && $past(req_sync) && $past(link_sync)) || (data_i === $past(data_i)));
+  ack_with_take: assert property (@(posedge clk) disable iff (!rst_n) !(ack_q && !$past(ack_q)) || valid_q);
+  word_held: assert property (@(posedge clk) disable iff (!rst_n) (data_q === $past(data_q)) || $past(take));
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -11,6 +11,7 @@ module acq_xfer_tx #(
   output logic             req_o,
   output logic             link_o,
   input  logic             ack_i,
+  input  logic             arm_i,
   input  logic             echo_i
 );
 
@@ -22,6 +23,7 @@ module acq_xfer_tx #(
   logic [WIDTH-1:0] data_q;
   logic             ack_sync;
   logic             echo_sync;
+  logic             arm_sync;
   logic             lost;
   logic             load;
 
@@ -41,10 +43,18 @@ module acq_xfer_tx #(
     .q     (echo_sync)
   );
 
+  // The receiver is armed once it has sampled the request low after its reset.
+  acq_sync #(.RESET_VALUE(1'b0)) u_arm_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (arm_i),
+    .q     (arm_sync)
+  );
+
   // LINK AND HANDSHAKE
-  assign lost = open_q && !echo_sync;
-  assign load = open_q && echo_sync && !req_q && !wait_q && send;
-  assign done = req_q && echo_sync && ack_sync;
+  assign lost = open_q && !(echo_sync && arm_sync);
+  assign load = open_q && echo_sync && arm_sync && !req_q && !wait_q && send;
+  assign done = req_q && echo_sync && arm_sync && ack_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,9 +68,9 @@ module acq_xfer_tx #(
       req_q  <= 1'b0;
       wait_q <= 1'b0;
     end else if (!link_q) begin
-      link_q <= !echo_sync;
+      link_q <= !echo_sync && arm_sync;
     end else if (!open_q) begin
-      open_q <= echo_sync && !ack_sync;
+      open_q <= echo_sync && arm_sync && !ack_sync;
     end else if (load) begin
       req_q <= 1'b1;
     end else if (done) begin
@@ -83,9 +93,12 @@ module acq_xfer_tx #(
   assign link_o = link_q;
 
   // PROTOCOL CHECKS
-  request_on_link: assert property (@(posedge clk) !req_q || (link_q && open_q));
-  one_phase: assert property (@(posedge clk) !(req_q && wait_q));
-  data_held: assert property (@(posedge clk) !(req_q && $past(req_q)) || (data_q === $past(data_q)));
-  data_with_load: assert property (@(posedge clk) (data_q === $past(data_q)) || $past(load));
+  /* verilator lint_off SYNCASYNCNET */
+  request_on_link: assert property (@(posedge clk) disable iff (!rst_n) !req_q || (link_q && open_q));
+  one_phase: assert property (@(posedge clk) disable iff (!rst_n) !(req_q && wait_q));
+  data_held: assert property (@(posedge clk) disable iff (!rst_n) !(req_q && $past(req_q)) || (data_q === $past(data_q)));
+  data_with_load: assert property (@(posedge clk) disable iff (!rst_n) (data_q === $past(data_q)) || $past(load));
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -65,11 +65,13 @@ module barrow_acq #(
   logic        cmd_link;
   logic [23:0] cmd_data;
   logic        cmd_ack;
+  logic        cmd_arm;
   logic        cmd_echo;
   logic        sts_req;
   logic        sts_link;
   logic [64:0] sts_data;
   logic        sts_ack;
+  logic        sts_arm;
   logic        sts_echo;
 
   // sleep links
@@ -77,21 +79,25 @@ module barrow_acq #(
   logic        trim_link;
   logic [20:0] trim_data;
   logic        trim_ack;
+  logic        trim_arm;
   logic        trim_echo;
   logic        rld_req;
   logic        rld_link;
   logic [20:0] rld_data;
   logic        rld_ack;
+  logic        rld_arm;
   logic        rld_echo;
   logic        snp_req;
   logic        snp_link;
   logic [30:0] snp_data;
   logic        snp_ack;
+  logic        snp_arm;
   logic        snp_echo;
   logic        slo_req;
   logic        slo_link;
   logic [15:0] slo_data;
   logic        slo_ack;
+  logic        slo_arm;
   logic        slo_echo;
 
   // run control
@@ -190,21 +196,25 @@ module barrow_acq #(
     .cmd_link_o  (cmd_link),
     .cmd_data_o  (cmd_data),
     .cmd_ack_i   (cmd_ack),
+    .cmd_arm_i  (cmd_arm),
     .cmd_echo_i  (cmd_echo),
     .sts_req_i   (sts_req),
     .sts_link_i  (sts_link),
     .sts_data_i  (sts_data),
     .sts_ack_o   (sts_ack),
+    .sts_arm_o  (sts_arm),
     .sts_echo_o  (sts_echo),
     .snp_req_i   (snp_req),
     .snp_link_i  (snp_link),
     .snp_data_i  (snp_data),
     .snp_ack_o   (snp_ack),
+    .snp_arm_o  (snp_arm),
     .snp_echo_o  (snp_echo),
     .slo_req_o   (slo_req),
     .slo_link_o  (slo_link),
     .slo_data_o  (slo_data),
     .slo_ack_i   (slo_ack),
+    .slo_arm_i  (slo_arm),
     .slo_echo_i  (slo_echo)
   );
 
@@ -223,21 +233,25 @@ module barrow_acq #(
     .trim_link_i (trim_link),
     .trim_data_i (trim_data),
     .trim_ack_o  (trim_ack),
+    .trim_arm_o (trim_arm),
     .trim_echo_o (trim_echo),
     .rld_req_o   (rld_req),
     .rld_link_o  (rld_link),
     .rld_data_o  (rld_data),
     .rld_ack_i   (rld_ack),
+    .rld_arm_i  (rld_arm),
     .rld_echo_i  (rld_echo),
     .snp_req_o   (snp_req),
     .snp_link_o  (snp_link),
     .snp_data_o  (snp_data),
     .snp_ack_i   (snp_ack),
+    .snp_arm_i  (snp_arm),
     .snp_echo_i  (snp_echo),
     .slo_req_i   (slo_req),
     .slo_link_i  (slo_link),
     .slo_data_i  (slo_data),
     .slo_ack_o   (slo_ack),
+    .slo_arm_o  (slo_arm),
     .slo_echo_o  (slo_echo)
   );
 
@@ -249,11 +263,13 @@ module barrow_acq #(
     .cmd_link_i   (cmd_link),
     .cmd_data_i   (cmd_data),
     .cmd_ack_o    (cmd_ack),
+    .cmd_arm_o   (cmd_arm),
     .cmd_echo_o   (cmd_echo),
     .sts_req_o    (sts_req),
     .sts_link_o   (sts_link),
     .sts_data_o   (sts_data),
     .sts_ack_i    (sts_ack),
+    .sts_arm_i   (sts_arm),
     .sts_echo_i   (sts_echo),
     .cfg_ki       (cfg_ki),
     .cfg_kp       (cfg_kp),
@@ -433,11 +449,13 @@ module barrow_acq #(
     .trim_link_o    (trim_link),
     .trim_data_o    (trim_data),
     .trim_ack_i     (trim_ack),
+    .trim_arm_i    (trim_arm),
     .trim_echo_i    (trim_echo),
     .rld_req_i      (rld_req),
     .rld_link_i     (rld_link),
     .rld_data_i     (rld_data),
     .rld_ack_o      (rld_ack),
+    .rld_arm_o     (rld_arm),
     .rld_echo_o     (rld_echo)
   );
 
