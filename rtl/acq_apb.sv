@@ -2,7 +2,7 @@
 module acq_apb
   import acq_pkg::*;
 #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Frequency-bin lane: segment rotation, symbol-spaced products, magnitude and metric accumulation.
 module acq_lane #(
-  parameter int LANES = 6,
+  parameter int LANES = 5,
   parameter int BIN   = 0
 ) (
   input  logic        clk,

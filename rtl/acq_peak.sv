@@ -1,6 +1,6 @@
 // Peak search and metric sum over the final pass, with the demodulator's peak port.
 module acq_peak #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

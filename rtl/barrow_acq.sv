@@ -1,6 +1,6 @@
 // Barrow-ACQ cell-acquisition engine, top level.
 module barrow_acq #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic        clk_core,
   input  logic        clk_apb,
