@@ -1,0 +1,190 @@
+source flow/libraries.tcl
+
+read_lef $pdk/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $pdk/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $flow_dir/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_verilog $flow_dir/synth.v
+link_design barrow_acq
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACROS AND CELL AREA
+set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
+set cell_area 0.0
+set lanes {}
+set captures {}
+set channel_a_area 0.0
+set channel_b_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master getName] eq $macro_master} {
+    if {[regexp {u_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+      lappend lanes [list $lane $inst]
+    } elseif {[regexp {u_cap\[?(\d+)} $name -> index]} {
+      lappend captures [list $index $inst]
+    } else {
+      error "macro $name is neither a lane nor a capture memory"
+    }
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {u_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    set lane_area($lane) [expr {[info exists lane_area($lane)] ? $lane_area($lane) + $area : $area}]
+  } elseif {[regexp {^u_cap} $name]} {
+    set channel_b_area [expr {$channel_b_area + $area}]
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+set captures [lsort -integer -index 0 $captures]
+set lane_count [llength $lanes]
+set macro_count [expr {$lane_count + [llength $captures]}]
+if {[llength $captures] != 3 || $lane_count < 4 || $lane_count > 7} {
+  error "expected 3 capture macros and 4 to 7 lane macros, found [llength $captures] and $lane_count"
+}
+
+# Lanes 0 up to half go to the north row over channel A, the rest to the south row under channel B.
+set north_count [expr {($lane_count + 1) / 2}]
+set north_lanes [lrange $lanes 0 $north_count-1]
+set south_lanes [lrange $lanes $north_count end]
+foreach entry $lanes {
+  set lane [lindex $entry 0]
+  set area [expr {[info exists lane_area($lane)] ? $lane_area($lane) : 0.0}]
+  if {$lane < $north_count} {
+    set channel_a_area [expr {$channel_a_area + $area}]
+  } else {
+    set channel_b_area [expr {$channel_b_area + $area}]
+  }
+}
+
+# OUTLINE
+set macro [[lindex $lanes 0 1] getMaster]
+set macro_width [expr {double([$macro getWidth]) / $dbu}]
+set macro_height [expr {double([$macro getHeight]) / $dbu}]
+set macro_area [expr {$macro_count * $macro_width * $macro_height}]
+set target_utilization 0.45
+set core_area [expr {$macro_area + $cell_area / $target_utilization}]
+set core_width [expr {sqrt(1.5 * $core_area)}]
+
+# Columns of macros leave a gap for the address and control pins on their west edges, and every macro keeps
+# a halo free of rows.
+set column_gap 40.0
+set halo 10.0
+set west_strip_least 150.0
+set widest_row [tcl::mathfunc::max $north_count 3 [llength $south_lanes]]
+set row_width [expr {$widest_row * $macro_width + ($widest_row - 1) * $column_gap}]
+if {$core_width < $row_width + $west_strip_least} {
+  puts "floorplan: the widest macro row sets the width, not the utilization"
+  set core_width [expr {$row_width + $west_strip_least}]
+}
+set core_height [expr {$core_width / 1.5}]
+
+# Macro top edges sit 0.8 um above a multiple of 6.9 um, which the router needs over SRAM columns.
+# The core starts on the first row boundary at which the south row's top edge meets that grid, and the
+# row count is picked so that the north row's top edge, flush with the core top, meets it too.
+set site_width 0.46
+set row_height 2.72
+set grid 6.9
+set grid_offset 0.8
+set pin_margin 12.0
+set core_x [expr {$site_width * ceil($pin_margin / $site_width)}]
+proc grid_miss {y} {
+  set miss [expr {fmod($y - $::grid_offset, $::grid)}]
+  return [expr {min(abs($miss), abs($::grid - abs($miss)))}]
+}
+set core_y [expr {$row_height * ceil($pin_margin / $row_height)}]
+while {[grid_miss [expr {$core_y + $macro_height}]] > 0.25} { set core_y [expr {$core_y + $row_height}] }
+set rows [expr {int(ceil($core_height / $row_height))}]
+while {[grid_miss [expr {$core_y + $rows * $row_height}]] > 0.25} { incr rows }
+set sites [expr {int(ceil($core_width / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set core_top [expr {$core_y + $core_height}]
+set core_right [expr {$core_x + $core_width}]
+set die_width [expr {$core_right + $core_x}]
+set die_height [expr {$core_top + $pin_margin}]
+
+initialize_floorplan -site unithd -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y $core_right $core_top]
+make_tracks
+
+# CHANNELS
+# Channel A holds the north lanes, channel B the south lanes and the capture registers. The split follows
+# their cell area, and channel B is rounded so that the middle row's top edge also meets the 6.9 um grid.
+set channels [expr {$core_height - 3 * $macro_height}]
+set channel_b [expr {$channels * $channel_b_area / ($channel_a_area + $channel_b_area)}]
+set channel_b [expr {$grid * round(($channel_b + fmod($macro_height, $grid)) / $grid) - fmod($macro_height, $grid)}]
+set channel_a [expr {$channels - $channel_b}]
+set south_top [expr {$core_y + $macro_height}]
+set middle_y [expr {$south_top + $channel_b}]
+set middle_top [expr {$middle_y + $macro_height}]
+set north_y [expr {$core_top - $macro_height}]
+
+puts "floorplan: standard cells [format %.0f $cell_area] um2, macros $macro_count x [format %.0f [expr {$macro_width * $macro_height}]] um2"
+puts "floorplan: core area [format %.0f $macro_area] + [format %.0f $cell_area] / $target_utilization = [format %.0f $core_area] um2"
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, die [format %.2f $die_width] x [format %.2f $die_height] um"
+puts "floorplan: channel A [format %.1f $channel_a] um for [format %.0f $channel_a_area] um2, channel B [format %.1f $channel_b] um for [format %.0f $channel_b_area] um2"
+
+# MACRO PLACEMENT
+# Each row is flush with the east core edge and runs west in name order. The north row and the capture row
+# stand upright (R0), with port 0 on their south edges; the south row is mirrored (MX) to face north.
+proc place_row {entries y orientation} {
+  global core_right macro_width column_gap dbu
+  set count [llength $entries]
+  set column 0
+  foreach entry $entries {
+    set x [expr {$core_right - ($count - $column) * $macro_width - ($count - 1 - $column) * $column_gap}]
+    set x [expr {0.005 * round($x / 0.005)}]
+    set inst [lindex $entry 1]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    incr column
+  }
+  return [expr {$core_right - $count * $macro_width - ($count - 1) * $column_gap}]
+}
+set north_west [place_row $north_lanes $north_y R0]
+set middle_west [place_row $captures $middle_y R0]
+set south_west [place_row $south_lanes $core_y MX]
+set west_strip [expr {min($north_west, $middle_west, $south_west) - $core_x}]
+puts "floorplan: west strip [format %.1f $west_strip] um, column gaps $column_gap um"
+
+set figures [open $flow_dir/floorplan.txt w]
+foreach name {cell_area macro_area core_area target_utilization core_width core_height west_strip column_gap
+              channel_a channel_b halo} {
+  puts $figures "$name [set $name]"
+}
+close $figures
+
+# ROWS AND TAPS
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo \
+  -row_min_width 14
+
+# The gaps between macro columns carry the wires to the west-edge pins, so the placer keeps logic out of them.
+foreach entries [list $north_lanes $captures $south_lanes] {
+  foreach entry [lrange $entries 1 end] {
+    set box [[lindex $entry 1] getBBox]
+    set x1 [expr {[$box xMin] - round($halo * $dbu)}]
+    set x0 [expr {$x1 - round(($column_gap - 2 * $halo) * $dbu)}]
+    set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+    $blockage setSoft
+  }
+}
+
+# PINS
+set_io_pin_constraint -region left:* -pin_names [get_ports {fe_*}]
+set_io_pin_constraint -region top:[expr {$core_x + 5}]-[expr {$north_west - $halo}] \
+  -pin_names [get_ports {dm_* apb_* clk_apb rst_apb_n}]
+set_io_pin_constraint -region bottom:[expr {$core_x + 5}]-[expr {$south_west - $halo}] \
+  -pin_names [get_ports {clk_core clk_scan rst_core_n test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -region right:[expr {$middle_top + $halo}]-[expr {$north_y - $halo}] \
+  -pin_names [get_ports {slp_* clk_sleep rst_sleep_n}]
+place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 15 -min_distance 1 -min_distance_in_tracks
+
+# POWER
+source flow/pdn.tcl
+
+write_db $flow_dir/floorplan.odb
+write_def $flow_dir/floorplan.def

@@ -1,0 +1,107 @@
+source flow/libraries.tcl
+read_db $flow_dir/scan.odb
+read_constraints
+
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met3 met4}
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdly*}
+
+# SRAM READ REGISTERS
+# Read data settles only after the falling edge, so each dout0 register stands right beside its pin, in
+# the first three rows past the halo, and is fixed before the placer and repair can move it or buffer the
+# net. The rows alternate so that neighbouring pins closer than a flop's width do not collide.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round(10.0 * $dbu)}]
+set rows_at {}
+set taken {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] $row
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set read_registers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set edge [$macro getBBox]
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {[string match dout0* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pins [list [[$iterm getBBox] xMin] $iterm]
+    }
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $pins] {
+    set iterm [lindex $entry 1]
+    set register ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} { set register [$load getInst] }
+    }
+    if {$register eq ""} continue
+    set pin [$iterm getBBox]
+    set width [[$register getMaster] getWidth]
+    set step [expr {$index % 3 + 1}]
+    if {[$macro getOrient] eq "R0"} {
+      set candidates [lsort -integer -decreasing [dict keys $rows_at]]
+      set limit [expr {[$edge yMin] - $halo}]
+      set rows_past [lmap y $candidates { expr {$y + round(2.72 * $dbu) <= $limit ? $y : [continue]} }]
+    } else {
+      set candidates [lsort -integer [dict keys $rows_at]]
+      set limit [expr {[$edge yMax] + $halo}]
+      set rows_past [lmap y $candidates { expr {$y >= $limit ? $y : [continue]} }]
+    }
+    set y [lindex $rows_past [expr {$step - 1}]]
+    set row [lindex [dict get $rows_at $y] 0]
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set x [expr {$origin + $site * round(double(([$pin xMin] + [$pin xMax]) / 2 - $width / 2 - $origin) / $site)}]
+    set free 0
+    while {!$free} {
+      set free 1
+      foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+        lassign $span x0 x1
+        if {$x < $x1 && $x0 < $x + $width} { set free 0; set x [expr {$x + $site}]; break }
+      }
+    }
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    $register setOrient [$row getOrient]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    lappend read_registers $register
+    incr index
+  }
+}
+puts "place: [llength $read_registers] SRAM read registers fixed beside their pins"
+
+# GLOBAL PLACEMENT
+# Routability-driven placement swells the cells between the SRAMs too far, so it is off and congestion is
+# left to the router's layer settings. The placer raises the density to what the rows left free allow.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -density 0.55 -skip_routability
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/place_electrical.rpt
+
+# DETAILED PLACEMENT
+detailed_placement
+foreach register $read_registers { $register setPlacementStatus PLACED }
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/place_endpoints.rpt
+report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} > $flow_dir/place_paths.rpt
+report_worst_slack -max > $flow_dir/place_slack.rpt
+report_tns >> $flow_dir/place_slack.rpt
+report_design_area >> $flow_dir/place_slack.rpt
+source flow/density.tcl
+
+write_db $flow_dir/placed.odb
+write_def $flow_dir/placed.def
