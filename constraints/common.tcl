@@ -16,7 +16,8 @@ set_timing_derate -late -net_delay 1.05
 # scripts/sram_derate.tcl measures on a register-to-register path of the kit's own flops and buffers:
 #   ss_100C_1v60 / tt_025C_1v80 = 1.484 ns / 0.761 ns = 1.95
 #   ff_n40C_1v95 / tt_025C_1v80 = 0.493 ns / 0.761 ns = 0.647, taken as 0.64
-# Every corner keeps at least the 10% that a typical-only view needs.
+# Every corner keeps at least the 10% that a typical-only view needs. The early check is not derated,
+# since a smaller hold requirement would only help.
 if {[info exists SIGNOFF_ROLE]} {
   set role $SIGNOFF_ROLE
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
@@ -31,7 +32,6 @@ set sram_early [dict get {slow 0.90 typical 0.90 fast 0.64} $role]
 set_timing_derate -late -cell_delay $sram_late $sram
 set_timing_derate -late -cell_check $sram_late $sram
 set_timing_derate -early -cell_delay $sram_early $sram
-set_timing_derate -early -cell_check $sram_early $sram
 
 # SLEW
 # The SRAM view limits addr0, addr1 and wmask0 to 0.04 ns, which no kit cell meets. The flow reads a copy of the

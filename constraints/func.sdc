@@ -69,9 +69,11 @@ set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_sleep_n]
 set_false_path -hold -from [get_ports rst_sleep_n]
 
 # SCAN OUTPUTS
-set_output_delay 0.0 [get_ports scan_out*]
-# The tester reads scan_out in shift mode only, where it is timed on clk_scan
-set_false_path -to [get_ports scan_out*]
+# The tester reads scan_out in shift mode only, where it is timed on clk_scan. Here the chain ends are
+# ordinary flops of three domains, so only the wire to the pin is bounded, by the core period.
+set_max_delay -ignore_clock_latency 13.333 -to [get_ports scan_out*]
+# Nothing outside samples scan_out in functional operation
+set_false_path -hold -to [get_ports scan_out*]
 
 # CROSSINGS
 # Transfer words and levels between core and APB are held by four-phase handshakes and two-stage

@@ -28,17 +28,27 @@ source /opt/signoff/sdc.tcl
 source $constraints/sleep_ports.tcl
 
 # STOPPED DOMAINS
-# Ports of the core and APB domains get delays without a clock, so that nothing is timed from or to them here
-set_input_delay 0.0 [get_ports -filter "direction == input" {fe_* dm_* apb_* rst_core_n rst_apb_n}]
-set_output_delay 0.0 [get_ports -filter "direction == output" {fe_* dm_* apb_* scan_out*}]
+# Outputs of the core and APB domains change in this mode only through an asynchronous reset. They are
+# referred to the sleep clock, the only one running, with the sleep ports' budget.
+# The scan outputs go the same way, since the chains end on ordinary flops in this mode.
+set stopped_outputs [get_ports -filter "direction == output" {fe_* dm_* apb_* scan_out*}]
+set_output_delay {*}$outside -min 0.0 $stopped_outputs
+set_output_delay {*}$outside -max $half $stopped_outputs
 
 # RESETS
+# A core or APB reset during sleep still moves the levels and requests that the sleep unit synchronizes,
+# through the asynchronous clears of the stopped domains' flops, so those wires are bounded too
+set_input_delay 0.0 [get_ports {rst_core_n rst_apb_n}]
+# rst_core_n reaches the parked level and the core's transfer ends, bounded by a core period as in functional operation
+set_max_delay -ignore_clock_latency 13.333 -from [get_ports rst_core_n]
+# No hold check applies to an asynchronous reset input
+set_false_path -hold -from [get_ports rst_core_n]
+# rst_apb_n reaches the APB transfer ends, bounded by an APB period
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_apb_n]
+# No hold check applies to an asynchronous reset input
+set_false_path -hold -from [get_ports rst_apb_n]
 set_input_delay 0.0 [get_ports rst_sleep_n]
 # rst_sleep_n is asynchronous, and its wire is bounded by an APB period as in functional operation
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_sleep_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_sleep_n]
-
-# SCAN OUTPUTS
-# The tester reads scan_out in shift mode only, where it is timed on clk_scan
-set_false_path -to [get_ports scan_out*]

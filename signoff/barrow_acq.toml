@@ -2,7 +2,7 @@ include = "signoff/barrow_acq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/barrow_acq.v"
+synth = "build/flow/synth.v"
 def = "build/flow/final/barrow_acq.def"
 gds = "build/flow/final/barrow_acq.gds"
 
@@ -28,15 +28,43 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 [[timing.port]]
-name = "scan_*"
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
-[[timing.port]]
-name = "test_mode"
+# SRAM PINS
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the typical-only SRAM view limits these pins to a 0.04 ns slew, which no sky130hd cell meets; they are held to the constraints' limit instead"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched by location after a first placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n", "rst_sleep_n"]
+modes = ["func", "sleep"]
+reason = "asynchronous resets, each released through a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_apb_n", "rst_sleep_n"]
 modes = ["shift"]
-input_ns = [0.0, 20.0]
+reason = "in test mode the tester drives the resets on clk_scan through the synchronizers' bypass, timed in the shift constraints"
+
+[[timing.port]]
+name = "*"
+modes = ["sleep"]
+output_pct = [0.0, 50.0]
 
 # MACROS
 
