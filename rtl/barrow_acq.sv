@@ -397,7 +397,7 @@ module barrow_acq #(
       .done       (lane_done[b])
     );
 
-    lockstep: assert property (@(posedge core_clk) (lane_done[b] == lane_done[0]) && (lane_met_valid[b] == lane_met_valid[0]) && (!lane_met_valid[0] || (lane_met_cell[b] == lane_met_cell[0])));
+    lockstep: assert property (@(posedge core_clk) disable iff (!core_rst_n) (lane_done[b] == lane_done[0]) && (lane_met_valid[b] == lane_met_valid[0]) && (!lane_met_valid[0] || (lane_met_cell[b] == lane_met_cell[0])));
 
     acq_sram u_ram (
       .clk   (core_clk),

@@ -1,0 +1,67 @@
+CHECKS_DIR := build/checks
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+RESET_ARCS_NETLIST ?= $(FLOW_DIR)/synth.v
+SCAN_DB ?= $(FLOW_DIR)/placed.odb
+SCAN_NETLIST ?= $(CHECKS_DIR)/scan/placed.v
+
+.PHONY: checks check-xprop check-wake check-reset-arcs check-scan
+checks: check-xprop check-wake check-reset-arcs check-scan
+
+# VERDICT
+# A check passes on exit 0 with a PASS line last. It fails on its own FAIL line, or on any exit or log
+# without a verdict, so that a run that cannot start never passes.
+define verdict
+status=$$?; line=$$(grep -E '^$(1): (PASS|FAIL)' $(2) | tail -1); \
+if [ $$status -eq 0 ] && [ "$${line#$(1): PASS}" != "$$line" ]; then echo "$$line"; \
+elif [ "$${line#$(1): FAIL}" != "$$line" ]; then echo "$$line"; exit 1; \
+else echo "$(1): FAIL (exit $$status without a verdict, see $(2))"; exit 1; fi
+endef
+
+# The simulator's command line comes from the tool include.
+define need_simulator
+@if [ -z '$(value SIM_RUN)' ]; then echo "$(1): FAIL (the tool include defines no SIM_RUN)"; exit 1; fi
+endef
+
+# File list of a simulation: the kit's functional cell models, the SRAM model, the design and the bench.
+define file_list
+@mkdir -p $(dir $(1))
+@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CELL_MODELS)/primitives.v \
+  $(CELL_MODELS)/sky130_fd_sc_hd.v tb/$(SRAM).v $(2) > $(1)
+endef
+
+# X PROPAGATION
+check-xprop:
+	$(call need_simulator,check-xprop)
+	$(call file_list,$(CHECKS_DIR)/xprop/files.f,$(RTL_FILES) tests/xprop/xprop_tb.sv)
+	@$(call SIM_RUN,$(CHECKS_DIR)/xprop/files.f,xprop_tb) > $(CHECKS_DIR)/xprop/sim.log 2>&1; \
+	$(call verdict,check-xprop,$(CHECKS_DIR)/xprop/sim.log)
+
+# WAKE LATENCY
+check-wake:
+	$(call need_simulator,check-wake)
+	$(call file_list,$(CHECKS_DIR)/wake/files.f,$(RTL_FILES) tests/wake/wake_tb.sv)
+	@$(call SIM_RUN,$(CHECKS_DIR)/wake/files.f,wake_tb) > $(CHECKS_DIR)/wake/sim.log 2>&1; \
+	$(call verdict,check-wake,$(CHECKS_DIR)/wake/sim.log)
+
+# RESET ARCS
+# Reads the synthesized netlist unless RESET_ARCS_NETLIST names another.
+check-reset-arcs: $(filter $(FLOW_DIR)/synth.v,$(RESET_ARCS_NETLIST)) $(VIEWS)
+	@mkdir -p $(CHECKS_DIR)/reset_arcs
+	@RESET_ARCS_NETLIST=$(RESET_ARCS_NETLIST) sta -no_init -exit scripts/check_reset_arcs.tcl \
+	  > $(CHECKS_DIR)/reset_arcs/report.txt 2>&1; \
+	$(call verdict,check-reset-arcs,$(CHECKS_DIR)/reset_arcs/report.txt)
+
+# SCAN SHIFT
+# The layout flow writes no Verilog yet, so the placed database is written out here.
+$(CHECKS_DIR)/scan/placed.v: $(SCAN_DB)
+	@mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(PNR_RUN) $(CHECKS_DIR)/scan/write_netlist.log tests/scan/write_netlist.tcl > /dev/null
+
+check-scan: $(SCAN_NETLIST)
+	$(call need_simulator,check-scan)
+	$(call file_list,$(CHECKS_DIR)/scan/files.f,$(SCAN_NETLIST) tests/scan/scan_tb.sv)
+	@python3 tests/scan/chains.py $(SCAN_NETLIST) > $(CHECKS_DIR)/scan/chains.txt || { \
+	  grep '^check-scan: FAIL' $(CHECKS_DIR)/scan/chains.txt || echo "check-scan: FAIL (no chains traced)"; exit 1; }
+	@$(call SIM_RUN,$(CHECKS_DIR)/scan/files.f,scan_tb) $$(cat $(CHECKS_DIR)/scan/chains.txt) \
+	  > $(CHECKS_DIR)/scan/sim.log 2>&1; \
+	$(call verdict,check-scan,$(CHECKS_DIR)/scan/sim.log)
