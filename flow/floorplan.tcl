@@ -112,11 +112,13 @@ initialize_floorplan -site unithd -die_area [list 0 0 $die_width $die_height] \
 make_tracks
 
 # CHANNELS
-# Channel A holds the north lanes, channel B the south lanes and the capture registers. The split follows
-# their cell area, and channel B is rounded so that the middle row's top edge also meets the 6.9 um grid.
+# Channel A holds the north lanes, channel B the south lanes and the capture registers. Channel B takes the
+# port-0 pins of two macro rows and channel A of one, so the channels are split evenly and not by cell area,
+# which had left channel B at 108 um and overflowing at global route. Channel B is rounded up so that the
+# middle row's top edge also meets the 6.9 um grid.
 set channels [expr {$core_height - 3 * $macro_height}]
-set channel_b [expr {$channels * $channel_b_area / ($channel_a_area + $channel_b_area)}]
-set channel_b [expr {$grid * round(($channel_b + fmod($macro_height, $grid)) / $grid) - fmod($macro_height, $grid)}]
+set channel_b [expr {$channels / 2}]
+set channel_b [expr {$grid * ceil(($channel_b + fmod($macro_height, $grid)) / $grid) - fmod($macro_height, $grid)}]
 set channel_a [expr {$channels - $channel_b}]
 set south_top [expr {$core_y + $macro_height}]
 set middle_y [expr {$south_top + $channel_b}]
@@ -172,6 +174,15 @@ foreach entries [list $north_lanes $captures $south_lanes] {
     $blockage setSoft
   }
 }
+
+# CHANNEL MOUTH
+# The broadcast to the north lanes and their results to the peak unit all pass the west end of channel A, so
+# the placer keeps logic out of its first 100 um.
+set mouth 100.0
+set x0 [expr {round(($core_x + $west_strip) * $dbu)}]
+set blockage [odb::dbBlockage_create $block $x0 [expr {round($middle_top * $dbu)}] \
+                [expr {$x0 + round($mouth * $dbu)}] [expr {round($north_y * $dbu)}]]
+$blockage setSoft
 
 # PINS
 set_io_pin_constraint -region left:* -pin_names [get_ports {fe_*}]

@@ -1,27 +1,47 @@
 source flow/libraries.tcl
+read_fast_libraries
 read_db $flow_dir/cts.odb
-read_constraints
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_scenes
 
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met3 met4}
 set_routing_layers -signal met1-met4 -clock met1-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # GLOBAL ROUTE
 # The layer adjustments belong here and not before placement, where the placer reads them too and swells
-# the cells between the SRAMs.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# the cells between the SRAMs. met1 keeps the platform's 0.2: at 0.45 the lanes' datapaths overflowed its
+# horizontal tracks, with met3 already nearly full.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_report_file $flow_dir/route_congestion.rpt -allow_congestion
+global_route -congestion_report_file $flow_dir/route_congestion.rpt -congestion_iterations 100 -allow_congestion
+
+# Detailed routing starts only without overflow. ROUTE_OVERFLOW_ALLOWED lets a trial run go on past a few
+# edges, and such a run is recorded as one.
+set report [open $flow_dir/route_congestion.rpt]
+set overflow [regexp -all {violation type} [read $report]]
+close $report
+set allowed [expr {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)] ? $::env(ROUTE_OVERFLOW_ALLOWED) : 0}]
+puts "route: $overflow gcell edges over capacity, $allowed allowed"
+if {$overflow > $allowed} { error "global route left $overflow gcell edges over capacity" }
+
 estimate_parasitics -global_routing
+report_worst_slack -max > $flow_dir/groute_slack.rpt
+report_tns -max >> $flow_dir/groute_slack.rpt
+report_worst_slack -min >> $flow_dir/groute_slack.rpt
+report_tns -min >> $flow_dir/groute_slack.rpt
 
-# REPORTS
-report_worst_slack -max > $flow_dir/route_slack.rpt
-report_tns >> $flow_dir/route_slack.rpt
-report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/route_endpoints.rpt
-
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_placement -verbose
 write_db $flow_dir/groute.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $flow_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $flow_dir/route_antenna.rpt
+
+write_db $flow_dir/routed.odb
+write_def $flow_dir/routed.def

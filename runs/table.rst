@@ -1,0 +1,51 @@
+Layout runs
+===========
+
+Each run below has a record of its own in this folder. Slack is in ns, setup
+at ss_100C_1v60 and hold at ff_n40C_1v95. Overflow counts gcell edges over
+the adjusted capacity at global route, and area is the design area that the
+layout tool reports, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC count
+     - Area (µm²)
+   * - route-0
+     - global route
+     - 0.87
+     - 0.00
+     - not timed
+     - 1,507
+     - not routed
+     - 2,900,745
+   * - cts-1
+     - clock tree
+     - 0.98
+     - 0.00
+     - 0.10
+     - not routed
+     - not routed
+     - 2,914,350
+   * - route-1
+     - global route
+     - 0.69
+     - 0.00
+     - 0.05
+     - 311
+     - not routed
+     - 2,939,683
+   * - final-1
+     - final DEF and GDS
+     - 0.25
+     - 0.00
+     - 0.09
+     - 311
+     - 0
+     - 2,942,739

@@ -1,0 +1,89 @@
+set pdk $::env(PDK_ROOT)/sky130A/libs.ref
+set flow_dir $::env(FLOW_DIR)
+set corner $::env(SIGNOFF_CORNER)
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+
+# TARGETS
+# Skew and insertion delay in ns; TARGETS="clock skew insertion ..." overrides them.
+set targets {clk_core {0.6 3.5} clk_apb {0.8 4.0} clk_sleep {0.8 4.0}}
+if {[info exists ::env(TARGETS)]} {
+  foreach {clock skew insertion} $::env(TARGETS) { dict set targets $clock [list $skew $insertion] }
+}
+
+# DESIGN AND CORNER
+read_lef $pdk/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $pdk/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $flow_dir/views/$sram.lef
+read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty $flow_dir/views/${sram}_TT_1p8V_25C.lib
+read_def $::env(DEF)
+
+set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+set ::SIGNOFF_ROLE [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# STARTING UTILIZATION
+# Standard-cell area of the synthesized netlist over the core area that the macros leave free
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set netlist [open $flow_dir/synth.v]
+set cell_area 0.0
+foreach {line master} [regexp -all -inline -line {^\s*(sky130_fd_sc_hd__\w+)\s} [read $netlist]] {
+  set cell_area [expr {$cell_area + [get_property [lindex [get_lib_cells */$master] 0] area]}]
+}
+close $netlist
+set core [$block getCoreArea]
+set free [expr {double([$core dx]) * [$core dy]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set free [expr {$free - double([$box getDX]) * [$box getDY]}]
+  }
+}
+set free [expr {$free / $dbu / $dbu}]
+puts [format "utilization %s: %.0f um2 of cells over %.0f um2 free, %.1f %%" $corner $cell_area $free \
+        [expr {100 * $cell_area / $free}]]
+
+# CLOCK SINKS
+# Every register clock pin and SRAM clock pin of the clock, at the late arrival of its rising edge
+set misses 0
+puts [format "clock %-14s %-9s %6s %6s %8s %6s %6s  %s" $corner name sinks skew "(max)" insert "(max)" result]
+foreach clock [dict keys $targets] {
+  lassign [dict get $targets $clock] skew_limit insertion_limit
+  set pins [all_registers -clock $clock -rise_clock $clock -clock_pins]
+  foreach pin [get_pins -hierarchical */clk*] {
+    if {[get_property [$pin instance] ref_name] eq $sram} { lappend pins $pin }
+  }
+  set arrivals {}
+  foreach pin $pins {
+    sta::with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { lappend arrivals $late }
+  }
+  if {![llength $arrivals]} {
+    puts "FAIL: $clock has no sinks"
+    incr misses
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set skew [expr {$latest - $earliest}]
+  set result pass
+  if {$skew > $skew_limit || $latest > $insertion_limit} {
+    set result miss
+    incr misses
+  }
+  puts [format "clock %-14s %-9s %6d %6.3f %8.3f %6.3f %6.3f  %s" $corner $clock [llength $arrivals] $skew $skew_limit \
+          $latest $insertion_limit $result]
+}
+
+if {$misses} {
+  puts "FAIL: $misses clock(s) miss their targets at $corner"
+  exit 1
+}
+puts "clock report: pass at $corner"
