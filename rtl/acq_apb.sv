@@ -60,6 +60,8 @@ module acq_apb
   logic [31:0] rdata_q;
   logic        ready_q;
   logic        error_q;
+  logic        needs_core_q;   // START in this access
+  logic        needs_sleep_q;  // SLOPE, TRIM or TEMP in this access
 
   logic        core_up;
   logic        sleep_up;
@@ -157,15 +159,19 @@ module acq_apb
   assign slope_hold = apb_pwrite && (index == 4'd8) && !error && slope_pending_q && !slope_done;
   assign decide     = apb_psel && (!apb_penable || !ready_q);
   assign finish     = apb_psel && apb_penable && ready_q;
-  assign write      = finish && apb_pwrite && !error_q;
+  assign write      = finish && apb_pwrite && !apb_pslverr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_q <= 1'b1;
-      error_q <= 1'b0;
+      ready_q       <= 1'b1;
+      error_q       <= 1'b0;
+      needs_core_q  <= 1'b0;
+      needs_sleep_q <= 1'b0;
     end else if (decide) begin
-      ready_q <= !slope_hold;
-      error_q <= error;
+      ready_q       <= !slope_hold;
+      error_q       <= error;
+      needs_core_q  <= apb_pwrite && start;
+      needs_sleep_q <= (index == 4'd8) || (!apb_pwrite && (index == 4'd6 || index == 4'd7));
     end
   end
 
@@ -177,7 +183,9 @@ module acq_apb
 
   assign apb_prdata  = rdata_q;
   assign apb_pready  = ready_q;
-  assign apb_pslverr = error_q;
+  // A partner reset that starts after the setup phase still fails the access, since its flag is set
+  // asynchronously and the access phase looks at it again.
+  assign apb_pslverr = error_q || (needs_core_q && core_in_reset) || (needs_sleep_q && sleep_in_reset);
 
   // CONFIG
   always_ff @(posedge clk or negedge rst_n) begin

@@ -123,7 +123,7 @@ module acq_clkctl (
   );
 
   assign parked   = closed_q;
-  assign park_req = drain_q;
+  assign park_req = drain_q || closed_q;
   assign woken    = woken_q;
 
 endmodule
