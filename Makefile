@@ -8,14 +8,17 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_REF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN))
 CONSTRAINTS := $(wildcard constraints/*)
-VIEWS := $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib $(FLOW_DIR)/views/$(SRAM).lef
+VIEWS := $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C_fast.lib \
+  $(FLOW_DIR)/views/$(SRAM).lef
+FINAL := $(FLOW_DIR)/final/barrow_acq
 
 # The SDC derates the SRAM by corner, and the flow times the slow one.
 export FLOW_DIR NUM_THREADS
 export SIGNOFF_ROLE := slow
 export SIGNOFF_CORNER := ss_100C_1v60
 
-.PHONY: all synth floorplan scan place cts global-route flow-ci check sram-derate clean FORCE
+.PHONY: all synth floorplan scan place cts global-route route final picture views clock-report flow-ci check \
+  sram-derate clean FORCE
 all: place
 
 synth: $(FLOW_DIR)/synth.v
@@ -24,6 +27,10 @@ scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/placed.odb
 cts: $(FLOW_DIR)/cts.odb
 global-route: $(FLOW_DIR)/groute.odb
+route: $(FLOW_DIR)/routed.odb
+final: $(FINAL).def $(FINAL).gds
+picture: $(FINAL).png
+views: $(FLOW_DIR)/views_out/done
 
 # CONTENT STAMPS
 # A stage's stamp holds the sums of its inputs and is rewritten only when they change, so a stage reruns
@@ -48,6 +55,12 @@ $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/libraries.tcl flow/cts.tcl $(CO
 	$(stamp)
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/libraries.tcl flow/route.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/routed.odb flow/libraries.tcl flow/eco.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/stream.sum: $(FINAL).def flow/stream.py $(FLOW_DIR)/views.sum FORCE
+	$(stamp)
+$(FLOW_DIR)/views_out.sum: $(FINAL).odb $(FINAL).gds flow/libraries.tcl flow/views.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
 
 # SRAM VIEWS
 # Run-time copies: the Liberty without its 0.04 ns pin limit (set to 0.25 ns), the LEF with an antenna
@@ -56,6 +69,8 @@ $(VIEWS) &: $(FLOW_DIR)/views.sum
 	@mkdir -p $(FLOW_DIR)/views
 	sed 's/max_transition *: *0.04 *;/max_transition : 0.25 ;/' $(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib \
 	  > $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
+	sed 's/^library *(\([A-Za-z0-9_]*\))/library (\1_fast)/' $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib \
+	  > $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C_fast.lib
 	awk '/DIRECTION INPUT/ { print; print "      ANTENNAGATEAREA 0.06 ;"; next } { print }' \
 	  $(SRAM_REF)/lef/$(SRAM).lef > $(FLOW_DIR)/views/$(SRAM).lef
 
@@ -73,12 +88,66 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.sum
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.sum
 	$(PNR_RUN) $(FLOW_DIR)/place.log flow/place.tcl > /dev/null
 
-# The clock tree and global route are first drafts: they time the slow corner only, and hold is not repaired.
+# From the clock tree on, setup is timed at the slow corner and hold at the fast one (flow/libraries.tcl).
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum
 	$(PNR_RUN) $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
 
-$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/route.sum
+$(FLOW_DIR)/groute.odb $(FLOW_DIR)/routed.odb &: $(FLOW_DIR)/route.sum
 	$(PNR_RUN) $(FLOW_DIR)/route.log flow/route.tcl > /dev/null
+
+$(FINAL).odb $(FINAL).def &: $(FLOW_DIR)/eco.sum
+	@mkdir -p $(FLOW_DIR)/final
+	$(PNR_RUN) $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
+
+# STREAM
+# A run-time copy of the platform's layer table sits beside the DEF, with its LEF paths counted from there
+# and the fill of met1 sent to met5's fill layer.
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+$(FINAL).gds: $(FLOW_DIR)/stream.sum
+	sed -e 's|<lef-files>.*</lef-files>|<lef-files>$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef</lef-files><lef-files>$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef</lef-files><lef-files>../views/$(SRAM).lef</lef-files>|' \
+	  -e "s|'met1.FILL : [0-9/]*'|'met1.FILL : 72/28'|" $(PLATFORM)/sky130hd.lyt > $(FLOW_DIR)/final/sky130hd.lyt
+	klayout -zz -rd def_file=$(FINAL).def -rd lyt=$(FLOW_DIR)/final/sky130hd.lyt -rd out=$@ \
+	  -rd cells="$(PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_REF)/gds/$(SRAM).gds" \
+	  -r flow/stream.py > $(FLOW_DIR)/stream.log 2>&1 || (tail -20 $(FLOW_DIR)/stream.log; exit 1)
+
+# PICTURE
+$(FINAL).png: $(FINAL).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def PNG=$@ openroad -exit -no_splash -threads $(NUM_THREADS) \
+	  flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+	@test -s $@
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF come from a session of its own. The constraints for the Liberty are a run-time
+# copy without set_driving_cell, whose slow-corner cell would count into every arc.
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+$(FLOW_DIR)/views_out/done: $(FLOW_DIR)/views_out.sum
+	@mkdir -p $(FLOW_DIR)/views_out/constraints
+	cp constraints/* $(FLOW_DIR)/views_out/constraints/
+	sed -i '/set_driving_cell/d' $(FLOW_DIR)/views_out/constraints/common.tcl
+	cp $(FINAL).gds $(FLOW_DIR)/views_out/barrow_acq.gds
+	for corner in $(CORNERS); do \
+	  SIGNOFF_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	for mode in $(MODES); do \
+	  VIEW_MODE=$$mode SIGNOFF_CORNER=ss_100C_1v60 $(PNR_RUN) $(FLOW_DIR)/views_$$mode.log flow/views.tcl \
+	    > /dev/null || exit 1; \
+	done
+	cd $(FLOW_DIR)/views_out && for file in barrow_acq.gds barrow_acq.lef barrow_acq.v \
+	  $(foreach c,$(CORNERS),barrow_acq_$(c).lib barrow_acq_$(c).spef) $(foreach m,$(MODES),barrow_acq_$(m).sdc); do \
+	  test -s $$file || { echo "views: $$file is missing"; exit 1; }; \
+	done
+	touch $@
+
+# CLOCK REPORT
+# Skew and insertion delay of each functional clock at each corner, on the final layout; TARGETS may override
+# the limits, as in TARGETS="clk_core 0.01 3.5".
+clock-report: $(FINAL).def
+	@failed=0; for corner in $(CORNERS); do \
+	  SIGNOFF_CORNER=$$corner DEF=$(FINAL).def openroad -exit -no_splash -threads $(NUM_THREADS) \
+	    scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(clock|utilization|FAIL)' $(FLOW_DIR)/clock_report_$$corner.log; \
+	  grep -q '^clock report: pass' $(FLOW_DIR)/clock_report_$$corner.log || failed=1; \
+	done; exit $$failed
 
 # CHECKS
 # The floorplan check reads the placed design, or the database named by DB.
@@ -90,14 +159,22 @@ sram-derate:
 	@mkdir -p $(FLOW_DIR)
 	WORK=$(FLOW_DIR) sta -no_init -exit scripts/sram_derate.tcl | tail -2
 
+MODES := func shift sleep
+
 # Each mode's constraints are read on the placed design. A name that matches nothing is only a warning
 # there, so the log is searched for it.
-MODES := func shift sleep
 flow-ci: $(FLOW_DIR)/placed.odb
 	for mode in $(MODES); do \
 	  MODE=$$mode $(PNR_RUN) $(FLOW_DIR)/ci_$$mode.log flow/ci.tcl > /dev/null || exit 1; \
 	  ! grep -E "STA-03(66|67|68)|not found" $(FLOW_DIR)/ci_$$mode.log || { echo "$$mode: a constraint matches nothing"; exit 1; }; \
 	done
 
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
+
 clean:
 	rm -rf $(FLOW_DIR)
+
+include checks.mk
+include tools/equiv.mk

@@ -76,3 +76,29 @@ model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [power]
 mode = "func"
+
+# OWN CHECKS
+# Each own check must fail on its planted fault.
+
+[[fault]]
+patch = "tests/faults/xprop_gain_reset.patch"
+command = "make check-xprop"
+says = "check-xprop: FAIL"
+
+[[fault]]
+patch = "tests/faults/wake_run_delay.patch"
+command = "make check-wake"
+says = "check-wake: FAIL"
+
+[[fault]]
+patch = "tests/faults/reset_arc_multicycle.patch"
+build = "make synth"
+command = "make check-reset-arcs"
+says = "check-reset-arcs: FAIL"
+
+[[fault]]
+name = "scan_enable_cut"
+build = "make build/checks/scan/placed.v && python3 tests/faults/cut_scan_enable.py build/checks/scan/placed.v build/checks/scan/cut.v"
+command = "make check-scan SCAN_NETLIST=build/checks/scan/cut.v"
+says = "check-scan: FAIL"
+needs = ["build/flow/placed.odb"]

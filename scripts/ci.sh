@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Continuous-integration checks, in order; every step runs and the summary counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s)"
+    tail -25 "$log" | sed 's/^/      /'
+  fi
+}
+
+model_cases() {
+  python3 model/acq_model.py --selftest || return 1
+  for case in tests/cases/*/; do
+    python3 model/acq_model.py "$case" > /dev/null || { echo "model disagrees with $case"; return 1; }
+  done
+}
+
+# MODEL AND BENCH
+step model model_cases
+step function signoff run signoff/barrow_acq.toml -j "${NUM_THREADS:-8}" --out build/ci/function --only lock,design,bench,mutants
+
+# FLOW THROUGH PLACEMENT
+step flow make flow-ci
+step floorplan make check
+step equiv make equiv
+step early signoff run signoff/barrow_acq.toml -j "${NUM_THREADS:-8}" --out build/ci/early --early build/flow/placed.def
+
+# OWN CHECKS
+step xprop make check-xprop
+step wake make check-wake
+step reset-arcs make check-reset-arcs
+step scan make check-scan
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
