@@ -393,8 +393,9 @@ A pilot is accepted in a cycle where ``dm_pilot_valid`` and
    T    = clamp(T + (e >>> KI) + ((e - e_prev) >>> KP), 0, 2^20 - 1)
    e_prev = e
 
-KI and KP are ``CONFIG.KI`` and ``CONFIG.KP``. T resets to 0x80000 and
-e_prev to 0. The FLL takes at most one pilot every four core cycles.
+KI and KP are ``CONFIG.KI`` and ``CONFIG.KP`` as last received by the core.
+T resets to 0x80000 and e_prev to 0. A reload replaces T alone, and e_prev
+keeps its value. The FLL takes at most one pilot every four core cycles.
 ``dm_pilot_ready`` is low while the FLL waits for the sleep unit's reload
 word, while the core prepares to park, and while the core domain is in
 reset.
@@ -538,6 +539,8 @@ Where requests meet
   park, so a start stays pending while a run is in progress or the core is
   asleep. ``CONFIG`` words are taken at any time. ``KI`` and ``KP`` apply to
   the next pilot, and the other fields at the next run start.
+* A ``SLOPE`` write reaches the table a few sleep cycles after the access.
+  A second write is held in wait states until the first has arrived.
 * A ``SLOPE`` write and a temperature step in the same sleep cycle: the step
   uses the old slope.
 * A pilot and a reload word in the same cycle: the FLL is waiting, so the
@@ -599,9 +602,9 @@ valid bit) are not.
      - Does not touch
    * - ``rst_core_n``
      - 3 ``clk_sleep`` periods
-     - the run, metrics exponent, the FLL's T and e_prev, the peak port, the
-       clock gate (closed), the core ends of every transfer
-     - ``CONFIG``, pending start, snapshots in the APB domain, T_s, slopes
+     - the run, the run tag, the exponent, the FLL's T and e_prev, the peak
+       port, the clock gate (closed), the core ends of every transfer
+     - ``CONFIG``, pending start, T_s, slopes, ``slp_ack``
    * - ``rst_apb_n``
      - 3 ``clk_sleep`` periods
      - ``CONFIG``, pending start, snapshots, the APB ends of every transfer
@@ -617,7 +620,11 @@ request and acknowledge low before the reset ends.
 
 After ``rst_core_n`` the gate starts closed and follows ``run``. The FLL asks
 for the sleep unit's trim as after a wake, and takes no pilot until the
-answer arrives.
+answer arrives. The core sends its status word once, so ``STATUS``, ``PEAK``
+and ``METRIC_SUM`` then show the core's reset state (no run, tag 0, peak and
+sum 0). The APB domain sends ``CONFIG`` again, so the core's copy of KI and
+KP follows the register. A reset while the core is parked leaves
+``slp_ack`` high.
 
 After ``rst_sleep_n`` the sleep unit holds ``ready`` low until its
 synchronizer of ``parked`` has refilled (three sleep cycles), and then
@@ -628,7 +635,9 @@ controller keeps the gate as it is. When ``ready`` rises, the FLL sends its
 trim again, or repeats its request if it was waiting for an answer.
 
 After ``rst_apb_n`` the APB domain resends ``CONFIG`` to the core, so that the
-core's copy follows the register's reset value.
+core's copy follows the register's reset value. The snapshot registers read
+their reset values until the core and the sleep unit have sent them again,
+which each does as soon as its link to the APB domain is up again.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``dm_peak_valid`` and ``dm_pilot_ready`` are low during ``rst_core_n``,

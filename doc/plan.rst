@@ -10,8 +10,16 @@ cross-products and keeps the 20-bit oscillator trim, which the sleep unit
 corrects for temperature while the core clock is stopped.
 
 The block is one flat level, ``barrow_acq``, on sky130hd, signed off at
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with a 75 MHz core clock. What is
-seen at the ports and registers is specified in the interface specification.
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with a 75 MHz core clock. There
+is no hierarchy to time flat.
+
+``LANES`` is 5. The first synthesis at each allowed lane count gave 31,046,
+36,041, 43,765 and 48,060 cells for 4 to 7 lanes, and five lanes come nearest
+the planned 37,000. The bins then lie at -30, -15, 0, +15 and +30 kHz, and the
+block has eight macros where the requirements name nine.
+
+What is seen at the ports and registers is specified in the interface
+specification.
 This document gives the structure, the schedule, the clocking and the
 floorplan, and derives the main sizes and margins.
 
@@ -113,8 +121,9 @@ The figure is measured by the bench as ``capture_cycles``.
 Memories
 --------
 
-All nine macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 × 416.5 µm).
-Only port 0 is used, and port 1 is tied off with ``csb1`` high.
+All eight macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 × 416.5 µm),
+three for the capture and one for each of the five lanes. Only port 0 is
+used, and port 1 is tied off with ``csb1`` high.
 
 .. list-table::
    :header-rows: 1
