@@ -24,16 +24,18 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
 
 # RESETS
-# The tester drives the resets on clk_scan, so recovery and removal through the bypass are timed
+# The tester drives the resets on clk_scan, so recovery and removal through the bypass are timed. Like the
+# functional ports below they get a quarter of the period, since a reset reaches apb_pslverr through the
+# bypass and the partner flag in the same cycle.
 set resets [get_ports {rst_core_n rst_apb_n rst_sleep_n}]
 set_input_delay {*}$outside -min 0.0 $resets
-set_input_delay {*}$outside -max 20.0 $resets
+set_input_delay {*}$outside -max 10.0 $resets
 
 # FUNCTIONAL PORTS
-# The tester drives and samples every other port on clk_scan as well
+# The tester drives and samples every other port on clk_scan as well, with a quarter of the period outside
 set data_inputs [get_ports -filter "direction == input" {fe_* dm_* apb_* slp_*}]
 set data_outputs [get_ports -filter "direction == output" {fe_* dm_* apb_* slp_*}]
 set_input_delay {*}$outside -min 0.0 $data_inputs
-set_input_delay {*}$outside -max 20.0 $data_inputs
+set_input_delay {*}$outside -max 10.0 $data_inputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
-set_output_delay {*}$outside -max 20.0 $data_outputs
+set_output_delay {*}$outside -max 10.0 $data_outputs

@@ -28,10 +28,21 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 [[timing.port]]
-name = "*"
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 
 # SRAM PINS
 
@@ -66,6 +77,94 @@ name = "*"
 modes = ["sleep"]
 output_pct = [0.0, 50.0]
 
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_apb.u_command.link_q",
+  "u_apb.u_command.req_q",
+  "u_apb.u_slope.link_q",
+  "u_apb.u_slope.req_q",
+  "u_apb.u_snapshot.ack_q",
+  "u_apb.u_snapshot.armed_q",
+  "u_apb.u_snapshot.u_link_sync.stage2_q",
+  "u_apb.u_status.ack_q",
+  "u_apb.u_status.armed_q",
+  "u_apb.u_status.u_link_sync.stage2_q",
+  "u_fll.u_reload.ack_q",
+  "u_fll.u_reload.armed_q",
+  "u_fll.u_reload.u_link_sync.stage2_q",
+  "u_fll.u_trim.link_q",
+  "u_fll.u_trim.req_q",
+  "u_seq.u_command.ack_q",
+  "u_seq.u_command.armed_q",
+  "u_seq.u_command.u_link_sync.stage2_q",
+  "u_seq.u_status.link_q",
+  "u_seq.u_status.req_q",
+  "u_sleep.u_reload.link_q",
+  "u_sleep.u_reload.req_q",
+  "u_sleep.u_slope.ack_q",
+  "u_sleep.u_slope.armed_q",
+  "u_sleep.u_slope.u_link_sync.stage2_q",
+  "u_sleep.u_snapshot.link_q",
+  "u_sleep.u_snapshot.req_q",
+  "u_sleep.u_trim.ack_q",
+  "u_sleep.u_trim.armed_q",
+  "u_sleep.u_trim.u_link_sync.stage2_q",
+]
+reason = "request, link, acknowledge, arm and echo levels of the transfer pairs, each taken by a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkctl.closed_q", "u_sleep.run_q", "u_sleep.ready_q"]
+reason = "the parked, run and ready levels, which each receiver follows through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_command.data_q"]
+to = [
+  "u_seq.u_command.data_q",
+  "u_seq.u_command.ack_q",
+  "u_seq.u_command.valid_q",
+]
+reason = "command word, held while its request is up; the core reads its start bit only while the synchronized request and link are high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seq.u_status.data_q"]
+to = ["u_apb.u_status.data_q"]
+reason = "status word, held while its request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fll.u_trim.data_q"]
+to = ["u_sleep.u_trim.data_q"]
+reason = "trim word, held while its request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sleep.u_reload.data_q"]
+to = ["u_fll.u_reload.data_q"]
+reason = "reload word, held while its request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_slope.data_q"]
+to = ["u_sleep.u_slope.data_q"]
+reason = "slope word, held while its request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sleep.u_snapshot.data_q"]
+to = ["u_apb.u_snapshot.data_q"]
+reason = "trim and temperature snapshot, held while its request is up"
+
+# RESERVED BITS
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[15]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
+reason = "reserved bits of CONFIG, which the APB carries and the register ignores"
+
 # MACROS
 
 [[macro]]
@@ -76,6 +175,7 @@ model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [power]
 mode = "func"
+workload = "test=workload,seed=1 +sleep_ns=30517.578"
 
 # OWN CHECKS
 # Each own check must fail on its planted fault.
