@@ -169,6 +169,7 @@ module barrow_acq_tb;
   bit     core_hold = 0;
   bit     apb_hold = 0;
   bit     scan_on = 0;
+  bit     scan_follow = 0;
   longint core_edges = 0;
 
   logic        pre_fe_valid = 0;
@@ -243,6 +244,10 @@ module barrow_acq_tb;
       #(scan_half);
     end
   endtask
+
+  // In test mode clk_scan copies clk_apb to keep the APB master in step
+  // with the clock that every domain then runs on.
+  always @(clk_apb) if (scan_follow) clk_scan = clk_apb;
 
   // PULSE WIDTH
   // A phase may be 0.5 ps short of half the period because delays are
@@ -339,6 +344,9 @@ module barrow_acq_tb;
   longint last_pilot_edge = -100;
   int     pilots_accepted = 0;
   int     pilot_faults = 0;
+  bit     pilot_steady = 0;   // pilots offered back to back with the core running
+  int     pilot_stall = 0;
+  int     pilot_stall_max = 0;
   bit     reset_fault_seen = 0;
   real    core_reset_at = 0.0;
   real    sleep_reset_at = 0.0;
@@ -412,6 +420,17 @@ module barrow_acq_tb;
         fll_take(pre_pilot_data);
         pilot_taken = 1;
         pilots_accepted++;
+      end
+
+      // The FLL pipeline keeps dm_pilot_ready low for a few cycles after each
+      // pilot. A longer gap means that the core prepares to park or waits for
+      // a reload word.
+      if (pilot_steady && pre_pilot_valid && !pre_pilot_ready) begin
+        pilot_stall++;
+        if (pilot_stall > pilot_stall_max) pilot_stall_max = pilot_stall;
+        if (pilot_stall == 20) fail("dm_pilot_ready low for 20 cycles with the core running");
+      end else begin
+        pilot_stall = 0;
       end
 
       // front-end samples
@@ -1792,6 +1811,32 @@ module barrow_acq_tb;
       min_recover(3, $sformatf("reset_min: all resets, round %0d", step));
     end
 
+    // sleep resets under a steady pilot stream
+    // With the core running and slp_req low the rebuilt sleep unit only
+    // raises run. The gate must not move and the pilots must not stall.
+    note("reset_min: rst_sleep_n with the core running");
+    make_pilots(4000, 3000);
+    pilot_gap_max = 0;
+    pilots_start(4000);
+    core_cycles(8);
+    pilot_stall_max = 0;
+    pilot_steady = 1;
+    for (int step = 0; step < 4; step++) begin
+      sleep_cycles(urange(1, 3));
+      #(rrange(0.0, sleep_ns));
+      pulse_sleep_reset(step == 0 ? sleep_reset_min() : rrange(sleep_reset_min(), 2.0 * sleep_ns));
+      sleep_cycles(10);
+      reg_expect(ADDR_STATUS, 32'hF, 32'h0,
+                 $sformatf("reset_min: STATUS after rst_sleep_n %0d with the core running", step));
+      if (pilot_index >= pilot_count) fail("reset_min: steady pilots ran out");
+    end
+    pilot_steady = 0;
+    note($sformatf("reset_min: longest pilot gap %0d cycles over %0d pilots", pilot_stall_max, pilot_index));
+    pilot_count = pilot_index + 1;
+    pilots_finish("reset_min: steady pilots");
+    pilot_gap_max = 7;
+    trim_settle("reset_min: trim after the steady pilots");
+
     // a run with a fresh CONFIG
     peak_backpressure = 1;
     run_case("single", 0, urange(0, 63));
@@ -2125,6 +2170,59 @@ module barrow_acq_tb;
     wait_trim(fll_t, 40, "apb_reset: trim resent after the held write");
     slope_probe(code, change, "apb_reset: refused held SLOPE write");
     if (change != 0) fail($sformatf("apb_reset: refused held SLOPE write gave a step of %0d", change));
+
+    // test mode
+    // Every domain runs on clk_scan and the reset ports bypass their
+    // synchronizers. The access right after a port moves must see it.
+    note("apb_reset: test mode");
+    scan_on = 0;
+    #(scan_ns + 1.0);
+    @(negedge clk_apb);
+    scan_follow = 1;
+    test_mode = 1;
+    apb_cycles(4);
+    reg_poll(ADDR_STATUS, 32'hC, 32'h0, 20, "test mode: STATUS domains out of reset");
+    reg_poll(ADDR_TRIM, 32'h001F_FFFF, 32'h0010_0000 | fll_t, 40, "test mode: TRIM");
+    reg_expect(ADDR_TEMP, 32'h3FF, 32'(slp_temp), "test mode: TEMP");
+
+    // sleep reset
+    @(negedge clk_apb);
+    sleep_reset_on();
+    expect_access(0, ADDR_TRIM, 0, PROT_DATA, 1, "test mode: TRIM read during rst_sleep_n", data);
+    expect_access(0, ADDR_TEMP, 0, PROT_DATA, 1, "test mode: TEMP read during rst_sleep_n", data);
+    expect_access(1, ADDR_SLOPE, (32'(code >> 6) << 16) | 32'd95, PROT_DATA, 1,
+                  "test mode: SLOPE write during rst_sleep_n", data);
+    expect_access(0, ADDR_STATUS, 0, PROT_DATA, 0, "test mode: STATUS read during rst_sleep_n", data);
+    if (data[3:2] != 2'b10) fail($sformatf("test mode: STATUS %08h during rst_sleep_n", data));
+    @(negedge clk_apb);
+    rst_sleep_n = 1;
+    expect_access(0, ADDR_TRIM, 0, PROT_DATA, 0, "test mode: TRIM read after rst_sleep_n", data);
+    expect_access(0, ADDR_TEMP, 0, PROT_DATA, 0, "test mode: TEMP read after rst_sleep_n", data);
+    expect_access(0, ADDR_STATUS, 0, PROT_DATA, 0, "test mode: STATUS read after rst_sleep_n", data);
+    if (data[3:2] != 2'b00) fail($sformatf("test mode: STATUS %08h after rst_sleep_n", data));
+    reg_poll(ADDR_TRIM, 32'h001F_FFFF, 32'h0010_0000 | fll_t, 40, "test mode: trim resent after rst_sleep_n");
+
+    // core reset
+    @(negedge clk_apb);
+    core_reset_on();
+    expect_access(1, ADDR_COMMAND, 32'h1, PROT_DATA, 1, "test mode: START during rst_core_n", data);
+    expect_access(0, ADDR_STATUS, 0, PROT_DATA, 0, "test mode: STATUS read during rst_core_n", data);
+    if (data[3:2] != 2'b01) fail($sformatf("test mode: STATUS %08h during rst_core_n", data));
+    @(negedge clk_apb);
+    rst_core_n = 1;
+    expect_access(0, ADDR_STATUS, 0, PROT_DATA, 0, "test mode: STATUS read after rst_core_n", data);
+    if (data[3:2] != 2'b00) fail($sformatf("test mode: STATUS %08h after rst_core_n", data));
+    apb_cycles(40);
+    reg_expect(ADDR_TRIM, 32'h001F_FFFF, 32'h0010_0000 | fll_t, "test mode: TRIM after the FLL reload");
+
+    // APB reset
+    @(negedge clk_apb);
+    apb_reset_on();
+    apb_cycles(3);
+    @(negedge clk_apb);
+    rst_apb_n = 1;
+    reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, "test mode: CONFIG after rst_apb_n");
+    reg_poll(ADDR_TRIM, 32'h001F_FFFF, 32'h0010_0000 | fll_t, 40, "test mode: TRIM after rst_apb_n");
   endtask
 
   // MAIN
