@@ -6,7 +6,8 @@ technology.load(lyt)
 options = technology.load_layout_options
 config = options.lefdef_config
 config.macro_layout_files = cells.split()
-config.macro_resolution_mode = 0
+# Always the GDS views: by default the SRAM kept its LEF abstract, which LVS found to differ from its GDS.
+config.macro_resolution_mode = 2
 options.lefdef_config = config
 
 layout = pya.Layout()
