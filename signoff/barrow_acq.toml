@@ -198,7 +198,7 @@ says = "check-reset-arcs: FAIL"
 
 [[fault]]
 name = "scan_enable_cut"
-build = "make build/checks/scan/placed.v && python3 tests/faults/cut_scan_enable.py build/checks/scan/placed.v build/checks/scan/cut.v"
-command = "make check-scan SCAN_NETLIST=build/checks/scan/cut.v"
+build = "make build/checks/scan/placed.v && python3 tests/faults/cut_scan_enable.py build/checks/scan/placed.v build/checks/scan/placed.v"
+command = "make check-scan"
 says = "check-scan: FAIL"
 needs = ["build/flow/placed.odb"]
