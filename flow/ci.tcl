@@ -8,14 +8,34 @@ set failures {}
 # CONSTRAINTS
 # In sleep mode the core and APB clocks are held at 0, so their registers are unclocked by intent and only
 # the sleep domain's endpoints are judged.
-set checks {-no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
-if {$mode ne "sleep"} { lappend checks -no_clock -unconstrained_endpoints }
+set checks {-multiple_clock -loops -generated_clocks}
+if {$mode ne "sleep"} { lappend checks -no_input_delay -no_clock -unconstrained_endpoints }
 sta::with_output_to_variable setup [list check_setup -verbose {*}$checks]
 if {[string trim $setup] ne ""} {
   puts $setup
   lappend failures "check_setup is not clean"
 }
+
+# An output without a delay passes only where a maximum delay bounds it, as scan_out in functional mode.
+sta::with_output_to_variable missing [list check_setup -verbose -no_output_delay]
+foreach line [split $missing "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [regexp {^Warning} $name]} continue
+  sta::with_output_to_variable path [list report_checks -to [get_ports $name] -path_delay max -format end]
+  if {![regexp {max_delay|slack} $path] || [regexp {unconstrained|No paths} $path]} {
+    lappend failures "$name has neither an output delay nor a maximum delay"
+  }
+}
 if {$mode eq "sleep"} {
+  # Inputs of the stopped core and APB domains reach only registers whose clock is held, and have no delay
+  sta::with_output_to_variable missing [list check_setup -verbose -no_input_delay]
+  foreach line [split $missing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Warning} $name]} continue
+    if {![string match fe_* $name] && ![string match dm_* $name] && ![string match apb_* $name]} {
+      lappend failures "$name has no input delay"
+    }
+  }
   sta::with_output_to_variable listed [list check_setup -verbose -unconstrained_endpoints]
   set listed [lmap line [split $listed "\n"] { string trim $line }]
   # Synchronizers of levels and transfers from the stopped domains have no running startpoint in this mode

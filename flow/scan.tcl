@@ -102,12 +102,17 @@ proc keep_stages_together {insts} {
 }
 
 # Six core chains of near equal length, then one for APB and one for the sleep unit.
-set core_flops [location_order $flops(core)]
+# The stages are paired before the split, and a cut never falls between a first stage and its second.
+set core_flops [keep_stages_together [location_order $flops(core)]]
 set core_chains 6
 set chains {}
 set length [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
+set first 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend chains [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set last [expr {$chain == $core_chains - 1 ? [llength $core_flops] - 1 : $first + $length - 1}]
+  if {[regexp {stage1_q} [[lindex $core_flops $last] getName]]} { incr last }
+  lappend chains [lrange $core_flops $first $last]
+  set first [expr {$last + 1}]
 }
 lappend chains [location_order $flops(apb)] [location_order $flops(sleep)]
 
