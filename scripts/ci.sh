@@ -33,7 +33,7 @@ model_cases() {
 
 # MODEL AND BENCH
 step model model_cases
-step function signoff run signoff/barrow_acq.toml -j "${NUM_THREADS:-8}" --out build/ci/function --only lock,design,bench,mutants
+step function signoff run signoff/barrow_acq.toml -j "${NUM_THREADS:-8}" --out build/ci/function --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH PLACEMENT
 step flow make flow-ci
