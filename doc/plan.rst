@@ -312,33 +312,109 @@ tree and repair, over the core area that the macros leave free:
 
 .. code-block:: text
 
-   core area = 9 x 284,538 um2 + A_cells / 0.45,    width : height = 3 : 2
+   core area = (3 + LANES) x 284,538 um2 + A_cells / 0.45,    width : height = 3 : 2
 
-The die adds a margin of 20 µm on every side for the pins. The floorplan
-script prints the derivation from the synthesized netlist, and the outline is
-frozen with the RTL.
+With five lanes and 489,373 µm² of cells this is 3.36 mm², about 2,246 x
+1,498 µm. The top edge of every macro row must sit 0.8 µm above a multiple of
+6.9 µm, so the height moves in steps of the row grid, and the width then
+gives the area. At the formula's area the nearest height (549 rows,
+1,493.28 µm) left 65 to 840 gcell edges over capacity at global route,
+depending on where the placer put the lanes. We grow the core by one step of
+that grid, to 554 rows:
 
-The macros stand in three rows of three, flush with the core edges, each with
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 2,252.62 x 1,506.88 µm (ratio 1.495)
+   * - die
+     - 2,277.46 x 1,537.92 µm
+   * - growth over the formula
+     - 0.9 % of core area
+   * - starting utilization
+     - 43.8 %
+
+The die keeps at least 12 µm outside the core for the pins. The floorplan
+script prints the derivation, the growth and its reason.
+
+The macros stand in three rows, each flush with the east core edge and with
 port 0 facing a logic channel:
 
-* north row, lanes 0 to 2, orientation N, port 0 facing south into channel A;
-* middle row, the capture macros, orientation N, port 0 facing south into
-  channel B;
-* south row, lanes 3 to 5, orientation FS, port 0 facing north into channel B.
+.. list-table::
+   :header-rows: 1
 
-The macros sit against the east edge, which leaves a west strip for the
-intake, the matched filter and the sequencer next to the front-end pins. The
-north-west corner holds the APB and demodulator pins, the APB registers, the
-FLL and the peak unit. The sleep unit and its pins stand at the east edge.
-The channels share the rest of the height. Each holds three lanes, so the
-split follows their cell area and is nearly even, with channel B a little
-wider for the capture registers. Density is checked per channel and strip as
-well as over the core.
+   * - Row
+     - Macros, west to east
+     - Orientation
+     - Port 0 faces
+   * - north, flush with the core top
+     - lanes 0 to ``LANES``/2 - 1
+     - N
+     - channel A
+   * - middle
+     - capture 0 to 2
+     - N
+     - channel B
+   * - south, flush with the core bottom
+     - the other lanes
+     - FS
+     - channel B
 
-The matched-filter broadcast leaves the west strip registered and enters both
-channels, where each lane registers it again. The core clock, the reset tree
-and the broadcast share the channels, so each channel's routing demand is
-checked at global route before the floorplan is frozen.
+Columns are 60 µm apart, which leaves room for the address and control pins
+on each macro's west edge. The west strip is at least one column gap wide
+(83 µm) and holds the front-end registers next to their pins. With five lanes
+the north row has two macros, and the free corner at the north-west, 826 µm
+wide, holds the APB registers, the FLL, the peak unit, the matched filter and
+part of the lanes' logic. The rule places 3 + ``LANES`` macros for 4 to 7
+lanes, and with seven the south row has four columns.
+
+The rest of the height goes to two channels. Channel B takes the port-0 pins
+of the capture and south rows and channel A those of the north row, so B gets
+two thirds (176.9 µm) and A the rest (80.4 µm). Channel A must stay near
+80 µm: lanes that the placer puts in the free corner send their SRAM nets
+along it, and below that its horizontal layers overflow. Channel B is rounded
+so that the middle row also meets the 6.9 µm grid.
+
+Every macro has a halo of 10 µm without rows. Soft blockages keep logic out of
+the column gaps and out of the first 200 µm of channel A, where the wires from
+the free corner enter it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Where
+   * - west
+     - ``fe_*``
+     - anywhere along the strip
+   * - north
+     - ``dm_*``, ``apb_*``, ``clk_apb``, ``rst_apb_n``
+     - above the free corner
+   * - south
+     - ``clk_core``
+     - at the foot of the south row's column gap nearest the middle of the core
+   * - south
+     - ``clk_scan``, ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - below the west strip
+   * - east
+     - ``slp_*``, ``clk_sleep``, ``rst_sleep_n``
+     - at the height of channel A
+
+Before the tree is built, the test muxes, the sleep gate and each lane's
+history gate are moved to the centre of the clock pins behind them. The
+clock pin's place takes about 700 µm of wire off the root of the core tree.
+
+The scan chains are stitched from a first placement that sees the pins, and
+they keep each lane's history registers where that placement put them. The
+routing of the channels depends on that arrangement more than on small
+changes of the outline. Density is reported for the strip, each channel and
+the core, and each channel's routing demand is checked at global route. At
+554 rows global route still leaves about ten edges one track over capacity
+in channel B, so the outline is not yet final.
 
 Power grid
 ----------

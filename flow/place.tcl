@@ -83,11 +83,6 @@ puts "place: [llength $read_registers] SRAM read registers fixed beside their pi
 # left to the router's layer settings. The placer raises the density to what the rows left free allow.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The south lanes share channel B with the pins of two macro rows, and their datapaths overflowed its
-# horizontal layers. A site of padding on each side spreads them west, into the free corner under the
-# capture row.
-set south_lanes [get_cells {u_lane\[3\].u_logic.* u_lane\[4\].u_logic.*}]
-set_placement_padding -instances $south_lanes -left 1 -right 1
 global_placement -timing_driven -density 0.55 -skip_routability
 
 # REPAIR
@@ -97,6 +92,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 
 # DETAILED PLACEMENT
 detailed_placement
+improve_placement
 foreach register $read_registers { $register setPlacementStatus PLACED }
 check_placement -verbose
 estimate_parasitics -placement

@@ -34,8 +34,10 @@ puts "scan: [llength $swapped] flops swapped"
 global_connect
 
 # FIRST PLACEMENT
-# A quick placement gives the flop locations that order the chains.
-global_placement -skip_io -density 0.5
+# A quick placement gives the flop locations that order the chains, and the chains then hold each lane where
+# it put it. It sees the pins, as the real placement does. With the pins left to float, the chains held the
+# lanes in an arrangement that the real placement fought, and global route overflowed the channels.
+global_placement -density 0.5
 
 # DOMAINS
 # A flop belongs to the clock port that its clock pin reaches backwards through buffers, clock gates and

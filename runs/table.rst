@@ -49,3 +49,27 @@ layout tool reports, macros included.
      - 311
      - 0
      - 2,942,739
+   * - cts-2
+     - clock tree
+     - 0.24
+     - 0.00
+     - 0.10
+     - not routed
+     - not routed
+     - 2,935,772
+   * - route-2
+     - global route
+     - 0.80
+     - 0.00
+     - 0.00
+     - 10
+     - not routed
+     - 2,935,772
+   * - final-2
+     - final DEF and GDS
+     - 0.29
+     - 0.00
+     - 0.10
+     - 10
+     - 0
+     - 2,939,838

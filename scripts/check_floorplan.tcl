@@ -70,10 +70,25 @@ foreach inst $macros {
   set top_miss [expr {fmod([um [$box yMax]] - 0.8, 6.9)}]
   if {min(abs($top_miss), 6.9 - abs($top_miss)) > 0.3} { miss "$name top edge is off the 6.9 um grid" }
 }
+set gap [expr {round([dict get $target column_gap] * $dbu)}]
 foreach row {north middle south} {
   if {![dict exists $row_of $row]} { miss "the $row macro row is empty"; continue }
-  set east [tcl::mathfunc::max {*}[lmap inst [dict get $row_of $row] { [$inst getBBox] xMax }]]
-  if {$east != [$core xMax]} { miss "the $row row is not flush with the east core edge" }
+  set boxes [lsort -integer -index 0 [lmap inst [dict get $row_of $row] { list [[$inst getBBox] xMin] [[$inst getBBox] xMax] }]]
+  if {[lindex $boxes end 1] != [$core xMax]} { miss "the $row row is not flush with the east core edge" }
+  for {set column 1} {$column < [llength $boxes]} {incr column} {
+    set space [expr {[lindex $boxes $column 0] - [lindex $boxes $column-1 1]}]
+    if {abs($space - $gap) > 10} { miss "the $row row has a gap of [format %.1f [um $space]] um, not [dict get $target column_gap]" }
+  }
+  if {[lindex $boxes 0 0] - [$core xMin] < $gap} { miss "the $row row leaves a west strip narrower than a column gap" }
+}
+
+# Lanes 0 up to half stand in the north row, the rest in the south row, so the free slots are north-west.
+set lane_count 0
+foreach inst $macros { if {[regexp {u_lane} [$inst getName]]} { incr lane_count } }
+foreach inst $macros {
+  if {![regexp {u_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} continue
+  set wanted [expr {$lane < $lane_count / 2 ? "north" : "south"}]
+  if {[dict exists $row_of $wanted] && $inst ni [dict get $row_of $wanted]} { miss "[$inst getName] is not in the $wanted row" }
 }
 if {[dict exists $row_of middle] && [dict exists $row_of north] && [dict exists $row_of south]} {
   set middle [[lindex [dict get $row_of middle] 0] getBBox]
@@ -97,13 +112,13 @@ foreach inst $macros {
 }
 
 # PINS
-# Pins on the north and south edges must stay west of the macro row along that edge.
-set west_of_row(north) [$core xMax]
-set west_of_row(south) [$core xMax]
+# Pins on the north and south edges must face a strip, corner or column gap, never a macro along that edge.
+set facing(north) {}
+set facing(south) {}
 foreach inst $macros {
   set box [$inst getBBox]
-  if {[$box yMax] == [$core yMax]} { set west_of_row(north) [expr {min($west_of_row(north), [$box xMin])}] }
-  if {[$box yMin] == [$core yMin]} { set west_of_row(south) [expr {min($west_of_row(south), [$box xMin])}] }
+  if {[$box yMax] == [$core yMax]} { lappend facing(north) [list [$box xMin] [$box xMax]] }
+  if {[$box yMin] == [$core yMin]} { lappend facing(south) [list [$box xMin] [$box xMax]] }
 }
 set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
@@ -123,7 +138,11 @@ foreach bterm [$block getBTerms] {
       set found [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
                        [$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
       if {$found ne $side} { miss "$name is on the $found edge, not $side" }
-      if {$side in {north south} && [$box xMax] > $west_of_row($side)} { miss "$name stands over a macro row" }
+      if {$side in {north south}} {
+        foreach span $facing($side) {
+          if {[$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax]} { miss "$name stands over a macro" }
+        }
+      }
     }
   }
 }

@@ -1,7 +1,7 @@
 set pdk $::env(PDK_ROOT)/sky130A/libs.ref
 set flow_dir $::env(FLOW_DIR)
 set corner $::env(SIGNOFF_CORNER)
-set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8  ;# the constraints set sram to a cell of their own
 
 # TARGETS
 # Skew and insertion delay in ns; TARGETS="clock skew insertion ..." overrides them.
@@ -13,14 +13,32 @@ if {[info exists ::env(TARGETS)]} {
 # DESIGN AND CORNER
 read_lef $pdk/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $pdk/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-read_lef $flow_dir/views/$sram.lef
+read_lef $flow_dir/views/$sram_master.lef
 read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $flow_dir/views/${sram}_TT_1p8V_25C.lib
+read_liberty $flow_dir/views/${sram_master}_TT_1p8V_25C.lib
 read_def $::env(DEF)
 
 set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+
+# The timer sees the extracted wires only through a SPEF. Without them the tree reads over a nanosecond
+# early at ss, so the report stops where most nets are left without parasitics. An unrouted DEF writes no
+# SPEF at all, so the last one is removed first rather than read again.
+set spef $flow_dir/clock_report_$corner.spef
+file delete -force $spef
+write_spef $spef
+if {![file exists $spef]} {
+  puts "FAIL: no parasitics were extracted from $::env(DEF)"
+  exit 1
+}
+read_spef $spef
+sta::with_output_to_variable annotation { report_parasitic_annotation }
+set drivers [llength [get_nets *]]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0.1 * $drivers} {
+  puts "FAIL: parasitics missing on [expr {[info exists unannotated] ? $unannotated : {all}}] of $drivers nets"
+  exit 1
+}
 
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
@@ -58,7 +76,7 @@ foreach clock [dict keys $targets] {
   lassign [dict get $targets $clock] skew_limit insertion_limit
   set pins [all_registers -clock $clock -rise_clock $clock -clock_pins]
   foreach pin [get_pins -hierarchical */clk*] {
-    if {[get_property [$pin instance] ref_name] eq $sram} { lappend pins $pin }
+    if {[get_property [$pin instance] ref_name] eq $sram_master} { lappend pins $pin }
   }
   set arrivals {}
   foreach pin $pins {
