@@ -1,6 +1,8 @@
 # EQUIVALENCE OF THE PLACED NETLIST
 EQUIV_DIR ?= build/equiv
 EQUIV_WALL_S ?= 300
+# The placed database by default; EQUIV_DB names another, such as the final one.
+EQUIV_DB ?= $(FLOW_DIR)/placed.odb
 EQUIV_TOP = $(shell jq -r '.top' $(DESIGN))
 EQUIV_CLOCKS = $(shell jq -r '.clocks[].port' $(DESIGN))
 EQUIV_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -12,11 +14,11 @@ EQUIV_HELD := scan_en test_mode
 EQUIV_SCAN_OUT := scan_out
 
 .PHONY: equiv
-equiv: $(FLOW_DIR)/placed.odb
+equiv: $(EQUIV_DB)
 	rm -rf $(EQUIV_DIR)/run
 	mkdir -p $(EQUIV_DIR)/run/in
 
-	NETLIST=$(EQUIV_DIR)/placed.v $(PNR_RUN) $(EQUIV_DIR)/write_netlist.log flow/write_netlist.tcl > /dev/null
+	DB=$(EQUIV_DB) NETLIST=$(EQUIV_DIR)/placed.v $(PNR_RUN) $(EQUIV_DIR)/write_netlist.log flow/write_netlist.tcl > /dev/null
 
 	$(SYNTH) ref --top $(EQUIV_TOP) --lib $(EQUIV_CELL_LIB) --lib $(EQUIV_SRAM_LIB) \
 	  --remove-port $(EQUIV_SCAN_OUT) --threads $(NUM_THREADS) --findings $(EQUIV_DIR)/ref_findings.txt \
