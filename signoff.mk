@@ -1,0 +1,18 @@
+# SIGN-OFF
+# Rebuilds the level from its RTL to GDS, the picture and the hand-off views, runs the whole sign-off and
+# then the project's own checks. Every step runs; the target fails if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) final picture views
+	status=0; \
+	signoff run signoff/barrow_acq.toml -j $(NUM_THREADS) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# README PICTURE
+# A small picture of the final layout for the README, committed with the run that made it.
+.PHONY: doc-picture
+doc-picture: $(FINAL).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen WIDTH=600 DEF=$(FINAL).def PNG=doc/layout.png openroad -exit -no_splash \
+	  -threads $(NUM_THREADS) flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/doc_picture.log; exit 1)
