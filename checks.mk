@@ -65,3 +65,31 @@ check-scan: $(SCAN_NETLIST)
 	@$(call SIM_RUN,$(CHECKS_DIR)/scan/files.f,scan_tb) $$(cat $(CHECKS_DIR)/scan/chains.txt) \
 	  > $(CHECKS_DIR)/scan/sim.log 2>&1; \
 	$(call verdict,check-scan,$(CHECKS_DIR)/scan/sim.log)
+
+# TRANSFER PAIR
+# The transfer sender and receiver under random clock ratios, clock stops and resets on either side, over
+# four seeds; every word must arrive whole, once and in order, and none may be acknowledged untaken.
+XFER_SEEDS ?= 1 2 3 4
+XFER_ROUNDS ?= 400
+.PHONY: check-xfer
+checks: check-xfer
+check-xfer:
+	$(call need_simulator,check-xfer)
+	@mkdir -p $(CHECKS_DIR)/xfer
+	@printf '%s\n' rtl/acq_sync.sv rtl/acq_rst_sync.sv rtl/acq_xfer_tx.sv rtl/acq_xfer_rx.sv tests/xfer/xfer_tb.sv \
+	  > $(CHECKS_DIR)/xfer/files.f
+	@for seed in $(XFER_SEEDS); do \
+	  ( $(call SIM_RUN,$(CHECKS_DIR)/xfer/files.f,xfer_tb) +seed=$$seed +rounds=$(XFER_ROUNDS) \
+	    > $(CHECKS_DIR)/xfer/seed$$seed.log 2>&1; echo $$? > $(CHECKS_DIR)/xfer/seed$$seed.status ) & \
+	done; wait; \
+	failed=0; \
+	for seed in $(XFER_SEEDS); do \
+	  status=$$(cat $(CHECKS_DIR)/xfer/seed$$seed.status); \
+	  last=$$(grep -E '^XFER (PASS|FAIL)' $(CHECKS_DIR)/xfer/seed$$seed.log | tail -1); \
+	  if [ "$$status" != 0 ] || [ "$$last" != "XFER PASS" ]; then \
+	    failed=1; echo "seed $$seed: exit $$status, $${last:-no verdict}"; \
+	    grep -m 3 '^ERROR' $(CHECKS_DIR)/xfer/seed$$seed.log; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check-xfer: PASS (seeds $(XFER_SEEDS), $(XFER_ROUNDS) random rounds each)"; \
+	else echo "check-xfer: FAIL"; exit 1; fi

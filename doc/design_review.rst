@@ -147,4 +147,4 @@ R1 to R13 come from the first review and S1 to S6 from the second.
      - A link level that the sender drops at reset and the receiver echoes.
        The sender loads data only once the echo is high and the acknowledge
        low.
-     - bench run ``stopped_partner``; unit test of the transfer pair
+     - bench run ``stopped_partner``; transfer-pair check ``check-xfer``

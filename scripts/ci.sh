@@ -46,6 +46,7 @@ step xprop make check-xprop
 step wake make check-wake
 step reset-arcs make check-reset-arcs
 step scan make check-scan
+step xfer make check-xfer
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -437,3 +437,8 @@ build = "make build/checks/scan/placed.v && python3 tests/faults/cut_scan_enable
 command = "make check-scan"
 says = "check-scan: FAIL"
 needs = ["build/flow/placed.odb"]
+
+[[fault]]
+patch = "tests/faults/xfer_unarmed.patch"
+command = "make check-xfer"
+says = "check-xfer: FAIL"
