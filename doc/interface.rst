@@ -482,7 +482,7 @@ are 32 bits wide at word addresses.
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0x0000_000C
+     - 0, with [3:2] set while a partner is in reset
      - [0] start pending, [1] run busy, [2] core in reset, [3] sleep in
        reset, [6:4] run tag, [11:7] current capture k, [12] trim valid
    * - 0x010
