@@ -8,8 +8,9 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_REF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN))
 CONSTRAINTS := $(wildcard constraints/*)
+CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 VIEWS := $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C_fast.lib \
-  $(FLOW_DIR)/views/$(SRAM).lef
+  $(FLOW_DIR)/views/$(SRAM).lef $(FLOW_DIR)/views/sky130_fd_sc_hd.lef
 FINAL := $(FLOW_DIR)/final/barrow_acq
 
 # The SDC derates the SRAM by corner, and the flow times the slow one.
@@ -41,7 +42,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW_DIR)/views.sum: Makefile $(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_REF)/lef/$(SRAM).lef FORCE
+$(FLOW_DIR)/views.sum: Makefile $(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_REF)/lef/$(SRAM).lef $(CELL_LEF) FORCE
 	$(stamp)
 $(FLOW_DIR)/synth.sum: $(DESIGN) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(FLOW_DIR)/views.sum FORCE
 	$(stamp)
@@ -51,20 +52,22 @@ $(FLOW_DIR)/scan.sum: $(FLOW_DIR)/floorplan.odb flow/libraries.tcl flow/scan.tcl
 	$(stamp)
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/scan.odb flow/libraries.tcl flow/place.tcl flow/density.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/libraries.tcl flow/cts.tcl flow/clock_spread.tcl $(CONSTRAINTS) FORCE
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/libraries.tcl flow/cts.tcl flow/clock_spread.tcl flow/test_clock.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/libraries.tcl flow/route.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/routed.odb flow/libraries.tcl flow/eco.tcl $(CONSTRAINTS) FORCE
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/routed.odb flow/libraries.tcl flow/eco.tcl flow/test_clock.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/stream.sum: $(FINAL).def flow/stream.py $(FLOW_DIR)/views.sum FORCE
+$(FLOW_DIR)/stream.sum: $(FINAL).def $(FLOW_DIR)/final/antenna.rpt flow/stream.py $(FLOW_DIR)/views.sum FORCE
 	$(stamp)
 $(FLOW_DIR)/views_out.sum: $(FINAL).odb $(FINAL).gds flow/libraries.tcl flow/views.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 
-# SRAM VIEWS
+# RUN-TIME VIEWS
 # Run-time copies: the Liberty without its 0.04 ns pin limit (set to 0.25 ns), the LEF with an antenna
-# gate area on every input pin, so that the flow protects the nets into the SRAMs.
+# gate area on every input pin, so that the flow protects the nets into the SRAMs. The kit's cell LEF gives
+# the antenna diode a gate area too, which sign-off's copy of the cells does not: a diode then seemed to
+# dilute a net's ratio where sign-off found it still over, so the copy takes that area off.
 $(VIEWS) &: $(FLOW_DIR)/views.sum
 	@mkdir -p $(FLOW_DIR)/views
 	sed 's/max_transition *: *0.04 *;/max_transition : 0.25 ;/' $(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib \
@@ -73,6 +76,8 @@ $(VIEWS) &: $(FLOW_DIR)/views.sum
 	  > $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C_fast.lib
 	awk '/DIRECTION INPUT/ { print; print "      ANTENNAGATEAREA 0.06 ;"; next } { print }' \
 	  $(SRAM_REF)/lef/$(SRAM).lef > $(FLOW_DIR)/views/$(SRAM).lef
+	awk '/^MACRO sky130_fd_sc_hd__diode_2$$/ { diode = 1 } /^END sky130_fd_sc_hd__diode_2/ { diode = 0 } \
+	  diode && /ANTENNAGATEAREA/ { next } { print }' $(CELL_LEF) > $(FLOW_DIR)/views/sky130_fd_sc_hd.lef
 
 # STAGES
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sum $(VIEWS)
@@ -98,6 +103,12 @@ $(FLOW_DIR)/groute.odb $(FLOW_DIR)/routed.odb &: $(FLOW_DIR)/route.sum
 $(FINAL).odb $(FINAL).def &: $(FLOW_DIR)/eco.sum
 	@mkdir -p $(FLOW_DIR)/final
 	$(PNR_RUN) $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
+
+# ANTENNA CHECK
+# The open tool checks the antenna rules on the final DEF as sign-off does, and the stream waits for a clean result.
+$(FLOW_DIR)/final/antenna.rpt: $(FINAL).def flow/antenna.tcl
+	DEF=$(FINAL).def REPORT=$@ openroad -exit -no_splash -threads $(NUM_THREADS) flow/antenna.tcl \
+	  > $(FLOW_DIR)/antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/antenna.log; exit 1)
 
 # STREAM
 # A run-time copy of the platform's layer table sits beside the DEF, with its LEF paths counted from there
@@ -178,3 +189,4 @@ clean:
 
 include checks.mk
 include tools/equiv.mk
+include signoff.mk

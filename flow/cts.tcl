@@ -70,17 +70,22 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 repair_clock_tree
 detailed_placement
 
-# Port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
+# Port budgets count from the mean clock arrival, which exists only now, so the constraints are read again,
+# and the shift mode with them.
 set ::clock_tree_built 1
-read_scenes
+read_scenes {func shift}
 estimate_parasitics -placement
-report_clock_latency -scenes slow > $flow_dir/cts_latency.rpt
-report_clock_latency -scenes fast >> $flow_dir/cts_latency.rpt
+
+# TEST CLOCK
+source flow/test_clock.tcl
+set balance [balance_test_clock]
+estimate_parasitics -placement
 
 # REPAIR
-# Setup is repaired at the slow scene and hold at the fast one, with 0.1 ns of hold kept in hand for the
-# difference between these estimates and extracted wires.
-repair_design
+# Setup and hold are repaired in all four scenes, with 0.1 ns of hold kept in hand for the difference between
+# these estimates and extracted wires. The functional scenes bind setup, and the shift scenes add the hold of
+# the scan paths, which the functional constraints never time.
+repair_design -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -92,8 +97,15 @@ report_clock_latency -scenes slow > $flow_dir/cts_latency.rpt
 report_clock_latency -scenes fast >> $flow_dir/cts_latency.rpt
 report_clock_skew -scenes slow > $flow_dir/cts_skew.rpt
 report_clock_skew -scenes fast >> $flow_dir/cts_skew.rpt
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $flow_dir/cts_endpoints.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $flow_dir/cts_endpoints.rpt
+set endpoints [open $flow_dir/cts_endpoints.rpt w]
+foreach scene {slow fast shift_slow shift_fast} {
+  foreach delay {max min} {
+    sta::with_output_to_variable text \
+      [list report_checks -path_delay $delay -scenes $scene -group_path_count 5 -format end]
+    puts $endpoints "$scene $delay\n$text"
+  }
+}
+close $endpoints
 report_worst_slack -max > $flow_dir/cts_slack.rpt
 report_tns -max >> $flow_dir/cts_slack.rpt
 report_worst_slack -min >> $flow_dir/cts_slack.rpt
@@ -101,6 +113,9 @@ report_tns -min >> $flow_dir/cts_slack.rpt
 report_design_area >> $flow_dir/cts_slack.rpt
 source flow/clock_spread.tcl
 report_clock_spread {slow fast} $flow_dir/cts_clock.rpt
+set report [open $flow_dir/cts_clock.rpt a]
+puts $report [join $balance \n]
+close $report
 
 write_db $flow_dir/cts.odb
 write_def $flow_dir/cts.def

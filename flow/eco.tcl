@@ -2,32 +2,43 @@ source flow/libraries.tcl
 read_fast_libraries
 read_db $flow_dir/routed.odb
 set ::clock_tree_built 1
-read_scenes
+read_scenes {func shift}
 
 set_routing_layers -signal met1-met4 -clock met1-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # EXTRACTION
 # Each scene reads its own extraction: the kit's maximum rules at the slow corner, the minimum ones at the
-# fast corner.
+# fast corner. The shift scenes share them.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 proc extract_scenes {stem} {
   global rules flow_dir
-  foreach {scene corner} {slow max fast min} {
+  foreach {role corner} {slow max fast min} {
     extract_parasitics -ext_model_file $rules.$corner.calibre
-    write_spef $flow_dir/$stem.$scene.spef
+    write_spef $flow_dir/$stem.$role.spef
   }
-  foreach scene {slow fast} { read_spef -corner $scene $flow_dir/$stem.$scene.spef }
+  foreach {scene role} {slow slow fast fast shift_slow slow shift_fast fast} {
+    read_spef -corner $scene $flow_dir/$stem.$role.spef
+  }
 }
 proc report_stage {stem} {
   global flow_dir
-  report_worst_slack -max > $flow_dir/$stem.rpt
+  set report [open $flow_dir/$stem.rpt w]
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach delay {max min} {
+      sta::with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -format end]
+      set slacks [lmap {line slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] { set slack }]
+      puts $report [format "%-10s %-4s worst slack %.3f ns" $scene $delay [tcl::mathfunc::min {*}$slacks]]
+    }
+  }
+  close $report
   report_tns -max >> $flow_dir/$stem.rpt
-  report_worst_slack -min >> $flow_dir/$stem.rpt
   report_tns -min >> $flow_dir/$stem.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_dir/$stem.rpt
-  report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $flow_dir/$stem.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $flow_dir/$stem.rpt
+  foreach scene {slow fast shift_slow shift_fast} {
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format end >> $flow_dir/$stem.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -format end >> $flow_dir/$stem.rpt
+  }
 }
 extract_scenes eco_before
 report_stage eco_before
@@ -41,7 +52,9 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing $inst }
 }
 global_route -start_incremental
-repair_design
+source flow/test_clock.tcl
+set balance [balance_test_clock]
+repair_design -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 foreach inst $standing { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
@@ -49,14 +62,24 @@ detailed_placement
 foreach inst $standing { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64
+
+# ANTENNAS
+# Sign-off checks the antenna rules on the final wires, which rerouted long nets can break again after the
+# check of the route stage. Each round repairs and routes again until the check is clean.
+set round 0
+while {[set antennas [check_antennas -report_file $flow_dir/eco_antenna.rpt]] > 0} {
+  if {[incr round] > 3} { error "$antennas nets still break the antenna rules after three rounds of repair" }
+  puts "eco: $antennas nets break the antenna rules, repair round $round"
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64
+}
 
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_*}
 global_connect
 check_placement -verbose
-check_antennas -report_file $flow_dir/eco_antenna.rpt
+set antennas [check_antennas -report_file $flow_dir/eco_antenna.rpt]
+if {$antennas > 0} { error "$antennas nets break the antenna rules after fill" }
 
 # The database and DEF are written before the last extraction, which drops the router's patches.
 write_db $flow_dir/final/barrow_acq.odb
@@ -67,3 +90,6 @@ report_stage eco_after
 report_clock_latency -scenes slow > $flow_dir/eco_latency.rpt
 report_clock_latency -scenes fast >> $flow_dir/eco_latency.rpt
 report_design_area >> $flow_dir/eco_after.rpt
+set report [open $flow_dir/eco_after.rpt a]
+puts $report [join $balance \n]
+close $report

@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 
 read_lef $pdk/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $pdk/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $flow_dir/views/sky130_fd_sc_hd.lef
 read_lef $flow_dir/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_verilog $flow_dir/synth.v
 link_design barrow_acq

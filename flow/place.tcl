@@ -85,9 +85,22 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 global_placement -timing_driven -density 0.55 -skip_routability
 
+# PORT BUFFERS
+# buffer_ports leaves out the inputs that the functional constraints hold by case analysis, so the test
+# controls, the scan inputs and the scan clock get a buffer each by hand.
+buffer_ports
+foreach port [get_ports {test_mode scan_en scan_in* clk_scan}] {
+  set name [get_name $port]
+  set cell [expr {$name eq "clk_scan" ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__buf_4"}]
+  set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $cell \
+                -buffer_name [regsub -all {\W} "port_$name" _] -net_name [regsub -all {\W} "port_$name" _]]
+  set_dont_touch $buffer
+}
+
 # REPAIR
+# Nets of ports under case analysis keep all their loads unless asked, which left scan_en without a tree.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/place_electrical.rpt
 
 # DETAILED PLACEMENT

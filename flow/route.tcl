@@ -2,7 +2,7 @@ source flow/libraries.tcl
 read_fast_libraries
 read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
-read_scenes
+read_scenes {func shift}
 
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met3 met4}

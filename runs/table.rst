@@ -73,3 +73,27 @@ layout tool reports, macros included.
      - 10
      - 0
      - 2,939,838
+   * - cts-3
+     - clock tree
+     - 0.24
+     - 0.00
+     - 0.10
+     - not routed
+     - not routed
+     - 2,938,118
+   * - route-3
+     - global route
+     - 0.82
+     - 0.00
+     - -0.00
+     - 8
+     - not routed
+     - 2,938,118
+   * - final-3
+     - final DEF and GDS
+     - 0.24
+     - 0.00
+     - 0.11
+     - 8
+     - 0
+     - 2,943,986
