@@ -18,62 +18,64 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 
 ## Status
 
-Figures come from the whole sign-off run signoff-2 on the layout of commit
-e5be992 (records in `runs/`), unless a row names another run. The block is
-**not signed off**: the last whole run ended in SIGNOFF FAIL, and every open
-item stands in `signoff/pending`.
+Figures come from the whole sign-off run signoff-4 on the layout that the
+flow built from commit 9c33cab in a clean checkout (run final-3 in `runs/`),
+unless a row names another source. The block is **not signed off**: the
+project's own clock report misses the core clock's insertion target at ss,
+and the open items below stand in `signoff/pending`.
 
 | Target | Measured | Source | State |
 | --- | --- | --- | --- |
-| 75 MHz core clock, setup at ss in every mode | +0.38 ns worst setup slack | signoff-2 | met |
-| hold in every mode at ss and ff | func met; shift -2.37 ns at ss on crossing paths | signoff-2 | open |
-| recovery and removal on every reset, all modes, ss and ff | met | signoff-2, `make check-reset-arcs` | met |
+| 75 MHz core clock, setup at ss in every mode | +0.36 ns (func), +9.2 ns (shift) | signoff-4 slack | met |
+| hold in every mode at ss, tt and ff | +0.09 ns worst (ff) | signoff-4 slack | met |
+| recovery and removal on every reset, all modes, ss and ff | met, worst removal +0.50 ns | signoff-4 slack | met |
 | no multicycle or false path on reset arcs after the synchronizers | 827 pins checked, none excepted | `make check-reset-arcs` | met |
-| setup uncertainty 3% of each period, hold 50 ps | as required | signoff-2 sdc | met |
-| `clk_core` skew 0.6 ns, insertion 3.5 ns | 0.553 / 5.301 ns at ss; 0.426 / 2.961 at tt; 0.281 / 1.943 at ff | final-2 clock report | insertion open at ss |
-| `clk_apb` 0.8 / 4.0 ns | 0.015 / 1.384 ns at ss | final-2 clock report | met |
-| `clk_sleep` 0.8 / 4.0 ns | 0.030 / 2.365 ns at ss | final-2 clock report | met |
+| setup uncertainty 3% of each period, hold 50 ps | as required | signoff-4 sdc | met |
+| `clk_core` skew 0.6 ns, insertion 3.5 ns | 0.577 / 5.218 ns at ss; 0.405 / 2.961 at tt; 0.258 / 1.938 at ff | `make clock-report`, final-3 | insertion open at ss |
+| `clk_apb` 0.8 / 4.0 ns | 0.013 / 1.385 ns at ss | `make clock-report`, final-3 | met |
+| `clk_sleep` 0.8 / 4.0 ns | 0.025 / 2.352 ns at ss | `make clock-report`, final-3 | met |
+| port registers near the mean clock arrival | met in every mode (scan clock 0.22 ns at ss) | signoff-4 clocks | met |
 | wake request to first accepted sample, at most 6 core cycles | 4 cycles at 10 sleep-clock phases | `make check-wake` | met |
 | 20 stops and restarts of core and APB clocks, bit-exact | bit-exact | bench run `stops` | met |
-| minimum pulse width at every gated clock | met | signoff-2 slack | met |
+| minimum pulse width at every gated clock | met | signoff-4 slack | met |
 | capture to peak, at most 5,999 core cycles | 5,199 | bench, `FIGURE capture_cycles` | met |
-| static IR drop 2% per rail, 4 mW per SRAM | 0.19% | power and ir, edge-fed (after signoff-2) | met |
-| 3:2 outline at 45% starting utilization | ratio 1.495, 43.8% | floorplan of final-2 | utilization open |
-| about 37,000 cells | 36,055 | signoff-2 size | met |
-| nine SRAM macros | eight (`LANES` = 5 by the sizing rule) | `runs/sizing.rst` | see below |
-| signals on met1 to met4, power on met4 and met5 | as required | signoff-2 routing | met |
-| DRC and LVS | clean | signoff-2 | met |
-| port budgets, drivers and loads | as required | signoff-2 sdc | met |
-| coverage 90% of lines and branches | 99.0% lines, 98.9% branches | signoff-2 | met |
-| mutants 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff-2 | met |
+| static IR drop 2% per rail, 4 mW per SRAM | 0.19%, fed at the met5 stripe ends | signoff-4 ir | met |
+| 3:2 outline at 45% starting utilization | ratio 1.495, 43.8% | floorplan of final-3 | utilization open |
+| about 37,000 cells | 36,055 | signoff-4 size | met |
+| nine SRAM macros | eight (`LANES` = 5 by the sizing rule) | `runs/sizing.rst` | open |
+| signals on met1 to met4, power on met4 and met5 | as required | signoff-4 routing | met |
+| no global-route overflow before detailed routing | 8 edges one track over | run route-3 | open |
+| DRC, LVS, antennas | clean | signoff-4 | met |
+| slew, capacitance, fanout, port buffers | clean | signoff-4 electrical | met |
+| port budgets, drivers and loads | as required | signoff-4 sdc | met |
+| coverage 90% of lines and branches | 99.0% lines, 98.9% branches | signoff-4 coverage | met |
+| mutants 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff-4 mutants | met |
+
+Every check of signoff-4 that had finished when this README was written
+passed (lock to mutants, 28 groups); its RTL comparison and its last groups
+were still running, and `runs/signoff-4.rst` gives the verdict.
 
 Open items, each in `signoff/pending`:
 
-- Shift mode: hold on the paths between the domains' synchronizers and on
-  `apb_prdata`, and the scan clock's port skew (2.98 ns against 1.2 ns at
-  ss). All three domains run on `clk_scan` there, through trees of very
-  different insertion delay.
-- `scan_en` has no adequate buffer tree (slew 1.09 ns against 0.75 ns at ss),
-  no port has a buffer, and six `scan_in` nets break the antenna rule on the
-  routed wires.
-- `clk_core` insertion delay at ss, 5.3 ns against 3.5 ns, after two
-  attempts; the history registers sit eleven stages of about 0.4 ns from the
-  port.
-- Global route leaves 10 edges over capacity, and the layout was routed past
-  them.
+- `clk_core` insertion delay at ss, 5.2 ns against 3.5 ns, after three
+  attempts; the history registers sit eleven stages of 0.4 to 0.6 ns from the
+  port. It meets at tt and ff.
+- Global route leaves 8 edges one track over capacity, and the layout is
+  routed past them (`ROUTE_OVERFLOW_ALLOWED=10`); detailed routing is clean.
 - Starting utilization is 43.8% against 45%: the formula's outline
-  overflowed at global route, and the flow grew it by one row step (0.9%).
-- The locked planned size of 74,000 cells is twice the requirements' 37,000.
+  overflowed at global route, and the flow grows it by one row step (0.9%).
 - The sizing rule gave five lanes and so eight macros, where the
   requirements name nine; the design review's R4 kept that rule.
+- The locked planned size of 74,000 cells is twice the requirements' 37,000.
 
 There is no hierarchy, so no flat timing across levels is needed. SRAM
 timing rests on the typical-only view, derated at each corner, and is an
-estimate.
+estimate. The equivalence checker proves both the placed and the routed
+netlist equal to the RTL in functional mode; scan shift is covered by
+`make check-scan` instead.
 
 RTL freeze: the RTL of commit 9b0dbe4 is frozen. Later RTL changes need a
 reason from a report, a review or a failing test.
-
 
 ## Documents
 
@@ -96,7 +98,7 @@ names (with their versions in `tools/README.rst`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs |
+| `make ci` | the test command that CI runs (about 10 minutes) |
 | `make` | synthesis through placement into `build/flow` |
 | `make final picture views` | routing, GDS, the layout picture and the hand-off views |
 | `make signoff` | the whole flow from a clean checkout, the whole sign-off and the project's own checks |
