@@ -21,8 +21,9 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 Figures come from the whole sign-off run signoff-4 on the layout that the
 flow built from commit 9c33cab in a clean checkout (run final-3 in `runs/`),
 unless a row names another source. The block is **not signed off**: the
-project's own clock report misses the core clock's insertion target at ss,
-and the open items below stand in `signoff/pending`.
+sign-off command passes, but the project's own clock report misses the core
+clock's insertion target at ss, and the open items below stand in
+`signoff/pending`.
 
 | Target | Measured | Source | State |
 | --- | --- | --- | --- |
@@ -51,9 +52,11 @@ and the open items below stand in `signoff/pending`.
 | coverage 90% of lines and branches | 99.0% lines, 98.9% branches | signoff-4 coverage | met |
 | mutants 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff-4 mutants | met |
 
-Every check of signoff-4 that had finished when this README was written
-passed (lock to mutants, 28 groups); its RTL comparison and its last groups
-were still running, and `runs/signoff-4.rst` gives the verdict.
+The sign-off command itself ended signoff-4 with `SIGNOFF PASS` (30
+checks passed; frozen, rebuilt, levels and record not applicable), and its
+figures are recorded in `runs/signoff.csv`. The block is still not signed
+off, because the project's clock report fails on the core clock's insertion
+delay and global route is not free of overflow.
 
 Open items, each in `signoff/pending`:
 
