@@ -63,3 +63,7 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_capture_cycles"
 max = 5999
+
+[[goal]]
+figure = "die_area_um2"
+max = 3460000
