@@ -1,10 +1,14 @@
 include = "signoff/barrow_acq.limits.toml"
 design = "design.json"
 
+# A run on another build folder: -D flow=build/NAME
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final/barrow_acq.def"
-gds = "build/flow/final/barrow_acq.gds"
+synth = "$flow/synth.v"
+def = "$flow/final/barrow_acq.def"
+gds = "$flow/final/barrow_acq.gds"
 
 # MODES
 
@@ -436,7 +440,7 @@ name = "scan_enable_cut"
 build = "make build/checks/scan/placed.v && python3 tests/faults/cut_scan_enable.py build/checks/scan/placed.v build/checks/scan/placed.v"
 command = "make check-scan"
 says = "check-scan: FAIL"
-needs = ["build/flow/placed.odb"]
+needs = ["$flow/placed.odb"]
 
 [[fault]]
 patch = "tests/faults/xfer_unarmed.patch"
