@@ -147,7 +147,14 @@ $(FLOW_DIR)/views_out/done: $(FLOW_DIR)/views_out.sum
 	  $(foreach c,$(CORNERS),barrow_acq_$(c).lib barrow_acq_$(c).spef) $(foreach m,$(MODES),barrow_acq_$(m).sdc); do \
 	  test -s $$file || { echo "views: $$file is missing"; exit 1; }; \
 	done
+	for mode in $(MODES); do \
+	  ! grep -v '^[[:space:]]*#' $(FLOW_DIR)/views_out/barrow_acq_$$mode.sdc | grep -n -E $(SDC_FOREIGN) \
+	    || { echo "views: barrow_acq_$$mode.sdc reads or names a file of the build machine"; exit 1; }; \
+	done
 	touch $@
+
+# A mode's SDC must stand alone at the top: no command that reads a file, and no path of this machine.
+SDC_FOREIGN := '(^|[[;[:space:]])(source|read_[a-z_]+|open|exec|load|package|file)[[:space:]]|/opt/|/home/|/tmp/|/var/|/work/|PDK_ROOT|FLOW_DIR|::env|build/'
 
 # CLOCK REPORT
 # Skew and insertion delay of each functional clock at each corner, on the final layout; TARGETS may override
@@ -190,3 +197,4 @@ clean:
 include checks.mk
 include tools/equiv.mk
 include signoff.mk
+include handoff.mk

@@ -4,9 +4,11 @@ Integration notes
 Barrow-ACQ is delivered as one flat hard block, ``barrow_acq``, with its GDS,
 an abstract LEF, Liberty views at ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95, the routed netlist, SPEF for each corner and the constraints of
-its three modes. ``make views`` writes them from the routed database. The
-interface specification gives every port, register and reset rule, and the
-plan gives the floorplan and clocking.
+its three modes. ``make views`` writes them from the routed database into
+``views_out`` of the build folder, and ``make handoff-reports`` adds the reset
+and clock-stop reports under ``views_out/reports``. The interface
+specification gives every port, register and reset rule, and the plan gives
+the floorplan and clocking.
 
 Supplies
 --------
@@ -17,9 +19,10 @@ core, which are the block's supply pins. Signals use met1 to met4 only, so the
 top can route met5 over the block's edge but no signal layer across it.
 
 The static drop inside the block is held to 2% of the supply, with 4 mW for
-each active SRAM. In a hierarchy the drops of the levels add, so the chip's
-budget for this block must leave room for the drop from the pads to the
-block's pins.
+each active SRAM. The sign-off run signoff-4 measured 0.19% with the grid fed
+at the ends of its met5 stripes, so the block uses about a tenth of its
+budget. In a hierarchy the drops of the levels add, so the chip's budget for
+this block must leave room for the drop from the pads to the block's pins.
 
 Clocks and resets
 -----------------
@@ -29,13 +32,67 @@ Clocks and resets
   it sleeps, and the source may also stop it at any time. ``clk_apb`` may stop
   whenever the host likes. ``clk_sleep`` must never stop.
 * ``clk_scan`` is used only with ``test_mode`` high.
-* Each reset is asserted asynchronously and released inside the block. The
-  minimum lengths are three ``clk_sleep`` periods for ``rst_core_n`` and
-  ``rst_apb_n`` and three ``clk_apb`` periods for ``rst_sleep_n``.
+* Each reset is asserted asynchronously and released inside the block by a
+  two-stage synchronizer on its own clock. A reset must be held low for at
+  least the length below (interface specification, Resets), so that every
+  running partner's synchronizers see the link, request and acknowledge low.
 * The port budgets count from the mean clock arrival at the block's
   registers, so the top must give the block's clock pins their share of the
-  top's insertion delay. The block's own insertion delay is in the clock
-  report of each run.
+  top's insertion delay (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - At the slowest clock
+   * - ``rst_core_n``
+     - 3 ``clk_sleep`` periods
+     - 91.6 us
+   * - ``rst_apb_n``
+     - 3 ``clk_sleep`` periods
+     - 91.6 us
+   * - ``rst_sleep_n``
+     - 3 ``clk_apb`` periods
+     - 120 ns
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The top balances its tree against the block's insertion delay, the latest
+arrival of the rising edge over every register and SRAM clock pin of the
+clock. ``make clock-report`` prints it twice: with the 5% late derate that the
+constraints put on cells and wires, which is the figure the targets are
+judged on, and nominal, without that derate. A top that applies its own
+derate should balance on the nominal figure.
+
+The figures below come from the layout of commit 9c33cab (run final-3),
+measured with the clock report as it now stands. They will be replaced
+by the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60, derated / nominal (ns)
+     - tt_025C_1v80, derated / nominal (ns)
+     - ff_n40C_1v95, derated / nominal (ns)
+   * - ``clk_core``
+     - 5.218 / 4.969
+     - 2.961 / 2.820
+     - 1.938 / 1.846
+   * - ``clk_apb``
+     - 1.385 / 1.319
+     - 0.779 / 0.742
+     - 0.530 / 0.505
+   * - ``clk_sleep``
+     - 2.352 / 2.240
+     - 1.330 / 1.267
+     - 0.879 / 0.838
+
+``clk_scan`` reaches the three domains through the test muxes and delay
+cells that match the core's arrival. It is timed in the ``shift`` mode only,
+and the clock report does not measure it.
 
 Ports and timing
 ----------------
@@ -60,3 +117,139 @@ The constraints come in three modes, which the top merges into its own:
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 5 hold the core domain's flops, chain 6 the APB domain's and chain 7 the
 sleep domain's.
+
+Views
+-----
+
+``make views`` runs the layout tool once for each corner and once for each
+mode on the final database, and then checks that every file below exists and
+is not empty. Each corner's Liberty and SPEF come from a session of their
+own, because with several corners loaded the fast view took the slow
+clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+     - Checked
+     - Not checked
+   * - layout
+     - ``barrow_acq.gds``
+     - a copy of the final stream, with the cells and SRAMs merged from
+       their GDS
+     - DRC, LVS and antennas by sign-off on the layout of the run
+     - the copy itself, beyond its size
+   * - abstract
+     - ``barrow_acq.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in the slow session
+     - not empty. It carries antenna gate, diffusion and metal areas on
+       the pins.
+     - pins and antenna areas against the GDS
+   * - netlist
+     - ``barrow_acq.v``
+     - ``write_verilog`` in the slow session
+     - the reset-arc check reads it (829 asynchronous pins)
+     - equivalence with the RTL on this file. It holds the tap and fill
+       cells, which have no timing view.
+   * - timing models
+     - ``barrow_acq_CORNER.lib``
+     - ``write_timing_model`` in the ``func`` mode, from a copy of the
+       constraints without ``set_driving_cell``
+     - ``make views-compare`` against the full layout (below)
+     - the ``sleep`` and ``shift`` modes
+   * - parasitics
+     - ``barrow_acq_CORNER.spef``
+     - the kit's extraction rules, maximum at ss, nominal at tt and minimum
+       at ff
+     - a session stops if more than a tenth of the drivers are left
+       unannotated
+     - agreement with sign-off's own extraction
+   * - constraints
+     - ``barrow_acq_MODE.sdc``
+     - ``write_sdc`` after the mode's constraints are read at ss
+     - they stand alone. ``make views`` fails if one holds a command that
+       reads a file or a path of the build machine.
+     - reading them back on the Liberty models at the top
+
+The mode SDCs are the block's constraints as the timer holds them on the
+routed layout. They differ from the committed constraints in three ways that
+matter at the top:
+
+* The port delays count from a register clock pin inside the block
+  (``-reference_pin``), so they need the netlist and SPEF, not the Liberty
+  model.
+* They carry the SRAM derate of the slow corner (1.95 late, 0.90 early).
+  At tt the constraints use 1.10 and 0.90, and at ff 1.10 and 0.64.
+* Every comment and reason of the committed constraints is gone.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+``make views-compare`` times each corner's model in a wrapper and the full
+layout with its SPEF on the same plain constraints: every data port at a delay
+of 0 against each functional clock, the clocks asynchronous, 10 fF on every
+output and no driving cell. It prints the difference at each port and the
+largest of each kind, and fails if a figure is missing on either side.
+
+On the layout in ``build/handoff`` (run handoff-1) the input setup and hold
+of the models match the layout within 2 ps at every corner. The models do not
+carry the spread of the 5% on-chip variation derate on the clock-to-output
+arcs and the clock-tree arcs, whose early and late values lie within about
+10 ps of each other. The late clock-to-output is therefore up to 0.35 ns
+short at ss (0.19 ns at tt, 0.12 ns at ff), and the early one as much too
+long, so a top that times hold at its inputs from the model must add that
+margin or use the netlist and SPEF.
+
+The models also leave out:
+
+* the ``sleep`` and ``shift`` modes, and so the scan ports and ``test_mode``,
+* the maximum-delay bounds on the crossings and ``scan_out``, which the
+  timing-model writer drops (it warns of exceptions with ``-to``),
+* removal at the reset ports, which the constraints exclude from hold,
+* any path that starts and ends inside the block.
+
+Hand-off reports
+----------------
+
+``make handoff-reports`` writes two reports for each mode at ss_100C_1v60 and
+at ff_n40C_1v95, from one session each with that corner's extraction. Slacks
+are in ns with the mode's derates. A check then reads all twelve and fails if
+one is missing, a section or its row count is missing, a figure cannot be
+read or a slack is negative. ``make handoff-reports-bad`` shows that check
+refusing a pair of damaged reports.
+
+``resets_MODE_CORNER.rpt`` holds:
+
+* ``RESET ARCS``, every recovery and removal arc counted by reset, path and
+  start point, with the worst slack of each. The path is ``synchronizer``
+  from a synchronizer's output in ``func`` and ``sleep``, ``bypass`` from the
+  port through the test bypass in ``shift``, and ``port`` for the
+  synchronizers' own flops, which the port clears directly under its maximum
+  delay and which have no removal check.
+* ``RESET GROUPS``, the same by reset and path only.
+* ``PORT BOUNDS``, the maximum-delay slack from each reset port to pins that
+  have no recovery check, such as the bypass muxes held by ``test_mode``.
+* ``UNTIMED``, the asynchronous pins whose clock is stopped in the mode (the
+  core and APB domains in ``sleep``).
+* ``RESET ARC CHECK``, the result of the project's reset-arc check on the
+  routed netlist, quoted as it ran. It proves that no multicycle or false
+  path applies to a reset arc after the synchronizers.
+
+``clock_stops_MODE_CORNER.rpt`` holds:
+
+* ``GATING CHECKS``, one row for every clock gate (any cell that the library
+  marks as a clock gate) and every test mux (any multiplexer that drives
+  register clock pins). It gives the clock, the setup and hold slack of the
+  enable, the inputs held by case analysis, the register clock pins behind
+  the cell and the worst minimum pulse width slack among them. A test mux
+  has no gating check, since ``test_mode`` is constant in every mode.
+* ``CROSSINGS``, the maximum-delay slack of every transfer word and every
+  synchronized level between two clocks, by receiving register (``run``,
+  ``ready`` and ``parked`` among them), in ``func`` only.
+
+To read them, the integrator looks for the worst figure of each table and
+for ``none`` where a figure is expected. The last line of the check,
+``check-reports: PASS``, says that every figure was read and none is
+negative.

@@ -27,6 +27,15 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/r
 write_spef $out/barrow_acq_$corner.spef
 read_spef $out/barrow_acq_$corner.spef
 
+# A model written on unextracted nets would look fast, so a session stops where more than a tenth of the
+# drivers have no parasitics.
+sta::with_output_to_variable annotation { report_parasitic_annotation }
+set drivers [llength [get_nets *]]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0.1 * $drivers} {
+  puts "views: parasitics missing at $corner on [expr {[info exists unannotated] ? $unannotated : {all}}] of $drivers nets"
+  exit 1
+}
+
 # TIMING MODEL
 set ::SIGNOFF_MODE func
 read_sdc $out/constraints/func.sdc

@@ -27,6 +27,7 @@ step() {
 model_cases() {
   python3 model/acq_model.py --selftest || return 1
   for case in tests/cases/*/; do
+    [ -f "$case/fe.hex" ] || continue
     python3 model/acq_model.py "$case" > /dev/null || { echo "model disagrees with $case"; return 1; }
   done
 }

@@ -70,20 +70,53 @@ puts [format "utilization %s: %.0f um2 of cells over %.0f um2 free, %.1f %%" $co
 
 # CLOCK SINKS
 # Every register clock pin and SRAM clock pin of the clock, at the late arrival of its rising edge
-set misses 0
-puts [format "clock %-14s %-9s %6s %6s %8s %6s %6s  %s" $corner name sinks skew "(max)" insert "(max)" result]
-foreach clock [dict keys $targets] {
-  lassign [dict get $targets $clock] skew_limit insertion_limit
-  set pins [all_registers -clock $clock -rise_clock $clock -clock_pins]
-  foreach pin [get_pins -hierarchical */clk*] {
-    if {[get_property [$pin instance] ref_name] eq $sram_master} { lappend pins $pin }
-  }
+proc late_arrivals {clock pins} {
   set arrivals {}
   foreach pin $pins {
     sta::with_output_to_variable text [list report_arrival -digits 4 $pin]
     if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { lappend arrivals $late }
   }
-  if {![llength $arrivals]} {
+  return $arrivals
+}
+set sinks {}
+foreach clock [dict keys $targets] {
+  set pins [all_registers -clock $clock -rise_clock $clock -clock_pins]
+  foreach pin [get_pins -hierarchical */clk*] {
+    if {[get_property [$pin instance] ref_name] eq $sram_master} { lappend pins $pin }
+  }
+  dict set sinks $clock $pins
+}
+
+# DERATE
+# Skew, insertion and the targets are judged at the late derate that the constraints set on cells and wires.
+# The insertion is printed once more without it, for a top that balances its tree on nominal delays.
+set derates {}
+set common [open constraints/common.tcl]
+foreach {line kind value} [regexp -all -inline -line {^set_timing_derate -late -(cell|net)_delay ([0-9.]+)\s*$} [read $common]] {
+  dict set derates $kind $value
+}
+close $common
+if {![dict exists $derates cell] || ![dict exists $derates net]} {
+  puts "FAIL: the late derate of the constraints cannot be read from constraints/common.tcl"
+  exit 1
+}
+set late {}
+foreach clock [dict keys $targets] { dict set late $clock [late_arrivals $clock [dict get $sinks $clock]] }
+set_timing_derate -early -cell_delay 1.0
+set_timing_derate -late -cell_delay 1.0
+set_timing_derate -early -net_delay 1.0
+set_timing_derate -late -net_delay 1.0
+set nominal {}
+foreach clock [dict keys $targets] { dict set nominal $clock [late_arrivals $clock [dict get $sinks $clock]] }
+
+set misses 0
+puts [format "clock %-14s derate: skew and insert at late %s on cells and %s on nets, nominal without derate" $corner \
+        [dict get $derates cell] [dict get $derates net]]
+puts [format "clock %-14s %-9s %6s %6s %8s %6s %6s %7s  %s" $corner name sinks skew "(max)" insert "(max)" nominal result]
+foreach clock [dict keys $targets] {
+  lassign [dict get $targets $clock] skew_limit insertion_limit
+  set arrivals [dict get $late $clock]
+  if {![llength $arrivals] || ![llength [dict get $nominal $clock]]} {
     puts "FAIL: $clock has no sinks"
     incr misses
     continue
@@ -96,8 +129,8 @@ foreach clock [dict keys $targets] {
     set result miss
     incr misses
   }
-  puts [format "clock %-14s %-9s %6d %6.3f %8.3f %6.3f %6.3f  %s" $corner $clock [llength $arrivals] $skew $skew_limit \
-          $latest $insertion_limit $result]
+  puts [format "clock %-14s %-9s %6d %6.3f %8.3f %6.3f %6.3f %7.3f  %s" $corner $clock [llength $arrivals] $skew $skew_limit \
+          $latest $insertion_limit [tcl::mathfunc::max {*}[dict get $nominal $clock]] $result]
 }
 
 if {$misses} {
