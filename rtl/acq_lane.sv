@@ -266,8 +266,10 @@ module acq_lane #(
     prod_half_q <= half_a_q;
     prod_odd_q  <= even_m_q;
     prod_last_q <= last_m_q;
-    prod_re_q   <= prod_re;
-    prod_im_q   <= prod_im;
+    for (int k = 0; k < 5; k++) begin
+      prod_re_q[k] <= prod_re[k];
+      prod_im_q[k] <= prod_im[k];
+    end
   end
 
   // TURN BACK AND SIGNED SUM

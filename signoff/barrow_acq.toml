@@ -62,15 +62,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched by location after a first placement"
 
-# REGISTER NAMES
-# The lanes' product pipeline is a two-dimensional array, which the RTL reader flattens and synthesis keeps
-# by row and column, so the register-by-register comparison with the RTL finds no partner for it once the
-# layout has renamed its output nets. The equivalence checker proves the routed netlist equal to the RTL.
-
-[[retimed]]
-registers = ["u_lane*.u_logic.prod_re_q", "u_lane*.u_logic.prod_im_q"]
-reason = "two-dimensional pipeline registers whose names differ between the RTL reader and synthesis; the routed netlist is proved equal to the RTL by the equivalence checker"
-
 # CROSSINGS
 
 [[crossing]]
