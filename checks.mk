@@ -93,3 +93,20 @@ check-xfer:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "check-xfer: PASS (seeds $(XFER_SEEDS), $(XFER_ROUNDS) random rounds each)"; \
 	else echo "check-xfer: FAIL"; exit 1; fi
+
+# HISTORY CLOCK
+# One bench run with a sleep and a wake, in which the check bound into every lane counts the history
+# clock's pulses against the edges of the sleep-gated core clock at which the history moves.
+.PHONY: check-history-clock
+checks: check-history-clock
+check-history-clock:
+	$(call need_simulator,check-history-clock)
+	$(call file_list,$(CHECKS_DIR)/history/files.f,$(RTL_FILES) tb/barrow_acq_tb.sv tests/history/history_fold_check.sv)
+	@$(call SIM_RUN,$(CHECKS_DIR)/history/files.f,barrow_acq_tb) +test=dither +seed=7 \
+	  > $(CHECKS_DIR)/history/sim.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(CHECKS_DIR)/history/sim.log; then \
+	  echo "check-history-clock: PASS (bench run dither)"; \
+	else \
+	  grep -m 3 'history clock pulsed' $(CHECKS_DIR)/history/sim.log; \
+	  echo "check-history-clock: FAIL (exit $$status, see $(CHECKS_DIR)/history/sim.log)"; exit 1; \
+	fi

@@ -10,6 +10,8 @@ module acq_clkctl (
   input  logic rst_apb_n,
   input  logic rst_sleep_n,
   output logic core_clk,
+  output logic core_root_clk,  // ungated core root, for gates that fold in the sleep stop
+  output logic core_open,      // the sleep gate's enable
   output logic apb_clk,
   output logic sleep_clk,
   output logic core_rst_n,
@@ -115,9 +117,12 @@ module acq_clkctl (
   end
 
   // CORE GATE
+  assign core_root_clk = root_clk;
+  assign core_open     = !closed_q;
+
   acq_icg u_sleep_gate (
     .clk     (root_clk),
-    .en      (!closed_q),
+    .en      (core_open),
     .test_en (scan_en),
     .gclk    (core_clk)
   );

@@ -4,6 +4,8 @@ module acq_lane #(
   parameter int BIN   = 0
 ) (
   input  logic        clk,
+  input  logic        root_clk,  // ungated core root
+  input  logic        clk_open,  // enable of the sleep gate in front of clk
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        bc_valid,
@@ -171,13 +173,16 @@ module acq_lane #(
   end
 
   // M HISTORY
-  // Entries are {im, re}. The whole history moves once per hypothesis on its own gated clock.
+  // Entries are {im, re}. The whole history moves once per hypothesis on its own gated clock. Its gate takes
+  // the ungated root and the sleep gate's enable as well, so that 2,064 registers pass one gate fewer. Both
+  // enables are latched in the same low phase of the root, so the history clock pulses on exactly the edges
+  // of clk at which entry_use is high.
   logic        history_clk;
   logic [11:0] history_q [DEPTH];
 
   acq_icg u_history_gate (
-    .clk     (clk),
-    .en      (entry_use),
+    .clk     (root_clk),
+    .en      (entry_use && clk_open),
     .test_en (scan_en),
     .gclk    (history_clk)
   );

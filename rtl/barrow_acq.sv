@@ -44,6 +44,8 @@ module barrow_acq #(
 
   // CLOCKS AND RESETS
   logic core_clk;
+  logic core_root_clk;
+  logic core_open;
   logic apb_clk;
   logic sleep_clk;
   logic core_rst_n;
@@ -160,6 +162,8 @@ module barrow_acq #(
     .rst_apb_n   (rst_apb_n),
     .rst_sleep_n (rst_sleep_n),
     .core_clk    (core_clk),
+    .core_root_clk (core_root_clk),
+    .core_open   (core_open),
     .apb_clk     (apb_clk),
     .sleep_clk   (sleep_clk),
     .core_rst_n  (core_rst_n),
@@ -373,6 +377,8 @@ module barrow_acq #(
 
     acq_lane #(.LANES(LANES), .BIN(b)) u_logic (
       .clk        (core_clk),
+      .root_clk   (core_root_clk),
+      .clk_open   (core_open),
       .rst_n      (core_rst_n),
       .scan_en    (scan_en),
       .bc_valid   (bc_valid),

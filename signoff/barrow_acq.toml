@@ -434,6 +434,11 @@ says = "check-scan: FAIL"
 needs = ["$flow/placed.odb"]
 
 [[fault]]
+patch = "tests/faults/history_gate_open.patch"
+command = "make check-history-clock"
+says = "check-history-clock: FAIL"
+
+[[fault]]
 patch = "tests/faults/xfer_unarmed.patch"
 command = "make check-xfer"
 says = "check-xfer: FAIL"
