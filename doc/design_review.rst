@@ -1,10 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by reading and
+The plan was reviewed three times against the requirements, by reading and
 arithmetic only. Each row gives the failing case that was shown, its
 severity, what the plan does now, and the test or run that covers it. Rows
-R1 to R13 come from the first review and S1 to S6 from the second.
+R1 to R13 come from the first review and S1 to S6 from the second. Rows T1
+to T7 come from a review of the revised floorplan (the macro ring around a
+free centre slot), made before its first run.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +150,61 @@ R1 to R13 come from the first review and S1 to S6 from the second.
        The sender loads data only once the echo is high and the acknowledge
        low.
      - bench run ``stopped_partner``; transfer-pair check ``check-xfer``
+   * - T1
+     - The 10 µm halos leave 970,000 µm² of rows. With the scan swap the
+       cells start at 66% of them, and the lanes alone need more rows than
+       the centre and the east arms hold at the placer's density.
+     - serious
+     - Halos of 5 µm (1,008,000 µm² of rows). Each lane's history is held
+       in a box of the centre at 75% during global placement, so that the
+       rest of the lane's logic sits around it. Density is reported for the
+       centre, the arms and the gaps, and global route must leave no
+       overflow, since the outline cannot grow.
+     - density report of each placement; global route of the release run
+   * - T2
+     - Seven stages at 0.35 to 0.45 ns give 3.1 ns before the derate, but
+       the target includes the 5% late derate, the entry wire is 1,100 µm,
+       not 750 µm, and two leaf levels for 2,064 registers need a fanout of
+       45. Measured stages give 3.2 to 4.1 ns.
+     - serious
+     - A stage budget from measured stages for each sink group. Each lane's
+       history stands compact beside its gate. The sleep stop is folded into
+       the enable of each history gate, which then takes the ungated root,
+       so 10,320 of the 14,336 core sinks pass one gate fewer.
+     - clock report at the tree stage and on the final layout (runs cts-4
+       to cts-6)
+   * - T3
+     - The port-1 pins of six macros face the core's edge, where only the
+       12.4 µm pin ring can reach them.
+     - moderate
+     - The tie-offs route through the pin ring and the halo, as they did on
+       the previous outline's east-flush rows, whose LVS and DRC were
+       clean.
+     - global route without overflow; sign-off DRC and LVS
+   * - T4
+     - The region table put the FLL near the south pins while the port
+       timing put its registers in the north gaps.
+     - moderate
+     - The FLL and the peak unit stand in the north-east gap with the
+       demodulator pins; the table is corrected.
+     - sign-off port timing of ``dm_*``
+   * - T5
+     - Several figures in the floorplan section did not follow from its own
+       numbers (site count, die width, SRAM clock distances, wire lengths
+       of the intake, reset and broadcast).
+     - minor
+     - Corrected, and the floorplan script prints the outline figures.
+     - floorplan log of each run
+   * - T6
+     - Reset removal depends on the reset synchronizer's clock pin being
+       balanced with the leaves, which the plan did not require.
+     - minor
+     - Stated as a requirement of the tree.
+     - sign-off removal checks at ss and ff in every mode
+   * - T7
+     - The plan gave no met4 stripe pitch, although the stripes share the
+       gaps with the pin mouths.
+     - minor
+     - Stated: met4 stripes of 1.6 µm, a pair every 27.14 µm, take 12% of
+       the met4 tracks in a gap.
+     - global route of the gaps; sign-off IR drop

@@ -307,79 +307,123 @@ front-end registers stand at the west edge next to their pins.
 Floorplan
 ---------
 
+Outline
+~~~~~~~
+
 Starting utilization is the synthesized standard-cell area, before scan, clock
-tree and repair, over the core area that the macros leave free:
+tree and repair, over the core area that the macros leave free (not over the
+rows, which the halos reduce further):
 
 .. code-block:: text
 
    core area = (3 + LANES) x 284,538 um2 + A_cells / 0.45,    width : height = 3 : 2
 
-With five lanes and 489,373 µm² of cells this is 3.36 mm², about 2,246 x
-1,498 µm. The top edge of every macro row must sit 0.8 µm above a multiple of
-6.9 µm, so the height moves in steps of the row grid, and the width then
-gives the area. At the formula's area the nearest height (549 rows,
-1,493.28 µm) left 65 to 840 gcell edges over capacity at global route,
-depending on where the placer put the lanes. We grow the core by one step of
-that grid, to 554 rows:
+With five lanes and 489,373 µm² of cells this is 3,363,804 µm², 2,246 x
+1,498 µm. The height is rounded down to 550 rows of 2.72 µm (1,496.00 µm),
+and the width, the area over that height, down to 4,888 sites of 0.46 µm
+(2,248.48 µm), so starting utilization stays at 45.0%. A pin ring of 27 sites
+(12.42 µm) at the sides and 12.4 µm at the top and bottom gives a die of
+2,273.32 x 1,520.80 µm (3,457,265 µm²), inside the outline of 3,460,000 µm²
+that the specification fixes at RTL freeze. The core is never grown to suit
+the macros: the 6.9 µm routing grid of the SRAM columns is met by moving each
+macro row by less than one grid step inside the core.
+
+Macro ring
+~~~~~~~~~~
+
+The eight macros stand in a ring of three columns and three rows around a
+free centre slot of one macro's size. Columns 0 and 2 are flush with the west
+and east core edges, and column 1 stands in the middle, so the two vertical
+gaps are 99.6 µm wide. The bottom and top rows lie within one grid step of
+the core's bottom and top edges, and the two horizontal channels share the
+remaining height, 121.7 and 114.8 µm after the grid steps.
+
+Port 0 of the macro lies on the bottom and west edges of its R0 view, with
+the clock, chip select, write enable and upper address pins within 190 µm of
+the bottom-west corner. Every macro is turned so that this corner faces one of
+the four inner crossings of gaps and channels, the corners of the centre
+slot, and the SRAM clock pins then lie 470 to 580 µm from the core's centre.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - core
-     - 2,252.62 x 1,506.88 µm (ratio 1.495)
-   * - die
-     - 2,277.46 x 1,537.92 µm
-   * - growth over the formula
-     - 0.9 % of core area
-   * - starting utilization
-     - 43.8 %
-
-The die keeps at least 12 µm outside the core for the pins. The floorplan
-script prints the derivation, the growth and its reason.
-
-The macros stand in three rows, each flush with the east core edge and with
-port 0 facing a logic channel:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Row
-     - Macros, west to east
+   * - Slot
+     - Macro
      - Orientation
-     - Port 0 faces
-   * - north, flush with the core top
-     - lanes 0 to ``LANES``/2 - 1
+     - Port-0 corner at
+   * - west, bottom
+     - ``u_cap0``
+     - S
+     - west gap / south channel
+   * - west, middle
+     - ``u_cap1``
+     - FN
+     - west gap / south channel
+   * - west, top
+     - ``u_cap2``
+     - FN
+     - west gap / north channel
+   * - middle, top
+     - ``u_lane[0]``
      - N
-     - channel A
-   * - middle
-     - capture 0 to 2
+     - west gap / north channel
+   * - east, top
+     - ``u_lane[1]``
      - N
-     - channel B
-   * - south, flush with the core bottom
-     - the other lanes
+     - east gap / north channel
+   * - east, middle
+     - ``u_lane[2]``
      - FS
-     - channel B
+     - east gap / north channel
+   * - east, bottom
+     - ``u_lane[3]``
+     - FS
+     - east gap / south channel
+   * - middle, bottom
+     - ``u_lane[4]``
+     - FS
+     - west gap / south channel
 
-Columns are 60 µm apart, which leaves room for the address and control pins
-on each macro's west edge. The west strip is at least one column gap wide
-(83 µm) and holds the front-end registers next to their pins. With five lanes
-the north row has two macros, and the free corner at the north-west, 826 µm
-wide, holds the APB registers, the FLL, the peak unit, the matched filter and
-part of the lanes' logic. The rule places 3 + ``LANES`` macros for 4 to 7
-lanes, and with seven the south row has four columns.
+The capture macros take the west column, next to the intake and the matched
+filter. The lanes take the other five slots, so their logic gathers in the
+centre slot and the channels around it, where the core clock tree has its
+root.
 
-The rest of the height goes to two channels. Channel B takes the port-0 pins
-of the capture and south rows and channel A those of the north row, so B gets
-two thirds (176.9 µm) and A the rest (80.4 µm). Channel A must stay near
-80 µm: lanes that the placer puts in the free corner send their SRAM nets
-along it, and below that its horizontal layers overflow. Channel B is rounded
-so that the middle row also meets the 6.9 µm grid.
+Every macro has a halo of 5 µm without rows, which leaves 1,008,000 µm² of
+rows. With the scan swap the placed cells fill about 62% of them:
 
-Every macro has a halo of 10 µm without rows. Soft blockages keep logic out of
-the column gaps and out of the first 200 µm of channel A, where the wires from
-the free corner enter it.
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (µm²)
+     - Holds
+   * - centre, between the west and east columns and the outer rows
+     - 564,000
+     - the five lanes' history, products and metric logic, the matched
+       filter's broadcast registers, the sequencer, the clock controller
+   * - west arms of both channels
+     - 147,000
+     - the intake at the front-end pins, the matched filter's window and
+       capture read registers, lane logic
+   * - east arms of both channels
+     - 147,000
+     - lane logic, the sleep unit at the east pins
+   * - gaps north and south of the centre
+     - 150,000
+     - APB registers under the north-west pins, FLL and peak unit under the
+       north-east pins, reset and test logic near the south pins
+
+The gaps north and south of the centre carry the side pins of two macros
+each and the wires from their pin mouths. Lane logic that the placer spread
+into them left them over capacity at global route, so soft blockages hold
+the inner 200 µm of each to 15% of its rows. The placer makes room for wires
+where global routes crowd and aims them at 90% of capacity, which spreads
+the cells where the port-0 corners meet (``runs/route-4.rst``). The centre
+and the arms then fill to about 65% at placement.
+
+Pins
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -389,38 +433,82 @@ the free corner enter it.
      - Where
    * - west
      - ``fe_*``
-     - anywhere along the strip
+     - the mouth of the south channel
    * - north
-     - ``dm_*``, ``apb_*``, ``clk_apb``, ``rst_apb_n``
-     - above the free corner
-   * - south
-     - ``clk_core``
-     - at the foot of the south row's column gap nearest the middle of the core
-   * - south
-     - ``clk_scan``, ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
-     - below the west strip
+     - ``apb_*``, ``clk_apb``, ``rst_apb_n``
+     - the mouth of the west gap
+   * - north
+     - ``dm_*``
+     - the mouth of the east gap
    * - east
      - ``slp_*``, ``clk_sleep``, ``rst_sleep_n``
-     - at the height of channel A
+     - the mouth of the south channel
+   * - south
+     - ``clk_core``
+     - the mouth of the east gap, the edge point nearest the centre of the
+       core clock's sinks that a channel reaches
+   * - south
+     - ``clk_scan``, ``rst_core_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - the mouth of the west gap
 
-Before the tree is built, the test muxes, the sleep gate and each lane's
-history gate are moved to the centre of the clock pins behind them. The
-clock pin's place takes about 700 µm of wire off the root of the core tree.
+Signals may use met1 to met4 only, and the macros block all four, so every
+pin stands at the mouth of a gap or a channel. The port-1 pins of six macros
+face the core's edge and are tied through the pin ring and the halo.
 
-The scan chains are stitched from a first placement that sees the pins, and
-they keep each lane's history registers where that placement put them. The
-routing of the channels depends on that arrangement more than on small
-changes of the outline. Density is reported for the strip, each channel and
-the core, and each channel's routing demand is checked at global route. At
-554 rows global route still leaves about ten edges one track over capacity
-in channel B, so the outline is not yet final.
+Port and SRAM timing
+~~~~~~~~~~~~~~~~~~~~
+
+The front-end registers stand at the west mouth of the south channel, next to
+their pins, so the 4.23 ns inside the block covers their clock offset and a
+short wire. The intake's write words then have a full cycle for up to
+1,500 µm of channel to the capture macros. The demodulator ports have
+6.93 ns inside, and the peak unit and FLL registers stand in the north-east
+gap, at most 420 µm from their pins. APB has 18.8 ns and the sleep ports half
+a sleep period.
+
+Each SRAM read register is fixed beside its ``dout0`` pin before placement,
+in the first three rows past the halo, because read data arrives after the
+falling edge and has half a cycle. Address, data and control into a macro are
+registered and have a full cycle for up to 500 µm of wire from the lane or
+filter logic. The broadcast from the filter to the lanes is registered at
+both ends and crosses up to 1,350 µm in one cycle.
+
+Clock and reset distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock enters at the south mouth of the east gap, about 1,100 µm of
+channel from the centre. The test mux, the sleep gate and each lane's history
+gate are moved to the centre of the clock pins behind them before the tree is
+built. The target of 3.5 ns includes the 5% late derate, so the tree may take
+3.33 ns at ss before it, and the final layout has read about 0.6 ns more than
+the tree stage's estimate.
+
+Measured stages at ss take 0.40 to 0.45 ns where the slew stays under
+0.3 ns. The history registers, 10,320 of the 14,336 sinks, then pass the root
+buffer, the test mux, the sleep gate, two trunk buffers, their history gate
+and three levels behind it, about 4.3 ns at the tree stage. The sleep stop is
+therefore folded into each history gate's enable, and the gate takes the
+ungated root, so the history registers pass one gate fewer. Holding each
+lane's history in a box beside its gate took another 0.5 ns off at the tree
+stage, but left over 7,000 edges over capacity at global route, so it is not
+used (``runs/cts-4.rst``).
+
+The reset release leaves the core reset synchronizer in the clock controller,
+which runs on the ungated root. Its clock pin must be balanced with the
+leaves, so that the release does not reach nearby flops ahead of their edge.
+The reset flops are control logic in every unit, up to about 1,400 µm from
+the synchronizer, and the release has a full cycle for its tree.
+
+The scan chains are stitched from a first placement that sees the pins.
+Density is reported for the centre, the arms, the gaps and the core, and
+global route must leave no edge over capacity before detailed routing.
 
 Power grid
 ----------
 
-The grid uses met4 stripes in the channels and the strips and met5 stripes
-over the whole core, joined to each macro's met4 supply pins by via stacks.
+The grid uses met4 stripes in the channels and gaps, 1.6 µm wide in a pair
+every 27.14 µm (12% of the met4 tracks), and met5 stripes over the whole core, joined to each macro's met4 supply pins by via stacks.
 Signals route on met1 to met4. Static IR drop is held to 2% of the supply on
 each rail, with 4 mW for each active macro, fed at the block's pins on met5.
 

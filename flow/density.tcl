@@ -1,23 +1,27 @@
 # DENSITY BY REGION
-# The regions follow the macros: the west strip, the two channels between the macro rows, and the core.
+# The regions follow the macro ring: the centre between the west and east columns and the outer rows, the
+# channels' west and east arms, the gaps north and south of the centre, and the core.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set west [$core xMax]
-set rows {}
+set xs {}
+set ys {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set west [expr {min($west, [$box xMin])}]
-  dict set rows [$box yMin] [$box yMax]
+  dict set xs [$box xMin] [$box xMax]
+  dict set ys [$box yMin] [$box yMax]
 }
-set bottoms [lsort -integer [dict keys $rows]]
-set regions [list west [list [$core xMin] [$core yMin] $west [$core yMax]]]
-set names {B A}
-for {set row 0} {$row < [llength $bottoms] - 1} {incr row} {
-  set top [dict get $rows [lindex $bottoms $row]]
-  lappend regions "channel [lindex $names $row]" [list $west $top [$core xMax] [lindex $bottoms $row+1]]
-}
-lappend regions core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+lassign [lsort -integer [dict keys $xs]] west middle east
+lassign [lsort -integer [dict keys $ys]] south center north
+set west_edge [dict get $xs $west]
+set south_edge [dict get $ys $south]
+set regions [list \
+  centre [list $west_edge $south_edge $east $north] \
+  "west arms" [list [$core xMin] $south_edge $west_edge $north] \
+  "east arms" [list $east $south_edge [$core xMax] $north] \
+  "north gaps" [list $west_edge $north $east [$core yMax]] \
+  "south gaps" [list $west_edge [$core yMin] $east $south_edge] \
+  core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1

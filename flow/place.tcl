@@ -10,10 +10,11 @@ set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd_
 # SRAM READ REGISTERS
 # Read data settles only after the falling edge, so each dout0 register stands right beside its pin, in
 # the first three rows past the halo, and is fixed before the placer and repair can move it or buffer the
-# net. The rows alternate so that neighbouring pins closer than a flop's width do not collide.
+# net. Port 0 faces down in R0 and MY, and up in MX and R180. The rows alternate so that neighbouring
+# pins closer than a flop's width do not collide.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round(10.0 * $dbu)}]
+set halo [expr {round(5.0 * $dbu)}]
 set rows_at {}
 set taken {}
 foreach row [$block getRows] {
@@ -46,7 +47,7 @@ foreach macro [$block getInsts] {
     set pin [$iterm getBBox]
     set width [[$register getMaster] getWidth]
     set step [expr {$index % 3 + 1}]
-    if {[$macro getOrient] eq "R0"} {
+    if {[$macro getOrient] in {R0 MY}} {
       set candidates [lsort -integer -decreasing [dict keys $rows_at]]
       set limit [expr {[$edge yMin] - $halo}]
       set rows_past [lmap y $candidates { expr {$y + round(2.72 * $dbu) <= $limit ? $y : [continue]} }]
@@ -79,11 +80,12 @@ foreach macro [$block getInsts] {
 puts "place: [llength $read_registers] SRAM read registers fixed beside their pins"
 
 # GLOBAL PLACEMENT
-# Routability-driven placement swells the cells between the SRAMs too far, so it is off and congestion is
-# left to the router's layer settings. The placer raises the density to what the rows left free allow.
+# The placer makes room for wires where global routes crowd, and aims them at 90% of capacity: at 100% the
+# crossings of the macro ring ended one or two tracks over (runs/route-4.rst). It raises the density to what
+# the rows left free allow.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-global_placement -timing_driven -density 0.55 -skip_routability
+global_placement -timing_driven -density 0.55 -routability_target_rc_metric 0.9
 
 # PORT BUFFERS
 # buffer_ports leaves out the inputs that the functional constraints hold by case analysis, so the test

@@ -17,10 +17,15 @@ set text [read $limits]
 close $limits
 regexp {top_layer = "(\w+)"} $text -> top_layer
 regexp {top_supply_layer = "(\w+)"} $text -> top_supply_layer
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $text -> die_limit]} { error "the limits give no die area" }
 
-# UTILIZATION
+# OUTLINE AND UTILIZATION
+# The core is the formula's area rounded down to whole rows and sites, so starting utilization lies at the
+# target or up to one row step above it.
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
 set macro_area 0.0
 set cell_area 0.0
 set macros {}
@@ -36,64 +41,75 @@ foreach inst [$block getInsts] {
     if {![regexp {tapvpwrvgnd} [$master getName]]} { set cell_area [expr {$cell_area + $area}] }
   }
 }
-set planned [expr {[dict get $target macro_area] + [dict get $target cell_area] / [dict get $target target_utilization]}]
-if {$core_area < 0.97 * $planned} { miss "core area [format %.0f $core_area] um2 is below the planned [format %.0f $planned]" }
-if {abs([um [$core dx]] / [um [$core dy]] - 1.5) > 0.01} { miss "core is not 3:2" }
+set target_utilization [dict get $target target_utilization]
+set planned [expr {[dict get $target macro_area] + [dict get $target cell_area] / $target_utilization}]
 set start [expr {[dict get $target cell_area] / ($core_area - $macro_area)}]
 set placed [expr {$cell_area / ($core_area - $macro_area)}]
-puts [format "check: starting utilization %.1f %%, placed %.1f %%" [expr {100 * $start}] [expr {100 * $placed}]]
-if {$start > [dict get $target target_utilization] + 0.005} { miss "starting utilization [format %.3f $start] over the target" }
+puts [format "check: core %.0f um2 for the formula's %.0f, die %.0f um2 (limit %.0f)" $core_area $planned $die_area $die_limit]
+puts [format "check: starting utilization %.2f %%, placed %.1f %%" [expr {100 * $start}] [expr {100 * $placed}]]
+if {$die_area > $die_limit} { miss "die area [format %.0f $die_area] um2 is over the limit of $die_limit" }
+if {$core_area > $planned} { miss "core area [format %.0f $core_area] um2 is grown over the formula's [format %.0f $planned]" }
+if {abs([um [$core dx]] / [um [$core dy]] - 1.5) > 0.01} { miss "core is not 3:2" }
+if {$start < $target_utilization || $start > $target_utilization + 0.002} {
+  miss "starting utilization [format %.4f $start] is not the target within one row step"
+}
 if {$placed > 0.60} { miss "placed utilization [format %.3f $placed] leaves no room for the tree and repair" }
+foreach side {xMin yMin} far {xMax yMax} {
+  if {[um [$core $side]] - [um [$die $side]] < 12.0 || [um [$die $far]] - [um [$core $far]] < 12.0} {
+    miss "the pin ring is narrower than 12 um"
+  }
+}
 
-# MACROS
-# North row R0 flush with the core top, capture row R0, south row MX flush with the core bottom, all flush east.
+# MACRO RING
+# Three columns and three rows with the centre slot free: the west and east columns flush with the core's
+# edges, the outer rows within one grid step of its bottom and top, every top edge on the 6.9 um grid, the
+# captures in the west column, and every macro turned so that its port-0 corner (clock pin) is the corner
+# nearest the core's centre.
 set halo [expr {round([dict get $target halo] * $dbu)}]
-set row_of {}
+set grid [expr {round(6.9 * $dbu)}]
+set xs {}
+set ys {}
 foreach inst $macros {
-  set name [$inst getName]
   set box [$inst getBBox]
-  set orientation [$inst getOrient]
-  if {[regexp {u_cap} $name]} {
-    set row middle
-  } elseif {[$box yMax] == [$core yMax]} {
-    set row north
-  } elseif {[$box yMin] == [$core yMin]} {
-    set row south
-  } else {
-    miss "$name is flush with neither core edge"
-    continue
+  dict lappend xs [$box xMin] $inst
+  dict lappend ys [$box yMin] $inst
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { miss "[$inst getName] is not fixed" }
+  set top_miss [expr {([$box yMax] - round(0.8 * $dbu)) % $grid}]
+  if {min($top_miss, $grid - $top_miss) > 0.05 * $dbu} { miss "[$inst getName] top edge is off the 6.9 um grid" }
+}
+set columns [lsort -integer [dict keys $xs]]
+set rows [lsort -integer [dict keys $ys]]
+if {[llength $macros] != 8 || [llength $columns] != 3 || [llength $rows] != 3} {
+  miss "the macros do not stand in a ring of three columns and three rows"
+} else {
+  set macro_width [[[lindex $macros 0] getMaster] getWidth]
+  set macro_height [[[lindex $macros 0] getMaster] getHeight]
+  if {[lindex $columns 0] != [$core xMin]} { miss "the west column is not flush with the core" }
+  if {[lindex $columns 2] + $macro_width != [$core xMax]} { miss "the east column is not flush with the core" }
+  if {[lindex $rows 0] - [$core yMin] >= $grid} { miss "the bottom row is a grid step or more above the core's edge" }
+  if {[$core yMax] - [lindex $rows 2] - $macro_height >= $grid} { miss "the top row is a grid step or more below the core's edge" }
+  set inner [list [expr {[lindex $columns 0] + $macro_width}] [expr {[lindex $rows 0] + $macro_height}] \
+               [lindex $columns 2] [lindex $rows 2]]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < $centre_x && $centre_x < [$box xMax] && [$box yMin] < $centre_y && $centre_y < [$box yMax]} {
+      miss "[$inst getName] fills the centre slot"
+    }
+    if {[regexp {u_cap} [$inst getName]] != ([$box xMin] == [lindex $columns 0])} {
+      miss "[$inst getName] breaks the rule that the captures, and only they, take the west column"
+    }
+    set pin [[$inst findITerm clk0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set corner_x [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? [$box xMin] : [$box xMax]}]
+    set corner_y [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) ? [$box yMin] : [$box yMax]}]
+    lassign $inner x0 y0 x1 y1
+    if {$corner_x < $x0 || $corner_x > $x1 || $corner_y < $y0 || $corner_y > $y1} {
+      miss "[$inst getName] ([$inst getOrient]) turns its port-0 corner away from the centre slot"
+    }
   }
-  dict lappend row_of $row $inst
-  set wanted [dict get {north R0 middle R0 south MX} $row]
-  if {$orientation ne $wanted} { miss "$name in the $row row is $orientation, not $wanted" }
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { miss "$name is not fixed" }
-  set top_miss [expr {fmod([um [$box yMax]] - 0.8, 6.9)}]
-  if {min(abs($top_miss), 6.9 - abs($top_miss)) > 0.3} { miss "$name top edge is off the 6.9 um grid" }
-}
-set gap [expr {round([dict get $target column_gap] * $dbu)}]
-foreach row {north middle south} {
-  if {![dict exists $row_of $row]} { miss "the $row macro row is empty"; continue }
-  set boxes [lsort -integer -index 0 [lmap inst [dict get $row_of $row] { list [[$inst getBBox] xMin] [[$inst getBBox] xMax] }]]
-  if {[lindex $boxes end 1] != [$core xMax]} { miss "the $row row is not flush with the east core edge" }
-  for {set column 1} {$column < [llength $boxes]} {incr column} {
-    set space [expr {[lindex $boxes $column 0] - [lindex $boxes $column-1 1]}]
-    if {abs($space - $gap) > 10} { miss "the $row row has a gap of [format %.1f [um $space]] um, not [dict get $target column_gap]" }
-  }
-  if {[lindex $boxes 0 0] - [$core xMin] < $gap} { miss "the $row row leaves a west strip narrower than a column gap" }
-}
-
-# Lanes 0 up to half stand in the north row, the rest in the south row, so the free slots are north-west.
-set lane_count 0
-foreach inst $macros { if {[regexp {u_lane} [$inst getName]]} { incr lane_count } }
-foreach inst $macros {
-  if {![regexp {u_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} continue
-  set wanted [expr {$lane < $lane_count / 2 ? "north" : "south"}]
-  if {[dict exists $row_of $wanted] && $inst ni [dict get $row_of $wanted]} { miss "[$inst getName] is not in the $wanted row" }
-}
-if {[dict exists $row_of middle] && [dict exists $row_of north] && [dict exists $row_of south]} {
-  set middle [[lindex [dict get $row_of middle] 0] getBBox]
-  if {[$middle yMin] <= [[[lindex [dict get $row_of south] 0] getBBox] yMax]} { miss "no channel B" }
-  if {[$middle yMax] >= [[[lindex [dict get $row_of north] 0] getBBox] yMin]} { miss "no channel A" }
 }
 
 # KEEP-OUTS
@@ -112,15 +128,10 @@ foreach inst $macros {
 }
 
 # PINS
-# Pins on the north and south edges must face a strip, corner or column gap, never a macro along that edge.
-set facing(north) {}
-set facing(south) {}
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$box yMax] == [$core yMax]} { lappend facing(north) [list [$box xMin] [$box xMax]] }
-  if {[$box yMin] == [$core yMin]} { lappend facing(south) [list [$box xMin] [$box xMax]] }
-}
+# Every pin faces the mouth of a gap or a channel, never a macro along its edge, since the macros block
+# every signal layer.
 set die [$block getDieArea]
+set edge_reach [expr {$grid + $halo}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -138,12 +149,67 @@ foreach bterm [$block getBTerms] {
       set found [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
                        [$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
       if {$found ne $side} { miss "$name is on the $found edge, not $side" }
-      if {$side in {north south}} {
-        foreach span $facing($side) {
-          if {[$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax]} { miss "$name stands over a macro" }
-        }
+      foreach inst $macros {
+        set m [$inst getBBox]
+        set blocked [switch $side {
+          west  { expr {[$m xMin] - [$core xMin] < $edge_reach && [$box yMin] < [$m yMax] && [$m yMin] < [$box yMax]} }
+          east  { expr {[$core xMax] - [$m xMax] < $edge_reach && [$box yMin] < [$m yMax] && [$m yMin] < [$box yMax]} }
+          north { expr {[$core yMax] - [$m yMax] < $edge_reach && [$box xMin] < [$m xMax] && [$m xMin] < [$box xMax]} }
+          south { expr {[$m yMin] - [$core yMin] < $edge_reach && [$box xMin] < [$m xMax] && [$m xMin] < [$box xMax]} }
+        }]
+        if {$blocked} { miss "$name faces [$inst getName]" }
       }
     }
+  }
+}
+
+# CORE CLOCK PIN
+# clk_core enters at the south mouth nearest the centre of its register and SRAM clock pins.
+proc domain_of {net} {
+  for {set depth 0} {$depth < 24} {incr depth} {
+    foreach bterm [$net getBTerms] { if {[$bterm getName] in {clk_core clk_apb clk_sleep}} { return [$bterm getName] } }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    set input [expr {[regexp {dlclkp} $master] ? "CLK" : [regexp {mux2} $master] ? "A0" : "A"}]
+    set iterm [$driver findITerm $input]
+    if {$iterm eq "NULL"} { return "" }
+    set net [$iterm getNet]
+  }
+  return ""
+}
+
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+foreach cell [concat $cells $macros] {
+  set iterm [$cell findITerm [expr {[[$cell getMaster] isBlock] ? "clk0" : "CLK"}]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  if {[regexp {dlclkp} [[$cell getMaster] getName]]} continue
+  if {[domain_of [$iterm getNet]] ne "clk_core"} continue
+  set b [$cell getBBox]
+  set sum_x [expr {$sum_x + ([$b xMin] + [$b xMax]) / 2.0}]
+  set sum_y [expr {$sum_y + ([$b yMin] + [$b yMax]) / 2.0}]
+  incr sinks
+}
+if {!$sinks} {
+  miss "clk_core has no sinks"
+} else {
+  set sink_x [expr {$sum_x / $sinks}]
+  set sink_y [expr {$sum_y / $sinks}]
+  set mouths {}
+  foreach column [lrange $columns 0 1] next [lrange $columns 1 2] {
+    lappend mouths [expr {($column + $macro_width + $next) / 2.0}]
+  }
+  set distances [lmap x $mouths { expr {abs($x - $sink_x)} }]
+  set nearest [lindex $mouths [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]]
+  set pin [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+  puts [format "check: %d clk_core sinks centred at (%.0f, %.0f) um, clk_core pin at x %.0f um" $sinks \
+          [um $sink_x] [um $sink_y] [um $pin_x]]
+  if {abs($pin_x - $nearest) > 0.5 * ([lindex $columns 1] - [lindex $columns 0] - $macro_width)} {
+    miss "clk_core is not in the south mouth nearest its sinks' centre (x [format %.0f [um $nearest]] um)"
   }
 }
 
@@ -175,20 +241,6 @@ foreach net [$block getNets] {
 }
 
 # SCAN CHAINS
-proc domain_of {net} {
-  for {set depth 0} {$depth < 24} {incr depth} {
-    foreach bterm [$net getBTerms] { if {[$bterm getName] in {clk_core clk_apb clk_sleep}} { return [$bterm getName] } }
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq ""} { return "" }
-    set master [[$driver getMaster] getName]
-    set input [expr {[regexp {dlclkp} $master] ? "CLK" : [regexp {mux2} $master] ? "A0" : "A"}]
-    set iterm [$driver findITerm $input]
-    if {$iterm eq "NULL"} { return "" }
-    set net [$iterm getNet]
-  }
-  return ""
-}
 set scan_flops {}
 foreach cell $cells {
   if {[regexp {__sdf} [[$cell getMaster] getName]]} { dict set scan_flops [$cell getName] 0 }

@@ -48,6 +48,7 @@ step wake make check-wake
 step reset-arcs make check-reset-arcs
 step scan make check-scan
 step xfer make check-xfer
+step history make check-history-clock
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
