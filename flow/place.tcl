@@ -87,6 +87,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 global_placement -timing_driven -density 0.55 -routability_target_rc_metric 0.9
 
+# The blockages that held the gaps and crossings served global placement only. A DEF cannot state a soft
+# blockage with a density limit, so they go before anything is written.
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+
 # PORT BUFFERS
 # buffer_ports leaves out the inputs that the functional constraints hold by case analysis, so the test
 # controls, the scan inputs and the scan clock get a buffer each by hand.
