@@ -170,7 +170,8 @@ clock-report: $(FINAL).def
 # CHECKS
 # The floorplan check reads the placed design, or the database named by DB.
 check: $(FLOW_DIR)/placed.odb
-	$(PNR_RUN) $(FLOW_DIR)/check.log scripts/check_floorplan.tcl > /dev/null
+	@$(PNR_RUN) $(FLOW_DIR)/check.log scripts/check_floorplan.tcl > /dev/null; status=$$?; \
+	grep -E '^(MISS|check:)' $(FLOW_DIR)/check.log; exit $$status
 
 # Slow/typical and fast/typical delay ratios of the kit's cells, from which the SDC derates the SRAM view
 sram-derate:

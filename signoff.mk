@@ -1,11 +1,13 @@
 # SIGN-OFF
-# Rebuilds the level from its RTL to GDS, the picture and the hand-off views, runs the whole sign-off and
-# then the project's own checks. Every step runs; the target fails if any did.
+# Rebuilds the level from its RTL to GDS, the picture, the hand-off views and reports, runs the whole
+# sign-off with its record, and then the project's own checks. Every step after the build runs; the target
+# fails if any did.
 .PHONY: signoff
 signoff:
 	env -u ROUTE_OVERFLOW_ALLOWED $(MAKE) final picture views
 	status=0; \
-	signoff run signoff/barrow_acq.toml -j $(NUM_THREADS) || status=1; \
+	$(MAKE) handoff-reports views-compare || status=1; \
+	signoff run signoff/barrow_acq.toml -j $(NUM_THREADS) --record || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

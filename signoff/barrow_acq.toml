@@ -439,6 +439,12 @@ command = "make check-history-clock"
 says = "check-history-clock: FAIL"
 
 [[fault]]
+patch = "tests/faults/capture_turned_out.patch"
+build = "make place"
+command = "make check"
+says = "turns its port-0 corner away from the centre slot"
+
+[[fault]]
 patch = "tests/faults/xfer_unarmed.patch"
 command = "make check-xfer"
 says = "check-xfer: FAIL"
