@@ -104,6 +104,38 @@ sleep period on the ``slp_`` ports. Every input is assumed to be driven by a
 edges named in the port table: front end west, demodulator and APB north,
 sleep unit east, test and clock pins south.
 
+The macros stand in a ring, so every pin sits at the mouth of a gap or a
+channel, and the top reaches the block's pins only there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Mouth
+   * - ``fe_*``
+     - west
+     - south channel
+   * - ``apb_*``, ``clk_apb``, ``rst_apb_n``
+     - north
+     - west gap
+   * - ``dm_*``
+     - north
+     - east gap
+   * - ``slp_*``, ``clk_sleep``, ``rst_sleep_n``
+     - east
+     - south channel
+   * - ``clk_core``, ``clk_scan``, ``rst_core_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - west gap
+
+``clk_core`` stands in the middle of the west gap's south mouth. The core
+clock's sinks centre near the middle of the core, and the two south mouths
+are then equally near within 2%; the floorplan check holds the pin to a mouth
+within 5% of the nearest. The top should bring ``clk_core`` to that point
+with its own tree's latency for this pin.
+
 Modes
 -----
 

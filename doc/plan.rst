@@ -445,8 +445,8 @@ Pins
      - the mouth of the south channel
    * - south
      - ``clk_core``
-     - the mouth of the east gap, the edge point nearest the centre of the
-       core clock's sinks that a channel reaches
+     - the middle of the west gap's mouth, the edge point nearest the centre
+       of the core clock's sinks that a channel reaches
    * - south
      - ``clk_scan``, ``rst_core_n``, ``test_mode``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -477,8 +477,9 @@ both ends and crosses up to 1,350 µm in one cycle.
 Clock and reset distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core clock enters at the south mouth of the east gap, about 1,100 µm of
-channel from the centre. The test mux, the sleep gate and each lane's history
+The core clock enters at the south mouth of the west gap, about 1,100 µm of
+channel from the centre. The sinks centre at about (1,132, 737) µm, 387 µm
+from that mouth and 394 µm from the east gap's. The test mux, the sleep gate and each lane's history
 gate are moved to the centre of the clock pins behind them before the tree is
 built. The target of 3.5 ns includes the 5% late derate, so the tree may take
 3.33 ns at ss before it, and the final layout has read about 0.6 ns more than

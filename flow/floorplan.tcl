@@ -74,7 +74,9 @@ if {[llength $captures] != 3 || $lane_count != 5} {
 
 # A macro's top edge sits 0.8 um above a multiple of 6.9 um, which the router needs over SRAM columns, so
 # each row moves inside the core by less than one grid step. The bottom row takes the lowest such place,
-# the top row the highest, and the middle row the one that splits the rest most evenly.
+# the top row the highest, and the middle row the lower of the two that split the rest most evenly: the
+# north channel also takes the APB and demodulator wires from the north pins, and its crossings were the
+# ones over capacity.
 set grid 6.9
 set grid_offset 0.8
 proc grid_top {y direction} {
@@ -85,7 +87,7 @@ proc grid_top {y direction} {
 set south_top [grid_top [expr {$core_y + $macro_height}] up]
 set north_top [grid_top $core_top down]
 set north_y [expr {$north_top - $macro_height}]
-set middle_top [grid_top [expr {($south_top + $north_y + $macro_height) / 2.0}] up]
+set middle_top [grid_top [expr {($south_top + $north_y + $macro_height) / 2.0}] down]
 set middle_y [expr {$middle_top - $macro_height}]
 set south_y [expr {$south_top - $macro_height}]
 set channel_south [expr {$middle_y - $south_top}]
@@ -163,9 +165,10 @@ set_io_pin_constraint -region right:$south_channel_y0-$south_channel_y1 -pin_nam
 set_io_pin_constraint -region bottom:$west_gap_x0-$west_gap_x1 \
   -pin_names [get_ports {clk_scan rst_core_n test_mode scan_en scan_in* scan_out*}]
 
-# The core clock enters at the middle of the east gap's south mouth, the edge point nearest the centre of
-# its sinks that a channel reaches.
-set clock_x [expr {($east_gap_x0 + $east_gap_x1) / 2.0}]
+# The core clock enters at the middle of the west gap's south mouth, the edge point nearest the centre of
+# its sinks that a channel reaches: the sinks centre at x 1,132 um, 387 um from this mouth and 394 um from
+# the east gap's.
+set clock_x [expr {($west_gap_x0 + $west_gap_x1) / 2.0}]
 set_io_pin_constraint -region bottom:[expr {$clock_x - 2}]-[expr {$clock_x + 2}] -pin_names [get_ports clk_core]
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 15 -min_distance 1 -min_distance_in_tracks
 

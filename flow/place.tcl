@@ -81,11 +81,12 @@ puts "place: [llength $read_registers] SRAM read registers fixed beside their pi
 
 # GLOBAL PLACEMENT
 # The placer makes room for wires where global routes crowd, and aims them at 90% of capacity: at 100% the
-# crossings of the macro ring ended one or two tracks over (runs/route-4.rst). It raises the density to what
-# the rows left free allow.
+# crossings of the macro ring ended one or two tracks over. The overflow that remains moves with each draw
+# of the placer's seed, from 14 to 42 edges over ten draws; seed 9 left the fewest (runs/route-4.rst). The
+# placer raises the density to what the rows left free allow.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-global_placement -timing_driven -density 0.55 -routability_target_rc_metric 0.9
+global_placement -timing_driven -density 0.55 -routability_target_rc_metric 0.9 -random_seed 9
 
 # The blockages that held the gaps and crossings served global placement only. A DEF cannot state a soft
 # blockage with a density limit, so they go before anything is written.

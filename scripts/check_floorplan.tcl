@@ -202,14 +202,20 @@ if {!$sinks} {
   foreach column [lrange $columns 0 1] next [lrange $columns 1 2] {
     lappend mouths [expr {($column + $macro_width + $next) / 2.0}]
   }
-  set distances [lmap x $mouths { expr {abs($x - $sink_x)} }]
-  set nearest [lindex $mouths [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]]
   set pin [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
   puts [format "check: %d clk_core sinks centred at (%.0f, %.0f) um, clk_core pin at x %.0f um" $sinks \
           [um $sink_x] [um $sink_y] [um $pin_x]]
-  if {abs($pin_x - $nearest) > 0.5 * ([lindex $columns 1] - [lindex $columns 0] - $macro_width)} {
-    miss "clk_core is not in the south mouth nearest its sinks' centre (x [format %.0f [um $nearest]] um)"
+  # The two south mouths lie symmetric about the core's middle, where the sinks centre within a few um, so
+  # a mouth counts as nearest when it is within 5% of the nearer one's distance.
+  set half_gap [expr {0.5 * ([lindex $columns 1] - [lindex $columns 0] - $macro_width)}]
+  set nearest [tcl::mathfunc::min {*}[lmap x $mouths { expr {abs($x - $sink_x)} }]]
+  set found ""
+  foreach x $mouths { if {abs($pin_x - $x) <= $half_gap} { set found $x } }
+  if {$found eq ""} {
+    miss "clk_core stands in no south mouth"
+  } elseif {abs($found - $sink_x) > 1.05 * $nearest} {
+    miss "clk_core is not in the south mouth nearest its sinks' centre"
   }
 }
 
