@@ -183,228 +183,228 @@ workload = "test=workload,seed=1 +sleep_ns=30517.578"
 # The top's grid meets the block at its west and east edges, so each supply is fed at both ends of every
 # met5 stripe (written by scripts/feed_points.py from the final DEF), not over the whole stripes.
 sources.VGND = [
-  ["met5", 13.02, 32.64],
-  ["met5", 2264.44, 32.64],
-  ["met5", 13.02, 59.84],
-  ["met5", 2264.44, 59.84],
-  ["met5", 13.02, 87.04],
-  ["met5", 2264.44, 87.04],
-  ["met5", 13.02, 114.24],
-  ["met5", 2264.44, 114.24],
-  ["met5", 13.02, 141.44],
-  ["met5", 2264.44, 141.44],
-  ["met5", 13.02, 168.64],
-  ["met5", 2264.44, 168.64],
-  ["met5", 13.02, 195.84],
-  ["met5", 2264.44, 195.84],
-  ["met5", 13.02, 223.04],
-  ["met5", 2264.44, 223.04],
-  ["met5", 13.02, 250.24],
-  ["met5", 2264.44, 250.24],
-  ["met5", 13.02, 277.44],
-  ["met5", 2264.44, 277.44],
-  ["met5", 13.02, 304.64],
-  ["met5", 2264.44, 304.64],
-  ["met5", 13.02, 331.84],
-  ["met5", 2264.44, 331.84],
-  ["met5", 13.02, 359.04],
-  ["met5", 2264.44, 359.04],
-  ["met5", 13.02, 386.24],
-  ["met5", 2264.44, 386.24],
-  ["met5", 13.02, 413.44],
-  ["met5", 2264.44, 413.44],
-  ["met5", 13.02, 440.64],
-  ["met5", 2264.44, 440.64],
-  ["met5", 13.02, 467.84],
-  ["met5", 2264.44, 467.84],
-  ["met5", 13.02, 495.04],
-  ["met5", 2264.44, 495.04],
-  ["met5", 13.02, 522.24],
-  ["met5", 2264.44, 522.24],
-  ["met5", 13.02, 549.44],
-  ["met5", 2264.44, 549.44],
-  ["met5", 13.02, 576.64],
-  ["met5", 2264.44, 576.64],
-  ["met5", 13.02, 603.84],
-  ["met5", 2264.44, 603.84],
-  ["met5", 13.02, 631.04],
-  ["met5", 2264.44, 631.04],
-  ["met5", 13.02, 658.24],
-  ["met5", 2264.44, 658.24],
-  ["met5", 13.02, 685.44],
-  ["met5", 2264.44, 685.44],
-  ["met5", 13.02, 712.64],
-  ["met5", 2264.44, 712.64],
-  ["met5", 13.02, 739.84],
-  ["met5", 2264.44, 739.84],
-  ["met5", 13.02, 767.04],
-  ["met5", 2264.44, 767.04],
-  ["met5", 13.02, 794.24],
-  ["met5", 2264.44, 794.24],
-  ["met5", 13.02, 821.44],
-  ["met5", 2264.44, 821.44],
-  ["met5", 13.02, 848.64],
-  ["met5", 2264.44, 848.64],
-  ["met5", 13.02, 875.84],
-  ["met5", 2264.44, 875.84],
-  ["met5", 13.02, 903.04],
-  ["met5", 2264.44, 903.04],
-  ["met5", 13.02, 930.24],
-  ["met5", 2264.44, 930.24],
-  ["met5", 13.02, 957.44],
-  ["met5", 2264.44, 957.44],
-  ["met5", 13.02, 984.64],
-  ["met5", 2264.44, 984.64],
-  ["met5", 13.02, 1011.84],
-  ["met5", 2264.44, 1011.84],
-  ["met5", 13.02, 1039.04],
-  ["met5", 2264.44, 1039.04],
-  ["met5", 13.02, 1066.24],
-  ["met5", 2264.44, 1066.24],
-  ["met5", 13.02, 1093.44],
-  ["met5", 2264.44, 1093.44],
-  ["met5", 13.02, 1120.64],
-  ["met5", 2264.44, 1120.64],
-  ["met5", 13.02, 1147.84],
-  ["met5", 2264.44, 1147.84],
-  ["met5", 13.02, 1175.04],
-  ["met5", 2264.44, 1175.04],
-  ["met5", 13.02, 1202.24],
-  ["met5", 2264.44, 1202.24],
-  ["met5", 13.02, 1229.44],
-  ["met5", 2264.44, 1229.44],
-  ["met5", 13.02, 1256.64],
-  ["met5", 2264.44, 1256.64],
-  ["met5", 13.02, 1283.84],
-  ["met5", 2264.44, 1283.84],
-  ["met5", 13.02, 1311.04],
-  ["met5", 2264.44, 1311.04],
-  ["met5", 13.02, 1338.24],
-  ["met5", 2264.44, 1338.24],
-  ["met5", 13.02, 1365.44],
-  ["met5", 2264.44, 1365.44],
-  ["met5", 13.02, 1392.64],
-  ["met5", 2264.44, 1392.64],
-  ["met5", 13.02, 1419.84],
-  ["met5", 2264.44, 1419.84],
-  ["met5", 13.02, 1447.04],
-  ["met5", 2264.44, 1447.04],
-  ["met5", 13.02, 1474.24],
-  ["met5", 2264.44, 1474.24],
-  ["met5", 13.02, 1501.44],
-  ["met5", 2264.44, 1501.44],
+  ["met5", 13.02, 27.20],
+  ["met5", 2259.84, 27.20],
+  ["met5", 13.02, 54.40],
+  ["met5", 2259.84, 54.40],
+  ["met5", 13.02, 81.60],
+  ["met5", 2259.84, 81.60],
+  ["met5", 13.02, 108.80],
+  ["met5", 2259.84, 108.80],
+  ["met5", 13.02, 136.00],
+  ["met5", 2259.84, 136.00],
+  ["met5", 13.02, 163.20],
+  ["met5", 2259.84, 163.20],
+  ["met5", 13.02, 190.40],
+  ["met5", 2259.84, 190.40],
+  ["met5", 13.02, 217.60],
+  ["met5", 2259.84, 217.60],
+  ["met5", 13.02, 244.80],
+  ["met5", 2259.84, 244.80],
+  ["met5", 13.02, 272.00],
+  ["met5", 2259.84, 272.00],
+  ["met5", 13.02, 299.20],
+  ["met5", 2259.84, 299.20],
+  ["met5", 13.02, 326.40],
+  ["met5", 2259.84, 326.40],
+  ["met5", 13.02, 353.60],
+  ["met5", 2259.84, 353.60],
+  ["met5", 13.02, 380.80],
+  ["met5", 2259.84, 380.80],
+  ["met5", 13.02, 408.00],
+  ["met5", 2259.84, 408.00],
+  ["met5", 13.02, 435.20],
+  ["met5", 2259.84, 435.20],
+  ["met5", 13.02, 462.40],
+  ["met5", 2259.84, 462.40],
+  ["met5", 13.02, 489.60],
+  ["met5", 2259.84, 489.60],
+  ["met5", 13.02, 516.80],
+  ["met5", 2259.84, 516.80],
+  ["met5", 13.02, 544.00],
+  ["met5", 2259.84, 544.00],
+  ["met5", 13.02, 571.20],
+  ["met5", 2259.84, 571.20],
+  ["met5", 13.02, 598.40],
+  ["met5", 2259.84, 598.40],
+  ["met5", 13.02, 625.60],
+  ["met5", 2259.84, 625.60],
+  ["met5", 13.02, 652.80],
+  ["met5", 2259.84, 652.80],
+  ["met5", 13.02, 680.00],
+  ["met5", 2259.84, 680.00],
+  ["met5", 13.02, 707.20],
+  ["met5", 2259.84, 707.20],
+  ["met5", 13.02, 734.40],
+  ["met5", 2259.84, 734.40],
+  ["met5", 13.02, 761.60],
+  ["met5", 2259.84, 761.60],
+  ["met5", 13.02, 788.80],
+  ["met5", 2259.84, 788.80],
+  ["met5", 13.02, 816.00],
+  ["met5", 2259.84, 816.00],
+  ["met5", 13.02, 843.20],
+  ["met5", 2259.84, 843.20],
+  ["met5", 13.02, 870.40],
+  ["met5", 2259.84, 870.40],
+  ["met5", 13.02, 897.60],
+  ["met5", 2259.84, 897.60],
+  ["met5", 13.02, 924.80],
+  ["met5", 2259.84, 924.80],
+  ["met5", 13.02, 952.00],
+  ["met5", 2259.84, 952.00],
+  ["met5", 13.02, 979.20],
+  ["met5", 2259.84, 979.20],
+  ["met5", 13.02, 1006.40],
+  ["met5", 2259.84, 1006.40],
+  ["met5", 13.02, 1033.60],
+  ["met5", 2259.84, 1033.60],
+  ["met5", 13.02, 1060.80],
+  ["met5", 2259.84, 1060.80],
+  ["met5", 13.02, 1088.00],
+  ["met5", 2259.84, 1088.00],
+  ["met5", 13.02, 1115.20],
+  ["met5", 2259.84, 1115.20],
+  ["met5", 13.02, 1142.40],
+  ["met5", 2259.84, 1142.40],
+  ["met5", 13.02, 1169.60],
+  ["met5", 2259.84, 1169.60],
+  ["met5", 13.02, 1196.80],
+  ["met5", 2259.84, 1196.80],
+  ["met5", 13.02, 1224.00],
+  ["met5", 2259.84, 1224.00],
+  ["met5", 13.02, 1251.20],
+  ["met5", 2259.84, 1251.20],
+  ["met5", 13.02, 1278.40],
+  ["met5", 2259.84, 1278.40],
+  ["met5", 13.02, 1305.60],
+  ["met5", 2259.84, 1305.60],
+  ["met5", 13.02, 1332.80],
+  ["met5", 2259.84, 1332.80],
+  ["met5", 13.02, 1360.00],
+  ["met5", 2259.84, 1360.00],
+  ["met5", 13.02, 1387.20],
+  ["met5", 2259.84, 1387.20],
+  ["met5", 13.02, 1414.40],
+  ["met5", 2259.84, 1414.40],
+  ["met5", 13.02, 1441.60],
+  ["met5", 2259.84, 1441.60],
+  ["met5", 13.02, 1468.80],
+  ["met5", 2259.84, 1468.80],
+  ["met5", 13.02, 1496.00],
+  ["met5", 2259.84, 1496.00],
 ]
 sources.VPWR = [
-  ["met5", 13.02, 46.24],
-  ["met5", 2264.44, 46.24],
-  ["met5", 13.02, 73.44],
-  ["met5", 2264.44, 73.44],
-  ["met5", 13.02, 100.64],
-  ["met5", 2264.44, 100.64],
-  ["met5", 13.02, 127.84],
-  ["met5", 2264.44, 127.84],
-  ["met5", 13.02, 155.04],
-  ["met5", 2264.44, 155.04],
-  ["met5", 13.02, 182.24],
-  ["met5", 2264.44, 182.24],
-  ["met5", 13.02, 209.44],
-  ["met5", 2264.44, 209.44],
-  ["met5", 13.02, 236.64],
-  ["met5", 2264.44, 236.64],
-  ["met5", 13.02, 263.84],
-  ["met5", 2264.44, 263.84],
-  ["met5", 13.02, 291.04],
-  ["met5", 2264.44, 291.04],
-  ["met5", 13.02, 318.24],
-  ["met5", 2264.44, 318.24],
-  ["met5", 13.02, 345.44],
-  ["met5", 2264.44, 345.44],
-  ["met5", 13.02, 372.64],
-  ["met5", 2264.44, 372.64],
-  ["met5", 13.02, 399.84],
-  ["met5", 2264.44, 399.84],
-  ["met5", 13.02, 427.04],
-  ["met5", 2264.44, 427.04],
-  ["met5", 13.02, 454.24],
-  ["met5", 2265.24, 454.24],
-  ["met5", 13.02, 481.44],
-  ["met5", 2265.24, 481.44],
-  ["met5", 13.02, 508.64],
-  ["met5", 2265.24, 508.64],
-  ["met5", 13.02, 535.84],
-  ["met5", 2265.24, 535.84],
-  ["met5", 13.02, 563.04],
-  ["met5", 2265.24, 563.04],
-  ["met5", 13.02, 590.24],
-  ["met5", 2265.24, 590.24],
-  ["met5", 13.02, 617.44],
-  ["met5", 2264.44, 617.44],
-  ["met5", 13.02, 644.64],
-  ["met5", 2264.44, 644.64],
-  ["met5", 13.02, 671.84],
-  ["met5", 2264.44, 671.84],
-  ["met5", 13.02, 699.04],
-  ["met5", 2264.44, 699.04],
-  ["met5", 13.02, 726.24],
-  ["met5", 2264.44, 726.24],
-  ["met5", 13.02, 753.44],
-  ["met5", 2264.44, 753.44],
-  ["met5", 13.02, 780.64],
-  ["met5", 2264.44, 780.64],
-  ["met5", 13.02, 807.84],
-  ["met5", 2264.44, 807.84],
-  ["met5", 13.02, 835.04],
-  ["met5", 2264.44, 835.04],
-  ["met5", 13.02, 862.24],
-  ["met5", 2264.44, 862.24],
-  ["met5", 13.02, 889.44],
-  ["met5", 2264.44, 889.44],
-  ["met5", 13.02, 916.64],
-  ["met5", 2264.44, 916.64],
-  ["met5", 13.02, 943.84],
-  ["met5", 2264.44, 943.84],
-  ["met5", 13.02, 971.04],
-  ["met5", 2264.44, 971.04],
-  ["met5", 13.02, 998.24],
-  ["met5", 2264.44, 998.24],
-  ["met5", 13.02, 1025.44],
-  ["met5", 2264.44, 1025.44],
-  ["met5", 13.02, 1052.64],
-  ["met5", 2265.24, 1052.64],
-  ["met5", 13.02, 1079.84],
-  ["met5", 2265.24, 1079.84],
-  ["met5", 13.02, 1107.04],
-  ["met5", 2265.24, 1107.04],
-  ["met5", 13.02, 1134.24],
-  ["met5", 2264.44, 1134.24],
-  ["met5", 13.02, 1161.44],
-  ["met5", 2264.44, 1161.44],
-  ["met5", 13.02, 1188.64],
-  ["met5", 2264.44, 1188.64],
-  ["met5", 13.02, 1215.84],
-  ["met5", 2264.44, 1215.84],
-  ["met5", 13.02, 1243.04],
-  ["met5", 2264.44, 1243.04],
-  ["met5", 13.02, 1270.24],
-  ["met5", 2264.44, 1270.24],
-  ["met5", 13.02, 1297.44],
-  ["met5", 2264.44, 1297.44],
-  ["met5", 13.02, 1324.64],
-  ["met5", 2264.44, 1324.64],
-  ["met5", 13.02, 1351.84],
-  ["met5", 2264.44, 1351.84],
-  ["met5", 13.02, 1379.04],
-  ["met5", 2264.44, 1379.04],
-  ["met5", 13.02, 1406.24],
-  ["met5", 2264.44, 1406.24],
-  ["met5", 13.02, 1433.44],
-  ["met5", 2264.44, 1433.44],
-  ["met5", 13.02, 1460.64],
-  ["met5", 2264.44, 1460.64],
-  ["met5", 13.02, 1487.84],
-  ["met5", 2264.44, 1487.84],
-  ["met5", 13.02, 1515.04],
-  ["met5", 2264.44, 1515.04],
+  ["met5", 13.02, 40.80],
+  ["met5", 2259.84, 40.80],
+  ["met5", 13.02, 68.00],
+  ["met5", 2259.84, 68.00],
+  ["met5", 13.02, 95.20],
+  ["met5", 2259.84, 95.20],
+  ["met5", 13.02, 122.40],
+  ["met5", 2259.84, 122.40],
+  ["met5", 13.02, 149.60],
+  ["met5", 2259.84, 149.60],
+  ["met5", 13.02, 176.80],
+  ["met5", 2259.84, 176.80],
+  ["met5", 13.02, 204.00],
+  ["met5", 2259.84, 204.00],
+  ["met5", 13.02, 231.20],
+  ["met5", 2259.84, 231.20],
+  ["met5", 13.02, 258.40],
+  ["met5", 2259.84, 258.40],
+  ["met5", 13.02, 285.60],
+  ["met5", 2259.84, 285.60],
+  ["met5", 13.02, 312.80],
+  ["met5", 2259.84, 312.80],
+  ["met5", 13.02, 340.00],
+  ["met5", 2259.84, 340.00],
+  ["met5", 13.02, 367.20],
+  ["met5", 2259.84, 367.20],
+  ["met5", 13.02, 394.40],
+  ["met5", 2259.84, 394.40],
+  ["met5", 13.02, 421.60],
+  ["met5", 2259.84, 421.60],
+  ["met5", 13.02, 448.80],
+  ["met5", 2259.84, 448.80],
+  ["met5", 13.02, 476.00],
+  ["met5", 2259.84, 476.00],
+  ["met5", 13.02, 503.20],
+  ["met5", 2259.84, 503.20],
+  ["met5", 13.02, 530.40],
+  ["met5", 2259.84, 530.40],
+  ["met5", 13.02, 557.60],
+  ["met5", 2259.84, 557.60],
+  ["met5", 13.02, 584.80],
+  ["met5", 2259.84, 584.80],
+  ["met5", 13.02, 612.00],
+  ["met5", 2259.84, 612.00],
+  ["met5", 13.02, 639.20],
+  ["met5", 2259.84, 639.20],
+  ["met5", 13.02, 666.40],
+  ["met5", 2259.84, 666.40],
+  ["met5", 13.02, 693.60],
+  ["met5", 2259.84, 693.60],
+  ["met5", 13.02, 720.80],
+  ["met5", 2259.84, 720.80],
+  ["met5", 13.02, 748.00],
+  ["met5", 2259.84, 748.00],
+  ["met5", 13.02, 775.20],
+  ["met5", 2259.84, 775.20],
+  ["met5", 13.02, 802.40],
+  ["met5", 2259.84, 802.40],
+  ["met5", 13.02, 829.60],
+  ["met5", 2259.84, 829.60],
+  ["met5", 13.02, 856.80],
+  ["met5", 2259.84, 856.80],
+  ["met5", 13.02, 884.00],
+  ["met5", 2259.84, 884.00],
+  ["met5", 13.02, 911.20],
+  ["met5", 2259.84, 911.20],
+  ["met5", 13.02, 938.40],
+  ["met5", 2259.84, 938.40],
+  ["met5", 13.02, 965.60],
+  ["met5", 2259.84, 965.60],
+  ["met5", 13.02, 992.80],
+  ["met5", 2259.84, 992.80],
+  ["met5", 13.02, 1020.00],
+  ["met5", 2259.84, 1020.00],
+  ["met5", 13.02, 1047.20],
+  ["met5", 2259.84, 1047.20],
+  ["met5", 13.02, 1074.40],
+  ["met5", 2259.84, 1074.40],
+  ["met5", 13.02, 1101.60],
+  ["met5", 2259.84, 1101.60],
+  ["met5", 13.02, 1128.80],
+  ["met5", 2259.84, 1128.80],
+  ["met5", 13.02, 1156.00],
+  ["met5", 2259.84, 1156.00],
+  ["met5", 13.02, 1183.20],
+  ["met5", 2259.84, 1183.20],
+  ["met5", 13.02, 1210.40],
+  ["met5", 2259.84, 1210.40],
+  ["met5", 13.02, 1237.60],
+  ["met5", 2259.84, 1237.60],
+  ["met5", 13.02, 1264.80],
+  ["met5", 2259.84, 1264.80],
+  ["met5", 13.02, 1292.00],
+  ["met5", 2259.84, 1292.00],
+  ["met5", 13.02, 1319.20],
+  ["met5", 2259.84, 1319.20],
+  ["met5", 13.02, 1346.40],
+  ["met5", 2259.84, 1346.40],
+  ["met5", 13.02, 1373.60],
+  ["met5", 2259.84, 1373.60],
+  ["met5", 13.02, 1400.80],
+  ["met5", 2259.84, 1400.80],
+  ["met5", 13.02, 1428.00],
+  ["met5", 2259.84, 1428.00],
+  ["met5", 13.02, 1455.20],
+  ["met5", 2259.84, 1455.20],
+  ["met5", 13.02, 1482.40],
+  ["met5", 2259.84, 1482.40],
+  ["met5", 13.02, 1509.60],
+  ["met5", 2259.84, 1509.60],
 ]
 
 # OWN CHECKS
