@@ -102,3 +102,54 @@ Trials
      - v8 and v9 together
      - 88
      - 3.92 to 4.13
+   * - f3a, f3b, f3c
+     - f1 with the clock pin in the west gap's mouth and the north channel
+       one grid step taller, whole gaps held to 15%, seeds 1 to 3
+     - 1,295, 26 and 39
+     - 3.75 to 4.20
+   * - f3d
+     - the same with only the inner 200 µm held
+     - 109
+     - 3.91 to 4.03
+   * - f4a to f4d
+     - f3a to f3d with the met4 pairs at 54.28 µm in place of 27.14 µm
+     - 2,059, 39, 13 and 42
+     - 3.75 to 4.25
+   * - h1 to h5
+     - f4d, 30 µm around each crossing corner held to 20%, four seeds
+     - 56, 59, 17 and 28
+     - 3.72 to 4.17
+   * - g1 to g10
+     - f4d over ten seeds of the placer
+     - 42, 36, 18, 36, 20, 39, 30, 17, 14 and 17
+     - 3.71 to 4.10
+   * - s10, s20
+     - f4d with the middle column 10 or 20 µm east, seeds 1, 8 and 9
+     - 18, 34, 13 and 11, 34, 29
+     - 3.73 to 4.26
+
+What was kept
+-------------
+
+The release takes f4d with seed 9: the inner 200 µm of each gap held to
+15%, the placer aiming routes at 90% of capacity, met4 pairs every 54.28 µm,
+the north channel the taller one and ``clk_core`` in the west gap's mouth.
+The spread over seeds is wide (14 to 42 edges for one setting, and 13 to
+2,059 between settings with whole gaps held), so settings were compared over
+several draws and no single count was taken as a gain. Holding the whole gaps
+gave the lowest counts and the worst, and a fixed seed of that setting would
+have hidden its tail.
+
+What limits it
+--------------
+
+No trial reached 0. Every remaining edge is one to three tracks over, and
+they gather in the gcells that hug the macro corners at the west gap's
+crossings. Through those corners pass the capture macros' shared write bus
+(the same data, address and mask to all three macros, from the intake in the
+south channel to ``u_cap2`` in the north), the read data of ``u_cap2`` and
+the logic of ``u_lane[4]``. The gcells next to a macro corner lose capacity
+to the macro and to the halo, and a wire that turns there cannot go round.
+Removing them needs room at the crossings that the outline does not leave,
+or a write path that does not run past all three macros.
+
