@@ -169,8 +169,10 @@ module acq_mf (
     duo_plus_q  <= plus_q;
     duo_first_q <= first;
     duo_last_q  <= last;
-    duo_re_q    <= duo_re;
-    duo_im_q    <= duo_im;
+    for (int k = 0; k < 8; k++) begin
+      duo_re_q[k] <= duo_re[k];
+      duo_im_q[k] <= duo_im[k];
+    end
   end
 
   // BROADCAST REGISTERS

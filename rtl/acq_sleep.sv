@@ -240,7 +240,9 @@ module acq_sleep
         slope_q[index] <= '0;
       end
     end else if (slope_arrived) begin
-      slope_q[slope_word.index] <= slope_word.slope;
+      for (int index = 0; index < 16; index++) begin
+        if (slope_word.index == index) slope_q[index] <= slope_word.slope;
+      end
     end
   end
 
