@@ -45,7 +45,9 @@ report_stage eco_before
 
 # ECO
 # Repairs on the extracted routes, then new and resized cells are placed and routed incrementally. Cells
-# that were not touched stay locked, so that only the new ones move.
+# that were not touched stay locked, so that only the new ones move. Sign-off read slews up to 0.97 ns
+# against the 0.75 ns limit on nets that this extraction had within it, so slew and load keep 30% and 20%
+# in hand, except on the SRAM pins, whose limit is already far tighter.
 set block [ord::get_db_block]
 set standing {}
 foreach inst [$block getInsts] {
@@ -54,7 +56,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source flow/test_clock.tcl
 set balance [balance_test_clock]
-repair_design -case_ports
+repair_design -case_ports -slew_margin 30 -cap_margin 20 -spare_tight_limits
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 foreach inst $standing { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
