@@ -56,7 +56,21 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source flow/test_clock.tcl
 set balance [balance_test_clock]
+# test_mode and scan_en are held constant in every mode, so the timer gives their nets no slew at all,
+# while sign-off holds them to the slew limit too (0.97 ns on the scan_en tree of the layout of f52e012).
+# Their case analysis is lifted for the repair of slew and load only.
+set test_controls [get_ports {test_mode scan_en}]
+foreach scene {slow fast shift_slow shift_fast} {
+  set_mode $scene
+  unset_case_analysis $test_controls
+}
+set_mode slow
 repair_design -case_ports -slew_margin 30 -cap_margin 20 -spare_tight_limits
+foreach {scene value} {slow 0 fast 0 shift_slow 1 shift_fast 1} {
+  set_mode $scene
+  set_case_analysis $value $test_controls
+}
+set_mode slow
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 foreach inst $standing { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
