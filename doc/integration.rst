@@ -19,9 +19,9 @@ core, which are the block's supply pins. Signals use met1 to met4 only, so the
 top can route met5 over the block's edge but no signal layer across it.
 
 The static drop inside the block is held to 2% of the supply, with 4 mW for
-each active SRAM. The sign-off run signoff-4 measured 0.19% with the grid fed
-at the ends of its met5 stripes, so the block uses about a tenth of its
-budget. In a hierarchy the drops of the levels add, so the chip's budget for
+each active SRAM. The sign-off run signoff-5 on the release layout measured
+0.157% (2.83 mV) with the grid fed at the ends of its met5 stripes, so the
+block uses about a thirteenth of its budget. In a hierarchy the drops of the levels add, so the chip's budget for
 this block must leave room for the drop from the pads to the block's pins.
 
 Clocks and resets
@@ -66,9 +66,8 @@ constraints put on cells and wires, which is the figure the targets are
 judged on, and nominal, without that derate. A top that applies its own
 derate should balance on the nominal figure.
 
-The figures below come from the layout of commit 9c33cab (run final-3),
-measured with the clock report as it now stands. They will be replaced
-by the release run.
+The figures below come from the release layout of commit ae5da4a (run
+final-4), measured with ``make clock-report``.
 
 .. list-table::
    :header-rows: 1
@@ -78,17 +77,17 @@ by the release run.
      - tt_025C_1v80, derated / nominal (ns)
      - ff_n40C_1v95, derated / nominal (ns)
    * - ``clk_core``
-     - 5.218 / 4.969
-     - 2.961 / 2.820
-     - 1.938 / 1.846
+     - 4.144 / 3.946
+     - 2.278 / 2.169
+     - 1.512 / 1.440
    * - ``clk_apb``
-     - 1.385 / 1.319
-     - 0.779 / 0.742
-     - 0.530 / 0.505
+     - 1.934 / 1.842
+     - 1.087 / 1.036
+     - 0.731 / 0.697
    * - ``clk_sleep``
-     - 2.352 / 2.240
-     - 1.330 / 1.267
-     - 0.879 / 0.838
+     - 2.184 / 2.080
+     - 1.231 / 1.172
+     - 0.821 / 0.782
 
 ``clk_scan`` reaches the three domains through the test muxes and delay
 cells that match the core's arrival. It is timed in the ``shift`` mode only,
@@ -225,12 +224,12 @@ of 0 against each functional clock, the clocks asynchronous, 10 fF on every
 output and no driving cell. It prints the difference at each port and the
 largest of each kind, and fails if a figure is missing on either side.
 
-On the layout in ``build/handoff`` (run handoff-1) the input setup and hold
-of the models match the layout within 2 ps at every corner. The models do not
+On the release layout (run final-4) the input setup and hold of the models
+match the layout within 2 ps at every corner. The models do not
 carry the spread of the 5% on-chip variation derate on the clock-to-output
 arcs and the clock-tree arcs, whose early and late values lie within about
-10 ps of each other. The late clock-to-output is therefore up to 0.35 ns
-short at ss (0.19 ns at tt, 0.12 ns at ff), and the early one as much too
+10 ps of each other. The late clock-to-output is therefore up to 0.34 ns
+short at ss (0.18 ns at tt, 0.12 ns at ff), and the early one as much too
 long, so a top that times hold at its inputs from the model must add that
 margin or use the netlist and SPEF.
 

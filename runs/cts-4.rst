@@ -93,3 +93,14 @@ to 4.02 ns.
 What limits the tree is the depth behind the history gates and the long
 wire from the pin: about nine stages of 0.40 to 0.45 ns at ss remain on the
 deepest path, and the target allows about seven.
+
+On the release layout (run final-4) the clock report read, with the 5% late
+derate and without it:
+
+.. code-block:: text
+
+   clock ss_100C_1v60   clk_core   14336  0.284    0.600  4.144  3.500   3.946  miss
+   clock tt_025C_1v80   clk_core   14336  0.179    0.600  2.278  3.500   2.169  pass
+   clock ff_n40C_1v95   clk_core   14336  0.135    0.600  1.512  3.500   1.440  pass
+
+The target at ss stays open in ``signoff/pending`` with that figure.

@@ -4,7 +4,9 @@ Layout runs
 Each run below has a record of its own in this folder. Slack is in ns, setup
 at ss_100C_1v60 and hold at ff_n40C_1v95. Overflow counts gcell edges over
 the adjusted capacity at global route, and area is the design area that the
-layout tool reports, macros included.
+layout tool reports, macros included. Rows cts-4 to final-4 are the layout of
+release 1.0, built from commit ae5da4a, whose whole sign-off is
+``runs/signoff-5.rst`` and whose figures stand in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +99,27 @@ layout tool reports, macros included.
      - 8
      - 0
      - 2,943,986
+   * - cts-4
+     - clock tree (release placement)
+     - 0.11
+     - 0.00
+     - 0.10
+     - not routed
+     - not routed
+     - 2,929,225
+   * - route-4
+     - global route
+     - 0.50
+     - 0.00
+     - -0.03
+     - 14
+     - not routed
+     - 2,929,225
+   * - final-4
+     - final DEF and GDS
+     - 0.10
+     - 0.00
+     - 0.12
+     - 14
+     - 0
+     - 2,933,056

@@ -11,62 +11,68 @@ APB 25 MHz, sleep 32.768 kHz, scan 25 MHz) whose domains stop, restart and
 reset independently.
 
 It is one flat hard block on sky130hd with eight SRAM macros and about
-36,000 cells, taken from SystemVerilog to GDS and signed off at
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+36,000 cells, taken from SystemVerilog to GDS and judged at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95.
 
 ![layout](doc/layout.png)
 
 ## Status
 
-Figures come from the whole sign-off run signoff-4 on the layout that the
-flow built from commit 9c33cab in a clean checkout (run final-3 in `runs/`),
-unless a row names another source. The block is **not signed off**: the
-sign-off command passes, but the project's own clock report misses the core
-clock's insertion target at ss, and the open items below stand in
-`signoff/pending`.
+Release 1.0 is the layout that the flow builds from commit ae5da4a (run
+final-4 in `runs/`). Figures come from the whole sign-off run signoff-5 on
+that layout, the project's clock report and own checks on it, unless a row
+names another source. The block is **not signed off**: the sign-off command
+passes, but the core clock's insertion delay at ss misses its target, and
+global route leaves 14 gcell edges over capacity, so the release layout was
+routed past them (below). Both stand in `signoff/pending` with their cause.
 
 | Target | Measured | Source | State |
 | --- | --- | --- | --- |
-| 75 MHz core clock, setup at ss in every mode | +0.36 ns (func), +9.2 ns (shift) | signoff-4 slack | met |
-| hold in every mode at ss, tt and ff | +0.09 ns worst (ff) | signoff-4 slack | met |
-| recovery and removal on every reset, all modes, ss and ff | met, worst removal +0.50 ns | signoff-4 slack | met |
-| no multicycle or false path on reset arcs after the synchronizers | 827 pins checked, none excepted | `make check-reset-arcs` | met |
-| setup uncertainty 3% of each period, hold 50 ps | as required | signoff-4 sdc | met |
-| `clk_core` skew 0.6 ns, insertion 3.5 ns | 0.577 / 5.218 ns at ss; 0.405 / 2.961 at tt; 0.258 / 1.938 at ff | `make clock-report`, final-3 | insertion open at ss |
-| `clk_apb` 0.8 / 4.0 ns | 0.013 / 1.385 ns at ss | `make clock-report`, final-3 | met |
-| `clk_sleep` 0.8 / 4.0 ns | 0.025 / 2.352 ns at ss | `make clock-report`, final-3 | met |
-| port registers near the mean clock arrival | met in every mode (scan clock 0.22 ns at ss) | signoff-4 clocks | met |
+| 75 MHz core clock, setup at ss in every mode | +0.26 ns (func), +14.1 ns (shift), +11.3 ns (sleep) | signoff-5 slack | met |
+| hold in every mode at ss, tt and ff | +0.107 ns worst (ff) | signoff-5 slack | met |
+| recovery and removal on every reset, all modes, ss and ff | met | signoff-5 slack, hand-off reset reports | met |
+| no multicycle or false path on reset arcs after the synchronizers | 829 pins checked, none excepted | `make check-reset-arcs` | met |
+| setup uncertainty 3% of each period, hold 50 ps | as required | signoff-5 sdc | met |
+| `clk_core` skew 0.6 ns, insertion 3.5 ns | 0.284 / 4.144 ns at ss (3.946 without derate); 0.179 / 2.278 at tt; 0.135 / 1.512 at ff | `make clock-report` | insertion open at ss |
+| `clk_apb` 0.8 / 4.0 ns | 0.033 / 1.934 ns at ss | `make clock-report` | met |
+| `clk_sleep` 0.8 / 4.0 ns | 0.025 / 2.184 ns at ss | `make clock-report` | met |
+| port registers near the mean clock arrival | met in every mode | signoff-5 clocks | met |
 | wake request to first accepted sample, at most 6 core cycles | 4 cycles at 10 sleep-clock phases | `make check-wake` | met |
 | 20 stops and restarts of core and APB clocks, bit-exact | bit-exact | bench run `stops` | met |
-| minimum pulse width at every gated clock | met | signoff-4 slack | met |
+| minimum pulse width at every gated clock | met | signoff-5 slack, hand-off clock-stop reports | met |
 | capture to peak, at most 5,999 core cycles | 5,199 | bench, `FIGURE capture_cycles` | met |
-| static IR drop 2% per rail, 4 mW per SRAM | 0.19%, fed at the met5 stripe ends | signoff-4 ir | met |
-| 3:2 outline at 45% starting utilization | ratio 1.495, 43.8% | floorplan of final-3 | utilization open |
-| about 37,000 cells | 36,055 | signoff-4 size | met |
+| static IR drop 2% per rail, 4 mW per SRAM | 0.157%, fed at the met5 stripe ends | signoff-5 ir | met |
+| 3:2 outline at 45% starting utilization | core 2,248.02 x 1,496.00 µm (1.503), 45.02% | floorplan of final-4 | met |
+| die area at most 3,460,000 µm² | 3,459,293 µm² | signoff-5 goals | met |
+| about 37,000 cells | 36,096 | signoff-5 size | met |
 | nine SRAM macros | eight (`LANES` = 5 by the sizing rule) | `runs/sizing.rst` | open |
-| signals on met1 to met4, power on met4 and met5 | as required | signoff-4 routing | met |
-| no global-route overflow before detailed routing | 8 edges one track over | run route-3 | open |
-| DRC, LVS, antennas | clean | signoff-4 | met |
-| slew, capacitance, fanout, port buffers | clean | signoff-4 electrical | met |
-| port budgets, drivers and loads | as required | signoff-4 sdc | met |
-| coverage 90% of lines and branches | 99.0% lines, 98.9% branches | signoff-4 coverage | met |
-| mutants 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff-4 mutants | met |
+| signals on met1 to met4, power on met4 and met5 | as required | signoff-5 routing | met |
+| no global-route overflow before detailed routing | 14 edges over | run final-4 | open |
+| DRC, LVS, antennas | clean | signoff-5 | met |
+| slew, capacitance, fanout, port buffers | clean | signoff-5 electrical | met |
+| port budgets, drivers and loads | as required | signoff-5 sdc | met |
+| coverage 90% of lines and branches | 99.0% lines, 98.9% branches | signoff-5 coverage | met |
+| mutants 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff-5 mutants | met |
 
-The sign-off command itself ended signoff-4 with `SIGNOFF PASS` (30
-checks passed; frozen, rebuilt, levels and record not applicable), and its
-figures are recorded in `runs/signoff.csv`. The block is still not signed
-off, because the project's clock report fails on the core clock's insertion
-delay and global route is not free of overflow.
+The sign-off command ended signoff-5 with `SIGNOFF PASS` (30 checks
+passed; frozen, rebuilt, levels and record not applicable), and its figures
+are recorded in `runs/signoff.csv`. The block is still not signed off,
+because the project's clock report fails on the core clock's insertion delay
+at ss and global route is not free of overflow.
 
 Open items, each in `signoff/pending`:
 
-- `clk_core` insertion delay at ss, 5.2 ns against 3.5 ns, after three
-  attempts; the history registers sit eleven stages of 0.4 to 0.6 ns from the
-  port. It meets at tt and ff.
-- Global route leaves 8 edges one track over capacity, and the layout is
-  routed past them (`ROUTE_OVERFLOW_ALLOWED=10`); detailed routing is clean.
-- Starting utilization is 43.8% against 45%: the formula's outline
-  overflowed at global route, and the flow grows it by one row step (0.9%).
+- `clk_core` insertion delay at ss, 4.144 ns against 3.5 ns (3.946 ns
+  without the 5% late derate), down from 5.218 ns. Three attempts are
+  recorded in `runs/cts-4.rst`: the macro ring, a planned tree with each
+  lane's history held compact, and the sleep stop folded into the history
+  gates. About nine stages of 0.40 to 0.45 ns remain on the deepest path,
+  where the target allows about seven. It meets at tt and ff.
+- Global route leaves 14 gcell edges over capacity, all beside macro
+  corners at the gaps' crossings, where the capture macros' shared write bus
+  turns (`runs/route-4.rst`). `make signoff` therefore stops at global route,
+  and the release layout was routed with `ROUTE_OVERFLOW_ALLOWED=14`.
+  Detailed routing is clean.
 - The sizing rule gave five lanes and so eight macros, where the
   requirements name nine; the design review's R4 kept that rule.
 - The locked planned size of 74,000 cells is twice the requirements' 37,000.
@@ -77,8 +83,19 @@ estimate. The equivalence checker proves both the placed and the routed
 netlist equal to the RTL in functional mode; scan shift is covered by
 `make check-scan` instead.
 
-RTL freeze: the RTL of commit 9b0dbe4 is frozen. Later RTL changes need a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL of commit 9b0dbe4 was frozen. Since then it changed for
+reports and reviews only: the history gates fold in the sleep stop (design
+review T2), and the lanes' products, the filter's pairs and the sleep
+unit's slope table are assigned element by element so that the sign-off's
+register comparison pairs them.
+
+## Release 1.0
+
+Release 1.0 is commit ae5da4a and the layout built from it; the hand-off
+views and reports are those of `make views handoff-reports` on that layout,
+and `runs/release-1.0.rst` says what was built, what passed and what is
+open. The block is not signed off, and the release is made from the best
+routed database, as the open items above say.
 
 ## Documents
 
@@ -101,9 +118,27 @@ names (with their versions in `tools/README.rst`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (about 10 minutes) |
+| `make ci` | the test command that CI runs (about 12 minutes) |
 | `make` | synthesis through placement into `build/flow` |
 | `make final picture views` | routing, GDS, the layout picture and the hand-off views |
-| `make signoff` | the whole flow from a clean checkout, the whole sign-off and the project's own checks |
-| `make checks` | the project's own checks |
+| `make handoff-reports views-compare` | reset and clock-stop reports of each mode at ss and ff, and the Liberty models against the layout |
+| `make signoff` | the whole flow from a clean checkout, the hand-off reports, the whole sign-off with `--record` and the project's own checks |
+| `make clock-report` | skew and insertion of each clock at each corner, with and without the late derate |
+| `make checks check` | the project's own checks and the floorplan check |
 | `python3 model/gen_cases.py` | regenerates the bench's cases under `tests/cases` |
+
+While global route leaves edges over capacity, `make signoff` stops there,
+as it should. Release 1.0 was built and judged with these commands, in this
+order, from a clean checkout of ae5da4a:
+
+```
+ROUTE_OVERFLOW_ALLOWED=14 make final picture views
+make handoff-reports views-compare
+signoff run signoff/barrow_acq.toml -j 8 --record
+make clock-report
+make checks check
+```
+
+`make clock-report` ends with an error while the core clock's insertion at
+ss stands open. The hand-off files are in `build/flow/views_out`, and
+`doc/integration.rst` describes them.
