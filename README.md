@@ -91,8 +91,9 @@ register comparison pairs them.
 
 ## Release 1.0
 
-Release 1.0 is commit ae5da4a and the layout built from it; the hand-off
-views and reports are those of `make views handoff-reports` on that layout,
+Release 1.0 is commit ae5da4a and the layout built from it; later commits
+add only its records and documents. The hand-off views and reports are
+those of `make views handoff-reports` on that layout,
 and `runs/release-1.0.rst` says what was built, what passed and what is
 open. The block is not signed off, and the release is made from the best
 routed database, as the open items above say.
