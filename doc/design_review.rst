@@ -160,7 +160,8 @@ free centre slot), made before its first run.
        rest of the lane's logic sits around it. Density is reported for the
        centre, the arms and the gaps, and global route must leave no
        overflow, since the outline cannot grow.
-     - density report of each placement; global route of the release run
+     - density report of each placement; global route of run final-4,
+       which still leaves 14 edges over (open)
    * - T2
      - Seven stages at 0.35 to 0.45 ns give 3.1 ns before the derate, but
        the target includes the 5% late derate, the entry wire is 1,100 µm,
@@ -171,8 +172,8 @@ free centre slot), made before its first run.
        history stands compact beside its gate. The sleep stop is folded into
        the enable of each history gate, which then takes the ungated root,
        so 10,320 of the 14,336 core sinks pass one gate fewer.
-     - clock report at the tree stage and on the final layout (runs cts-4
-       to cts-6)
+     - clock report at the tree stage and on the final layout
+       (``runs/cts-4.rst``); 4.144 ns at ss, still open
    * - T3
      - The port-1 pins of six macros face the core's edge, where only the
        12.4 µm pin ring can reach them.
@@ -205,6 +206,7 @@ free centre slot), made before its first run.
      - The plan gave no met4 stripe pitch, although the stripes share the
        gaps with the pin mouths.
      - minor
-     - Stated: met4 stripes of 1.6 µm, a pair every 27.14 µm, take 12% of
-       the met4 tracks in a gap.
+     - Stated: met4 stripes of 1.6 µm, a pair every 54.28 µm, take 6% of
+       the met4 tracks in a gap; at 27.14 µm the crossings lost tracks to
+       them.
      - global route of the gaps; sign-off IR drop

@@ -334,9 +334,10 @@ Macro ring
 The eight macros stand in a ring of three columns and three rows around a
 free centre slot of one macro's size. Columns 0 and 2 are flush with the west
 and east core edges, and column 1 stands in the middle, so the two vertical
-gaps are 99.6 µm wide. The bottom and top rows lie within one grid step of
+gaps are 99.4 µm wide. The bottom and top rows lie within one grid step of
 the core's bottom and top edges, and the two horizontal channels share the
-remaining height, 121.7 and 114.8 µm after the grid steps.
+remaining height, 114.8 µm for the south channel and 121.7 µm for the north
+channel, which also takes the wires from the APB and demodulator pins.
 
 Port 0 of the macro lies on the bottom and west edges of its R0 view, with
 the clock, chip select, write enable and upper address pins within 190 µm of
@@ -509,9 +510,12 @@ Power grid
 ----------
 
 The grid uses met4 stripes in the channels and gaps, 1.6 µm wide in a pair
-every 27.14 µm (12% of the met4 tracks), and met5 stripes over the whole core, joined to each macro's met4 supply pins by via stacks.
-Signals route on met1 to met4. Static IR drop is held to 2% of the supply on
-each rail, with 4 mW for each active macro, fed at the block's pins on met5.
+every 54.28 µm (6% of the met4 tracks), and met5 stripes over the whole core,
+joined to each macro's met4 supply pins by via stacks. At half that pitch the
+stripes took vertical tracks from the gaps, whose crossings bound global
+route, while the drop was a tenth of its budget. Signals route on met1 to
+met4. Static IR drop is held to 2% of the supply on each rail, with 4 mW for
+each active macro, fed at the ends of the met5 stripes.
 
 Scan
 ----
