@@ -111,3 +111,13 @@ What is open
 
 ``signoff run signoff/barrow_acq.toml --release`` was not run, since items
 stand open and the release bars admit none.
+
+Tried as a new user
+-------------------
+
+In a fresh clone of ae5da4a with an empty HOME, the five commands above ran
+in that order. The DEF came out byte for byte the same as the release build,
+the sign-off ended in the same ``SIGNOFF PASS`` with the same figures in
+``runs/signoff.csv``, the clock report failed only on ``clk_core`` at ss, and
+every own check passed. ``.ci/run`` in a fresh clone of 390e116 with an empty
+HOME passed 12 of 12 steps in 16 minutes, beside that run.
