@@ -9,6 +9,8 @@ EQUIV := eqcheck
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # A layout stage runs one Tcl script and stops; the log goes beside the stage's database.
 PNR_RUN = $(PNR) -exit -no_splash -threads $(NUM_THREADS) -log
+# The layout scripts reach the layout tool's own commands only through this hook file.
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # PRESENCE
 # CI stops early, and plainly, where a team tool is missing from the machine.
