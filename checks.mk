@@ -107,6 +107,6 @@ check-history-clock:
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(CHECKS_DIR)/history/sim.log; then \
 	  echo "check-history-clock: PASS (bench run dither)"; \
 	else \
-	  grep -m 3 'history clock pulsed' $(CHECKS_DIR)/history/sim.log; \
+	  grep -m 3 -E 'gated clock [0-9]+ pulsed' $(CHECKS_DIR)/history/sim.log; \
 	  echo "check-history-clock: FAIL (exit $$status, see $(CHECKS_DIR)/history/sim.log)"; exit 1; \
 	fi

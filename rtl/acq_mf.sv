@@ -1,6 +1,8 @@
 // NPSS matched filter over the capture, broadcasting four segment sums per hypothesis and set.
 module acq_mf (
   input  logic        clk,
+  input  logic        root_clk,  // ungated core root
+  input  logic        clk_open,  // enable of the sleep gate in front of clk
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        pass_start,
@@ -103,13 +105,15 @@ module acq_mf (
   end
 
   // SAMPLE WINDOW
-  // Samples are {Q, I}. Entries 16 and 17 hold the word read ahead.
+  // Samples are {Q, I}. Entries 16 and 17 hold the word read ahead. Like the lanes' history gates, the
+  // window's gate takes the ungated root and folds the sleep gate's enable into its own, so the window
+  // registers pass one gate and not the sleep gate as well.
   logic        window_clk;
   logic [15:0] window_q [18];
 
   acq_icg u_window_gate (
-    .clk     (clk),
-    .en      (advance),
+    .clk     (root_clk),
+    .en      (advance && clk_open),
     .test_en (scan_en),
     .gclk    (window_clk)
   );

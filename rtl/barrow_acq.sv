@@ -353,6 +353,8 @@ module barrow_acq #(
 
   acq_mf u_mf (
     .clk        (core_clk),
+    .root_clk   (core_root_clk),
+    .clk_open   (core_open),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .pass_start (pass_start),
@@ -368,15 +370,25 @@ module barrow_acq #(
   );
 
   // BIN LANES
+  // Each lane's registers and macro take a sleep gate of their own, with the same enable as the clock
+  // controller's, so that each gated tree spans one lane and not the whole core (doc/plan.rst, Clock budget).
   for (genvar b = 0; b < LANES; b++) begin : u_lane
+    logic        lane_clk;
     logic        ram_csb;
     logic        ram_web;
     logic [8:0]  ram_addr;
     logic [31:0] ram_din;
     logic [31:0] ram_dout;
 
+    acq_icg u_sleep_gate (
+      .clk     (core_root_clk),
+      .en      (core_open),
+      .test_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
     acq_lane #(.LANES(LANES), .BIN(b)) u_logic (
-      .clk        (core_clk),
+      .clk        (lane_clk),
       .root_clk   (core_root_clk),
       .clk_open   (core_open),
       .rst_n      (core_rst_n),
@@ -406,7 +418,7 @@ module barrow_acq #(
     lockstep: assert property (@(posedge core_clk) disable iff (!core_rst_n) (lane_done[b] == lane_done[0]) && (lane_met_valid[b] == lane_met_valid[0]) && (!lane_met_valid[0] || (lane_met_cell[b] == lane_met_cell[0])));
 
     acq_sram u_ram (
-      .clk   (core_clk),
+      .clk   (lane_clk),
       .csb   (ram_csb),
       .web   (ram_web),
       .wmask (4'hf),
