@@ -51,8 +51,8 @@ set_output_delay {*}$outside -max 20.0 $apb_outputs
 source $constraints/sleep_ports.tcl
 
 # RESETS
-set resets [get_ports {rst_core_n rst_apb_n rst_sleep_n}]
-set_input_delay 0.0 $resets
+# The reset inputs carry no input delay: an asynchronous reset has no clock to be timed against, and the
+# maximum delays below bound each one from its port.
 # rst_core_n is asynchronous and reaches the core reset synchronizer and the APB domain's flag for it, so its
 # wire is bounded by a core period
 set_max_delay -ignore_clock_latency 13.333 -from [get_ports rst_core_n]

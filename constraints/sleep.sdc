@@ -37,8 +37,8 @@ set_output_delay {*}$outside -max $half $stopped_outputs
 
 # RESETS
 # A core or APB reset during sleep still moves the levels and requests that the sleep unit synchronizes,
-# through the asynchronous clears of the stopped domains' flops, so those wires are bounded too
-set_input_delay 0.0 [get_ports {rst_core_n rst_apb_n}]
+# through the asynchronous clears of the stopped domains' flops, so those wires are bounded too. The reset
+# inputs carry no input delay, since no clock times an asynchronous reset: the maximum delays bound them.
 # rst_core_n reaches the parked level and the core's transfer ends, bounded by a core period as in functional operation
 set_max_delay -ignore_clock_latency 13.333 -from [get_ports rst_core_n]
 # No hold check applies to an asynchronous reset input
@@ -47,7 +47,6 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_apb_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_apb_n]
-set_input_delay 0.0 [get_ports rst_sleep_n]
 # rst_sleep_n is asynchronous, and its wire is bounded by an APB period as in functional operation
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_sleep_n]
 # No hold check applies to an asynchronous reset input
