@@ -13,7 +13,9 @@ set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.open
 
 # CLOCK GATES AND MUXES
 # The placer puts the test muxes and clock gates beside their enable logic. Each is moved to the centre of
-# the register and SRAM clock pins behind it, through later gates, so that its tree starts there.
+# the register and SRAM clock pins behind it, through later gates, so that its tree starts there. The core's
+# test mux is the exception: it stands at the clk_core pin and drives the entry wire itself, so that no
+# buffer stands between the pin and the mux (doc/plan.rst, Clock budget).
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 proc clock_sinks {net} {
@@ -41,6 +43,15 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {!([regexp {dlclkp} $master] || [regexp {u_clkctl\.u_\w+_mux\.} $name])} continue
+  if {$name eq "u_clkctl.u_core_mux.u_cell"} {
+    set pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$block getCoreArea] yMin] + round(2 * 2.72 * [$block getDbUnitsPerMicron])}]
+    puts [format "cts: %s to (%.0f, %.0f) at the clk_core pin" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    $inst setLocation $x $y
+    continue
+  }
   set output [expr {[regexp {dlclkp} $master] ? "GCLK" : "X"}]
   set sinks [clock_sinks [[$inst findITerm $output] getNet]]
   if {![llength $sinks]} continue
@@ -56,18 +67,58 @@ foreach inst [$block getInsts] {
   puts [format "cts: %s to (%.0f, %.0f) for %d sinks" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $sinks]]
   $inst setLocation $x $y
 }
+# The gates that take the core's root (the clock controller's sleep gate, each lane's own sleep gate and
+# history gate, and the filter's window gate) stand beside the mux, so that each gate's tree starts at
+# the pin mouth (doc/plan.rst, Clock budget).
+set mux [$block findInst u_clkctl.u_core_mux.u_cell]
+# The mux drives the gates and the entry wires of their trees. mux2_8 takes about 0.1 ns less than the
+# mux2_2 of the wrapper there, and repair leaves the size alone where no limit is missed.
+replace_cell $mux sky130_fd_sc_hd__mux2_8
+set dbu [$block getDbUnitsPerMicron]
+lassign [$mux getLocation] mux_x mux_y
+set index 0
+set beside {}
+foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match *dlclkp* [[$inst getMaster] getName]]} { lappend beside $inst }
+}
+foreach inst $beside {
+  set x [expr {$mux_x + round((($index % 4) - 1.5) * 14.0 * $dbu)}]
+  set y [expr {$mux_y + round((1 + $index / 4) * 2.72 * $dbu)}]
+  puts [format "cts: %s to (%.0f, %.0f) beside the core's test mux" [$inst getName] [expr {$x / 1000.0}] \
+          [expr {$y / 1000.0}]]
+  $inst setLocation $x $y
+  incr index
+}
 detailed_placement
+# The tree builder moves muxes and gates to the middle of their sinks, so the core's test mux and the gates
+# beside it are locked where they stand.
+$mux setPlacementStatus LOCKED
+foreach inst $beside { $inst setPlacementStatus LOCKED }
 
 # CLOCK TREE
 # No -max_skew: bounding it makes the builder balance the sleep gate's own clock pin against the registers,
-# which put 0.3 ns on every sink of clk_core.
+# which put 0.3 ns on every sink of clk_core. No clkbuf_4: at the loads of a leaf it takes 0.55 to 0.65 ns at
+# ss where clkbuf_8 and clkbuf_16 take 0.40 to 0.47 (doc/plan.rst, Clock budget).
+source $::env(PNR_HOOKS)
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -apply_ndr none
 
-# The tree builder leaves slow edges at some registers. A round of repair evens them and takes about 30 ps
-# off the worst register slew of clk_core.
-repair_clock_tree
+# The builder buffers the net from the pin to the test mux like any clock net. With the mux at the pin that
+# buffer only adds a stage, so it goes.
+set root_buffers {}
+foreach iterm [[$block findNet clk_core] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match *clkbuf* [[$inst getMaster] getName]]} { lappend root_buffers [$inst getName] }
+}
+if {[llength $root_buffers]} {
+  puts "cts: removing [join $root_buffers] between the clk_core pin and the test mux"
+  remove_buffers {*}$root_buffers
+}
+
+# The tree builder leaves slow edges at some registers; the hook evens them.
+tree_hook_after
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which exists only now, so the constraints are read again,
@@ -113,6 +164,12 @@ report_tns -min >> $flow_dir/cts_slack.rpt
 report_design_area >> $flow_dir/cts_slack.rpt
 source flow/clock_spread.tcl
 report_clock_spread {slow fast} $flow_dir/cts_clock.rpt
+source flow/clock_path.tcl
+set report [open $flow_dir/cts_clock_path.rpt w]
+puts $report [report_clock_path clk_core slow]
+puts $report [report_clock_path clk_core slow {u_lane*history_q*}]
+puts $report [report_clock_path clk_core slow {*_macro/clk*}]
+close $report
 set report [open $flow_dir/cts_clock.rpt a]
 puts $report [join $balance \n]
 close $report

@@ -81,12 +81,14 @@ puts "place: [llength $read_registers] SRAM read registers fixed beside their pi
 
 # GLOBAL PLACEMENT
 # The placer makes room for wires where global routes crowd, and aims them at 90% of capacity: at 100% the
-# crossings of the macro ring ended one or two tracks over. The overflow that remains moves with each draw
-# of the placer's seed, from 14 to 42 edges over ten draws; seed 9 left the fewest (runs/route-4.rst). The
-# placer raises the density to what the rows left free allow.
+# crossings of the macro ring ended one or two tracks over. The overflow that remains and the clock tree's
+# depth move with each draw of the placer's seed: over seeds 1 to 4 and 9, 8 to 22 edges stayed over
+# capacity, and seed 1 gave the shortest core clock tree (runs/route-5.rst, runs/cts-5.rst).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-global_placement -timing_driven -density 0.55 -routability_target_rc_metric 0.9 -random_seed 9
+# PLACE_SEED draws another placement for a trial; the flow's own is 1.
+set seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+global_placement -timing_driven -density 0.55 -routability_target_rc_metric 0.9 -random_seed $seed
 
 # The blockages that held the gaps and crossings served global placement only. A DEF cannot state a soft
 # blockage with a density limit, so they go before anything is written.

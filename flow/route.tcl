@@ -38,6 +38,8 @@ report_tns -min >> $flow_dir/groute_slack.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement -verbose
 write_db $flow_dir/groute.odb
+# A trial judged at global route stops here.
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY) eq "1"} { exit }
 
 # DETAILED ROUTE
 detailed_route -output_drc $flow_dir/route_drc.rpt -droute_end_iter 64 -verbose 1

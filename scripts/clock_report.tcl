@@ -133,6 +133,10 @@ foreach clock [dict keys $targets] {
           $latest $insertion_limit [tcl::mathfunc::max {*}[dict get $nominal $clock]] $result]
 }
 
+# The latest path of the core clock, stage by stage, without the derate.
+source flow/clock_path.tcl
+puts [report_clock_path clk_core ""]
+
 if {$misses} {
   puts "FAIL: $misses clock(s) miss their targets at $corner"
   exit 1
