@@ -9,7 +9,7 @@ set failures {}
 # In sleep mode the core and APB clocks are held at 0, so their registers are unclocked by intent and only
 # the sleep domain's endpoints are judged.
 set checks {-multiple_clock -loops -generated_clocks}
-if {$mode ne "sleep"} { lappend checks -no_input_delay -no_clock -unconstrained_endpoints }
+if {$mode ne "sleep"} { lappend checks -no_clock -unconstrained_endpoints }
 sta::with_output_to_variable setup [list check_setup -verbose {*}$checks]
 if {[string trim $setup] ne ""} {
   puts $setup
@@ -26,16 +26,20 @@ foreach line [split $missing "\n"] {
     lappend failures "$name has neither an output delay nor a maximum delay"
   }
 }
-if {$mode eq "sleep"} {
-  # Inputs of the stopped core and APB domains reach only registers whose clock is held, and have no delay
-  sta::with_output_to_variable missing [list check_setup -verbose -no_input_delay]
-  foreach line [split $missing "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [regexp {^Warning} $name]} continue
-    if {![string match fe_* $name] && ![string match dm_* $name] && ![string match apb_* $name]} {
-      lappend failures "$name has no input delay"
-    }
+# An input without a delay passes only where a maximum delay bounds it, as the asynchronous resets, whose
+# delay no clock times. In sleep mode the inputs of the stopped core and APB domains reach only registers
+# whose clock is held, and have no delay.
+sta::with_output_to_variable missing [list check_setup -verbose -no_input_delay]
+foreach line [split $missing "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [regexp {^Warning} $name]} continue
+  if {$mode eq "sleep" && ([string match fe_* $name] || [string match dm_* $name] || [string match apb_* $name])} continue
+  sta::with_output_to_variable path [list report_checks -from [get_ports $name] -path_delay max -format end]
+  if {![regexp {max_delay} $path] || [regexp {unconstrained|No paths} $path]} {
+    lappend failures "$name has neither an input delay nor a maximum delay"
   }
+}
+if {$mode eq "sleep"} {
   sta::with_output_to_variable listed [list check_setup -verbose -unconstrained_endpoints]
   set listed [lmap line [split $listed "\n"] { string trim $line }]
   # Synchronizers of levels and transfers from the stopped domains have no running startpoint in this mode
