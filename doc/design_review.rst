@@ -6,7 +6,12 @@ arithmetic only. Each row gives the failing case that was shown, its
 severity, what the plan does now, and the test or run that covers it. Rows
 R1 to R13 come from the first review and S1 to S6 from the second. Rows T1
 to T7 come from a review of the revised floorplan (the macro ring around a
-free centre slot), made before its first run.
+free centre slot), made before its first run. Rows U1 to U6 come from a
+review of the revised clock structure, power grid and a proposed alignment
+of the macro columns to the gcell grid; one build of the aligned columns
+had already run, through a rebuild of a trial folder, when the review
+returned. Rows V1 to V8 come from a review of a proposed turn of lane 4's
+macro toward the south-east crossing, made before any run of it.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +215,105 @@ free centre slot), made before its first run.
        the met4 tracks in a gap; at 27.14 µm the crossings lost tracks to
        them.
      - global route of the gaps; sign-off IR drop
+   * - U1
+     - The test mux reaches the gates through a buffered tree, because the
+       clock controller's own root registers share the mux's net with them;
+       the budget's path (mux, gate, tree) is not what the builder makes.
+     - serious
+     - Measured: the builder puts zero to three buffers between the mux
+       and each gate, to delay the shallower branches. Moving the root
+       registers beside the mux made the padding worse, and removing the
+       buffers after the tree left the root registers 3 ns early; neither
+       was kept. The budget counts the deepest branch, which the builder
+       leaves unpadded.
+     - ``runs/cts-5.rst``, tree-stage paths of each trial
+   * - U2
+     - The budget left 0.01 ns of margin, and allowed the entry stage 500 µm
+       where the far lanes lie 1.8 to 1.9 mm from the pin.
+     - serious
+     - The budget now counts the branch to the farthest lane with its
+       measured stages; the target stays open in ``signoff/pending`` with
+       the stage that limits it.
+     - clock report on the routed layout
+   * - U3
+     - The plan cited records that did not exist yet.
+     - moderate
+     - ``runs/cts-5.rst`` and ``runs/route-5.rst`` written.
+     - this repository
+   * - U4
+     - Stripes at a step of 27.85 µm stood 7.4 µm outside the column lines
+       in the channels, beside the port-0 corners, and straddled gcell
+       boundaries in the gaps.
+     - serious
+     - The met4 stripes stand in pairs 6.9 µm apart, one pair in the middle
+       of each gap, at a pair pitch of 71.1 µm, so the nearest pairs
+       outside a gap stand 18 µm from the column lines.
+     - global route over four placer seeds (``runs/route-5.rst``); sign-off
+       IR drop
+   * - U5
+     - The aligned columns' figures were wrong (east sliver 4.6 µm) and left
+       the die within 7 µm² of the outline for one more site.
+     - moderate
+     - The alignment was dropped: over three seeds it left 96, 31 and 62
+       edges over capacity, against 31, 68 and 29 with flush columns, and
+       moved the overflow into the pin ring.
+     - ``runs/route-5.rst``
+   * - U6
+     - A comment in the clock-tree stage described leaf gates that the flow
+       did not make.
+     - minor
+     - The leaf-gate option was removed with its comment.
+     - ``flow/cts.tcl``
+   * - V1
+     - Earlier trials with lane 4 turned south (295 and 500 edges over
+       against 40 and 258) argue against the turn.
+     - serious
+     - The turn was not made.
+     - ``runs/route-4.rst``, trials r9 and v2
+   * - V2
+     - The overflow at the south-west crossing lies beside ``u_cap1``'s
+       corner, not lane 4's, so the turn relieves the wrong corner.
+     - serious
+     - Not made; the crossing's overflow is recorded with its nets in
+       ``runs/route-5.rst``.
+     - ``runs/route-5.rst``
+   * - V3
+     - With lane 4's logic moved east, the clock pin would no longer stand
+       at the mouth nearest the sinks' centre and the floorplan check
+       would fail.
+     - serious
+     - Not made.
+     - ``make check``
+   * - V4
+     - With lane 4's logic left west, its SRAM inputs would lie 900 to
+       1,050 µm from its logic, over the 500 µm the plan allows.
+     - serious
+     - Not made.
+     - sign-off setup
+   * - V5
+     - Port 1 of each macro is not all tied off: ``clk1`` takes the core
+       clock, and ``addr1[7:8]`` face a channel.
+     - moderate
+     - Left as it is and written down here; ``clk1`` counts as a sink of
+       the clock report. Row T3's wording is corrected by this row.
+     - clock report sink count (14,336 with the eight ``clk1`` pins)
+   * - V6
+     - The floorplan check accepts either orientation in the middle-bottom
+       slot, so it does not hold the orientation table.
+     - moderate
+     - Left open and written down; the check holds the port-0 corner to
+       the centre slot only.
+     - ``make check``
+   * - V7
+     - The plan's clock section named seven gates at the mux where the RTL
+       has twelve (each lane's own sleep gate).
+     - moderate
+     - The clock section describes the twelve gates.
+     - ``doc/plan.rst``, Clock and reset distribution
+   * - V8
+     - The reset distance in the plan (about 1,400 µm) no longer holds with
+       the reset synchronizer's clock at the pin mouth.
+     - minor
+     - The root registers, the reset synchronizer among them, no longer
+       move beside the mux (row U1), so the plan's distance stands.
+     - sign-off recovery checks

@@ -15,8 +15,16 @@ is no hierarchy to time flat.
 
 ``LANES`` is 5. The first synthesis at each allowed lane count gave 31,046,
 36,041, 43,765 and 48,060 cells for 4 to 7 lanes, and five lanes come nearest
-the planned 37,000. The bins then lie at -30, -15, 0, +15 and +30 kHz, and the
-block has eight macros where the requirements name nine.
+the planned 37,000. The bins then lie at -30, -15, 0, +15 and +30 kHz. The
+block has eight macros where the requirements plan nine: they accept four to
+seven lanes, one macro each, so seven to ten macros lie within what is
+accepted.
+
+The specification's size figure, 74,000 cells, is a ceiling and not the
+plan's size: it stands at twice the requirements' estimate of about 37,000,
+because synthesis settings alone move the count by about half. The lane
+count is chosen against 37,000, and the ceiling only bounds what synthesis
+may make of the RTL.
 
 What is seen at the ports and registers is specified in the interface
 specification.
@@ -479,22 +487,104 @@ Clock and reset distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core clock enters at the south mouth of the west gap, about 1,100 µm of
-channel from the centre. The sinks centre at about (1,132, 737) µm, 387 µm
-from that mouth and 394 µm from the east gap's. The test mux, the sleep gate and each lane's history
-gate are moved to the centre of the clock pins behind them before the tree is
-built. The target of 3.5 ns includes the 5% late derate, so the tree may take
-3.33 ns at ss before it, and the final layout has read about 0.6 ns more than
-the tree stage's estimate.
+channel from the centre of its sinks. The target of 3.5 ns includes the 5%
+late derate, so the tree may take 3.33 ns at ss before it.
 
-Measured stages at ss take 0.40 to 0.45 ns where the slew stays under
-0.3 ns. The history registers, 10,320 of the 14,336 sinks, then pass the root
-buffer, the test mux, the sleep gate, two trunk buffers, their history gate
-and three levels behind it, about 4.3 ns at the tree stage. The sleep stop is
-therefore folded into each history gate's enable, and the gate takes the
-ungated root, so the history registers pass one gate fewer. Holding each
-lane's history in a box beside its gate took another 0.5 ns off at the tree
-stage, but left over 7,000 edges over capacity at global route, so it is not
-used (``runs/cts-4.rst``).
+The core's test mux stands at the ``clk_core`` pin, and every gate that takes
+the core's root stands beside it: twelve in all. The clock controller's sleep
+gate clocks the capture macros, the intake, the matched filter, the
+sequencer, the peak unit and the FLL. Each lane has a sleep gate of its own,
+with the same enable, for its registers and its macro, so that each gated
+tree spans one lane and not the whole core. Each lane's history gate and the
+matched filter's window gate fold the sleep gate's enable into their own
+(``entry_use && clk_open``, ``advance && clk_open``) and take the ungated
+root, so that no register passes two gates. Each gate's tree starts at the
+pin mouth and runs to its registers. The clock controller's park machine,
+synchronizers and reset synchronizer stay where the placer puts them, on the
+mux's net; the tree builder delays them, and the shallower branches, to the
+deepest gated branch, with zero to three buffers between the mux and a gate.
+The mux is sized up to mux2_8 in the layout, and the tree is built from
+clkbuf_8 and clkbuf_16 only.
+
+Clock budget
+~~~~~~~~~~~~
+
+Every sink of ``clk_core`` passes the test mux and one gate, or the mux and
+the root's small tree. The deepest branches run from the pin mouth to the
+far lanes, 1.8 to 1.9 mm of channel away. The table gives the budget of the
+deepest branch at ss without the derate, and what the routed layout of
+release 1.1 measured on its latest path (``make clock-report``, extracted
+wires; ``runs/cts-5.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Drives
+     - Budget (ns)
+     - Release 1.1 (ns)
+   * - port to mux
+     - pin
+     - 20 µm to the mux
+     - 0.04
+     - 0.040
+   * - test mux
+     - mux2_8
+     - the twelve gates beside it, or the builder's buffers in front of them
+     - 0.31
+     - 0.307
+   * - buffers between the mux and the gate
+     - clkbuf_8
+     - none on the deepest branch
+     - 0
+     - 0.596 (two)
+   * - gate
+     - sdlclkp
+     - its tree's root buffer beside it
+     - 0.34
+     - 0.344
+   * - root buffer
+     - clkbuf_16
+     - the entry wire toward the lane
+     - 0.42
+     - 0.559
+   * - branch levels
+     - clkbuf_16
+     - up to 500 µm of branch and two to four buffers each
+     - 3 x 0.42
+     - 0.449, 0.554
+   * - leaf
+     - clkbuf_8 or clkbuf_16
+     - up to 64 register or SRAM clock pins within 100 µm
+     - 0.42
+     - 0.498
+   * - total before the derate
+     -
+     -
+     - 2.79
+     - 3.346
+   * - with the 5% late derate
+     -
+     -
+     - 2.93
+     - 3.514
+
+The budget leaves 0.57 ns, about one stage, against the 3.5 ns target for
+the difference between the tree stage and the routed extraction, which
+measured 0.13 ns on release 1.0 and 0.17 to 0.34 ns on the builds of this
+structure. The sinks behind the other gates take the same stages, because
+the builder balances every branch to the deepest. The release misses by
+0.014 ns: the builder put two buffers in front of the branch that ended
+latest on the routed layout, and three stages driving the long wires to the
+far lanes took 0.55 ns where the budget allows 0.42.
+
+Release 1.0 had nine stages on its deepest path: a root buffer at the pin,
+the test mux at the centre, two trunk buffers, the history gate and four
+levels behind it (4.144 ns with the derate on the routed layout). The mux at
+the pin took the root buffer and the two trunk buffers out of every branch,
+folding the sleep stop into the filter's window gate took its second gate
+out, and a sleep gate for each lane keeps each gated tree to one lane.
 
 The reset release leaves the core reset synchronizer in the clock controller,
 which runs on the ungated root. Its clock pin must be balanced with the
@@ -509,11 +599,18 @@ global route must leave no edge over capacity before detailed routing.
 Power grid
 ----------
 
-The grid uses met4 stripes in the channels and gaps, 1.6 µm wide in a pair
-every 54.28 µm (6% of the met4 tracks), and met5 stripes over the whole core,
-joined to each macro's met4 supply pins by via stacks. At half that pitch the
-stripes took vertical tracks from the gaps, whose crossings bound global
-route, while the drop was a tenth of its budget. Signals route on met1 to
+The grid uses met4 stripes in the channels and gaps, 1.6 µm wide, and met5
+stripes over the whole core, joined to each macro's met4 supply pins by via
+stacks. A met4 stripe and its via stacks down to the rails take about four of
+the 17 vertical tracks of the gcell column it stands in, and the gcell
+columns beside the crossings' corners are where global route runs short: the
+grid of release 1.0 put a stripe 9 µm from the west column and one 4 µm from
+the east column, in the columns that held its overflow. The met4 stripes
+therefore stand in VPWR and VGND pairs 6.9 µm apart, one pair in the middle
+two gcell columns of each gap, and the pair pitch is the distance from one gap
+to the next (a macro and a gap, 782.5 µm) over 11, 71.1 µm, so that both
+gaps get the same places and the nearest pairs outside a gap stand 18 µm
+from the column lines, clear of the corners in the channels too. Signals route on met1 to
 met4. Static IR drop is held to 2% of the supply on each rail, with 4 mW for
 each active macro, fed at the ends of the met5 stripes.
 

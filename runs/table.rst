@@ -6,7 +6,9 @@ at ss_100C_1v60 and hold at ff_n40C_1v95. Overflow counts gcell edges over
 the adjusted capacity at global route, and area is the design area that the
 layout tool reports, macros included. Rows cts-4 to final-4 are the layout of
 release 1.0, built from commit ae5da4a, whose whole sign-off is
-``runs/signoff-5.rst`` and whose figures stand in ``runs/signoff.csv``.
+``runs/signoff-5.rst``. Rows cts-5 to final-5 are the layout of release 1.1,
+built from commit 74a0647, whose whole sign-off is ``runs/signoff-6.rst`` and
+whose figures stand in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +125,27 @@ release 1.0, built from commit ae5da4a, whose whole sign-off is
      - 14
      - 0
      - 2,933,056
+   * - cts-5
+     - clock tree (release 1.1, seed 1)
+     - 0.44
+     - 0.00
+     - -0.05
+     - not routed
+     - not routed
+     - 2,933,183
+   * - route-5
+     - global route
+     - 0.44
+     - 0.00
+     - -0.05
+     - 11
+     - not routed
+     - 2,933,183
+   * - final-5
+     - final DEF and GDS
+     - 0.10
+     - 0.00
+     - 0.12
+     - 11
+     - 0
+     - not read
