@@ -62,9 +62,8 @@ foreach side {xMin yMin} far {xMax yMax} {
 
 # MACRO RING
 # Three columns and three rows with the centre slot free: the west and east columns flush with the core's
-# edges, the outer rows within one grid step of its bottom and top, every top edge on the 6.9 um grid, the
-# captures in the west column, and every macro turned so that its port-0 corner (clock pin) is the corner
-# nearest the core's centre.
+# edges, the outer rows within one grid step of its bottom and top, every top edge on the 6.9 um grid, and
+# every macro in its slot and orientation, so that its port-0 corner (clock pin) faces the centre slot.
 set halo [expr {round([dict get $target halo] * $dbu)}]
 set grid [expr {round(6.9 * $dbu)}]
 set xs {}
@@ -76,6 +75,11 @@ foreach inst $macros {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { miss "[$inst getName] is not fixed" }
   set top_miss [expr {([$box yMax] - round(0.8 * $dbu)) % $grid}]
   if {min($top_miss, $grid - $top_miss) > 0.05 * $dbu} { miss "[$inst getName] top edge is off the 6.9 um grid" }
+}
+# Slot (column, row from the south-west) and orientation of each macro
+set slots {
+  cap0 {0 0 R180}  cap1 {0 1 MY}  cap2 {0 2 MY}
+  lane0 {1 2 R0}  lane1 {2 2 R0}  lane2 {2 1 MX}  lane3 {2 0 MX}  lane4 {1 0 MX}
 }
 set columns [lsort -integer [dict keys $xs]]
 set rows [lsort -integer [dict keys $ys]]
@@ -97,8 +101,11 @@ if {[llength $macros] != 8 || [llength $columns] != 3 || [llength $rows] != 3} {
     if {[$box xMin] < $centre_x && $centre_x < [$box xMax] && [$box yMin] < $centre_y && $centre_y < [$box yMax]} {
       miss "[$inst getName] fills the centre slot"
     }
-    if {[regexp {u_cap} [$inst getName]] != ([$box xMin] == [lindex $columns 0])} {
-      miss "[$inst getName] breaks the rule that the captures, and only they, take the west column"
+    set slot [list [lsearch -exact $columns [$box xMin]] [lsearch -exact $rows [$box yMin]]]
+    regexp {^u_(cap|lane)\\?\[?(\d+)} [$inst getName] -> kind index
+    set planned [dict get $slots "$kind$index"]
+    if {$slot ne [lrange $planned 0 1] || [$inst getOrient] ne [lindex $planned 2]} {
+      miss "[$inst getName] stands in slot $slot as [$inst getOrient], where the plan has slot [lrange $planned 0 1] as [lindex $planned 2]"
     }
     set pin [[$inst findITerm clk0] getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
