@@ -52,7 +52,7 @@ $(FLOW_DIR)/scan.sum: $(FLOW_DIR)/floorplan.odb flow/libraries.tcl flow/scan.tcl
 	$(stamp)
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/scan.odb flow/libraries.tcl flow/place.tcl flow/density.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/libraries.tcl flow/cts.tcl flow/clock_spread.tcl flow/clock_path.tcl flow/test_clock.tcl tools/pnr_hooks.tcl $(CONSTRAINTS) FORCE
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/libraries.tcl flow/cts.tcl flow/clock_trim.tcl flow/clock_spread.tcl flow/clock_path.tcl flow/test_clock.tcl tools/pnr_hooks.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/libraries.tcl flow/route.tcl $(CONSTRAINTS) FORCE
 	$(stamp)

@@ -82,6 +82,8 @@ foreach iterm [[[$mux findITerm X] getNet] getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [string match *dlclkp* [[$inst getMaster] getName]]} { lappend beside $inst }
 }
+# The gates drive the long entry wires of their trees' roots, and sdlclkp_4 takes about 0.05 ns less there.
+foreach inst $beside { replace_cell $inst sky130_fd_sc_hd__sdlclkp_4 }
 foreach inst $beside {
   set x [expr {$mux_x + round((($index % 4) - 1.5) * 14.0 * $dbu)}]
   set y [expr {$mux_y + round((1 + $index / 4) * 2.72 * $dbu)}]
@@ -125,6 +127,13 @@ detailed_placement
 # and the shift mode with them.
 set ::clock_tree_built 1
 read_scenes {func shift}
+estimate_parasitics -placement
+
+# ROOT GATE PADDING
+source flow/clock_trim.tcl
+set report [open $flow_dir/cts_trim.rpt w]
+puts $report [join [trim_root_padding clk_core slow u_clkctl.u_core_mux.u_cell] \n]
+close $report
 estimate_parasitics -placement
 
 # TEST CLOCK
