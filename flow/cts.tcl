@@ -123,6 +123,58 @@ if {[llength $root_buffers]} {
 tree_hook_after
 detailed_placement
 
+# FAR SINKS
+# The builder now and then hangs a register on a leaf hundreds of microns away from the rest of its
+# cluster (720 um on lane 3's history, 154 ps of clock slew at tt against 150). Such a register moves to the
+# nearest leaf of the same gate's tree.
+proc leaf_root {inst} {
+  while {[regexp {clkbuf} [[$inst getMaster] getName]]} {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set inst $driver
+  }
+  return [$inst getName]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {clkbuf} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  set registers [lmap iterm [$output getITerms] {
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}
+  }]
+  if {[llength $registers]} { dict lappend leaves [leaf_root $inst] $inst }
+}
+set moved 0
+dict for {root buffers} $leaves {
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] bx by
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $bx) + abs($y - $by) <= 300 * $dbu} continue
+      set nearest ""
+      set best [expr {abs($x - $bx) + abs($y - $by)}]
+      foreach other $buffers {
+        lassign [$other getLocation] ox oy
+        if {abs($x - $ox) + abs($y - $oy) < $best} {
+          set best [expr {abs($x - $ox) + abs($y - $oy)}]
+          set nearest $other
+        }
+      }
+      if {$nearest eq ""} continue
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm X] getNet]
+      puts [format "cts: %s to %s, %.0f um away" [[$iterm getInst] getName] [$nearest getName] [expr {$best / 1000.0}]]
+      incr moved
+    }
+  }
+}
+puts "cts: $moved far registers moved to a nearer leaf"
+
 # Port budgets count from the mean clock arrival, which exists only now, so the constraints are read again,
 # and the shift mode with them.
 set ::clock_tree_built 1
