@@ -37,6 +37,19 @@ proc balance_test_clock {} {
       set y [expr {$y + $cell_y / 1000.0 / [llength $muxes]}]
     }
     set inputs [get_pins [lmap cell $muxes { string cat [get_full_name $cell] /A1 }]]
+
+    # The builder copies a mux into each leaf, 13 for APB on one build, and a delay cell alone on their
+    # test inputs left 0.98 ns of slew there. A clkbuf_8 at their centre drives them, once.
+    if {[llength $muxes] > 1} {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $inputs 0]] -filter "direction == output"]]
+      if {![string match "test_drive*" [get_full_name $driver]]} {
+        insert_buffer -load_pins $inputs -load_pins_on_diff_nets -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+          -location [list $x $y] -buffer_name test_drive -net_name test_drive
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $inputs 0]] -filter "direction == output"]]
+      }
+      unset_dont_touch $driver
+      set inputs [get_pins [get_full_name $driver]/A]
+    }
     set added 0
     foreach {cell least} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.45 sky130_fd_sc_hd__clkdlybuf4s25_2 0.25} {
       while {[mean_arrival $pins(clk_core) shift_slow] - [mean_arrival $pins($clock) shift_slow] > $least} {
@@ -47,6 +60,7 @@ proc balance_test_clock {} {
         if {$added > 16} { error "test clock: $clock still early after $added delay cells" }
       }
     }
+    if {[llength $muxes] > 1} { set_dont_touch $driver }
     foreach scene {shift_slow shift_fast} {
       lappend report [format "%-10s %-9s %2d delay cells, %d muxes  core %.3f ns  own %.3f ns" $scene $clock $added \
                         [llength $muxes] [mean_arrival $pins(clk_core) $scene] [mean_arrival $pins($clock) $scene]]
