@@ -56,7 +56,7 @@ $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/libraries.tcl flow/cts.tcl flow
 	$(stamp)
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/libraries.tcl flow/route.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/routed.odb flow/libraries.tcl flow/eco.tcl flow/test_clock.tcl $(CONSTRAINTS) FORCE
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/routed.odb flow/libraries.tcl flow/eco.tcl flow/clock_leaves.tcl flow/test_clock.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/stream.sum: $(FINAL).def $(FLOW_DIR)/final/antenna.rpt flow/stream.py $(FLOW_DIR)/views.sum FORCE
 	$(stamp)

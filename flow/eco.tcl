@@ -56,6 +56,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source flow/test_clock.tcl
 set balance [balance_test_clock]
+source flow/clock_leaves.tcl
+split_slow_leaves 0.21
 # test_mode and scan_en are held constant in every mode, so the timer gives their nets no slew at all,
 # while sign-off holds them to the slew limit too (0.97 ns on the scan_en tree of the layout of f52e012).
 # Their case analysis is lifted for the repair of slew and load only.
