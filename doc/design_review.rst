@@ -11,7 +11,12 @@ review of the revised clock structure, power grid and a proposed alignment
 of the macro columns to the gcell grid; one build of the aligned columns
 had already run, through a rebuild of a trial folder, when the review
 returned. Rows V1 to V8 come from a review of a proposed turn of lane 4's
-macro toward the south-east crossing, made before any run of it.
+macro toward the south-east crossing, made before any run of it. Rows W1 to
+W5 come from a review of a proposed swap of ``u_cap2`` and lane 4's macro,
+which would have put all three captures at the south-west crossing, made
+before its first run; the swap then ran and was not kept. Rows X1 to X4 come
+from a review of a proposed move of the gaps' met4 pairs beside the middle
+column, made before its first run; the move then ran and was not kept.
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +306,8 @@ macro toward the south-east crossing, made before any run of it.
      - The floorplan check accepts either orientation in the middle-bottom
        slot, so it does not hold the orientation table.
      - moderate
-     - Left open and written down; the check holds the port-0 corner to
-       the centre slot only.
+     - The check holds every macro to the slot and orientation of the plan's
+       table (row W5); it fails on the swapped ring of row W2.
      - ``make check``
    * - V7
      - The plan's clock section named seven gates at the mux where the RTL
@@ -317,3 +322,74 @@ macro toward the south-east crossing, made before any run of it.
      - The root registers, the reset synchronizer among them, no longer
        move beside the mux (row U1), so the plan's distance stands.
      - sign-off recovery checks
+   * - W1
+     - The swap was argued from the capture write bus and ``u_cap2``'s read
+       data crossing the west gap, while the nets that the release's report
+       lists on the edges beside ``u_cap1`` are lane 0, lane 4 and filter
+       nets.
+     - serious
+     - Both kinds are there: on the placement setting of ``runs/route-6.rst``
+       the edge beside ``u_cap1``'s south-east corner lists capture read and
+       write nets with their repair buffers beside lane and filter nets. The
+       swap was judged by trial, not by the count.
+     - ``runs/route-6.rst``, trials sw and swB
+   * - W2
+     - Lane 4's logic, 66,356 µm² of it, would move into the north channel's
+       west arm, which has room for about 20,000 µm² more, and spill into the
+       gap strip beside ``u_cap1``.
+     - serious
+     - The swap ran at seeds 1 to 3: 34, 3 and 18 edges over, and 33, 27 and
+       25 with the new placement setting, most of them in the east pin ring
+       and the east gap. It was not kept.
+     - ``runs/route-6.rst``, trials sw and swB
+   * - W3
+     - With lane 4 at the north-west crossing the sinks' centre moves north
+       of the core's middle, where the plan's clock-pin rule would pick the
+       west gap's north mouth.
+     - serious
+     - Not kept (row W2). The floorplan check failed on the swapped ring
+       with ``clk_core is not in the south mouth nearest its sinks' centre``.
+     - ``make check``
+   * - W4
+     - The proposal's clock distances were off (pin at x 745, lane 4's
+       ``clk0`` 443 to 1,180 µm from it) and left out ``clk1``.
+     - minor
+     - Not kept (row W2).
+     - none
+   * - W5
+     - The plan and the review record were not part of the proposal, and
+       row V6 stayed open although a slot table would close it.
+     - moderate
+     - The floorplan check now holds each macro to its slot and orientation
+       from a table that matches the plan's; the swap is recorded here and in
+       the run record.
+     - ``make check``
+   * - X1
+     - The proposed grid asked for twice its pairs, because the stripe count
+       counts VPWR and VGND sets, so a pair would have stood back at the
+       west gap's centre and another beside ``u_lane[2]``.
+     - blocks the run
+     - The count was corrected before the run, and the stripes of the trial
+       grid were read back from its database (10, 11 and 10 pairs).
+     - ``runs/route-6.rst``, trials P1 and P2
+   * - X2
+     - Of the 20 edges over capacity on the release grid at seeds 1 to 4,
+       one lies in a gap pair's columns, so freeing those columns was not
+       shown to help, and the west pair would stand beside ``u_lane[0]``'s
+       corner, which already ran over.
+     - serious
+     - Both pairs moved: 9, 9 and 7 edges over at seeds 1 to 3, with new
+       edges at the north-west crossing; the east pair alone: 14, 8 and 8,
+       against 3, 4 and 6 on the release grid. Not kept.
+     - ``runs/route-6.rst``, trials P1B and P2B
+   * - X3
+     - The plan's Power grid section would not have described the new grid.
+     - moderate
+     - Not kept (row X2); the section stands.
+     - none
+   * - X4
+     - The proposal's figures for the east arms' pairs and the longest rail
+       run were off (1,598.33 µm, 84.9 µm).
+     - minor
+     - Not kept (row X2).
+     - none

@@ -503,8 +503,16 @@ pin mouth and runs to its registers. The clock controller's park machine,
 synchronizers and reset synchronizer stay where the placer puts them, on the
 mux's net; the tree builder delays them, and the shallower branches, to the
 deepest gated branch, with zero to three buffers between the mux and a gate.
-The mux is sized up to mux2_8 in the layout, and the tree is built from
-clkbuf_8 and clkbuf_16 only.
+Those buffers are sized from the builder's own wire model and overshoot, so
+the tree stage then times each gate's tree and keeps in front of each gate
+only as many of them as hold its latest sink within 20 ps of the deepest
+tree hung on the mux itself. A register that the builder hangs more than
+300 µm from its leaf moves to the nearest leaf of the same tree, and the ECO
+splits a leaf whose registers see more than 0.21 ns of slew at ss on the
+extracted wires, to keep the clock slew at every register within 150 ps at
+tt. The mux is sized up to mux2_8 and
+the gates to sdlclkp_4 in the layout, and the tree is built from clkbuf_8 and
+clkbuf_16 only.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -512,9 +520,10 @@ Clock budget
 Every sink of ``clk_core`` passes the test mux and one gate, or the mux and
 the root's small tree. The deepest branches run from the pin mouth to the
 far lanes, 1.8 to 1.9 mm of channel away. The table gives the budget of the
-deepest branch at ss without the derate, and what the routed layout of
-release 1.1 measured on its latest path (``make clock-report``, extracted
-wires; ``runs/cts-5.rst``).
+deepest branch at ss without the derate, and what the routed layouts of
+release 1.1 (run final-5) and of the trimmed tree (run final-9) measured on
+their latest paths (``make clock-report``, extracted wires;
+``runs/cts-5.rst``, ``runs/cts-6.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -524,60 +533,74 @@ wires; ``runs/cts-5.rst``).
      - Drives
      - Budget (ns)
      - Release 1.1 (ns)
+     - final-9 (ns)
    * - port to mux
      - pin
      - 20 µm to the mux
      - 0.04
      - 0.040
+     - 0.039
    * - test mux
      - mux2_8
      - the twelve gates beside it, or the builder's buffers in front of them
      - 0.31
      - 0.307
+     - 0.368
    * - buffers between the mux and the gate
      - clkbuf_8
      - none on the deepest branch
      - 0
      - 0.596 (two)
+     - 0.267 (one)
    * - gate
      - sdlclkp
      - its tree's root buffer beside it
      - 0.34
      - 0.344
+     - 0.333
    * - root buffer
      - clkbuf_16
      - the entry wire toward the lane
      - 0.42
      - 0.559
+     - 0.437
    * - branch levels
      - clkbuf_16
      - up to 500 µm of branch and two to four buffers each
      - 3 x 0.42
      - 0.449, 0.554
+     - 0.414, 0.454, 0.585
    * - leaf
      - clkbuf_8 or clkbuf_16
      - up to 64 register or SRAM clock pins within 100 µm
      - 0.42
      - 0.498
+     - 0.404
    * - total before the derate
      -
      -
      - 2.79
      - 3.346
+     - 3.302
    * - with the 5% late derate
      -
      -
      - 2.93
      - 3.514
+     - 3.467
 
 The budget leaves 0.57 ns, about one stage, against the 3.5 ns target for
 the difference between the tree stage and the routed extraction, which
 measured 0.13 ns on release 1.0 and 0.17 to 0.34 ns on the builds of this
 structure. The sinks behind the other gates take the same stages, because
-the builder balances every branch to the deepest. The release misses by
+the builder balances every branch to the deepest. Release 1.1 missed by
 0.014 ns: the builder put two buffers in front of the branch that ended
 latest on the routed layout, and three stages driving the long wires to the
-far lanes took 0.55 ns where the budget allows 0.42.
+far lanes took 0.55 ns where the budget allows 0.42. With the padding
+trimmed, run final-9 meets with 0.033 ns to spare. Its latest branch keeps
+one buffer in front of lane 2's sleep gate, ends at ``u_lane[2]``'s unused
+``clk1`` pin at the core's east edge, and its fourth level takes 0.585 ns
+where the budget allows 0.42.
 
 Release 1.0 had nine stages on its deepest path: a root buffer at the pin,
 the test mux at the centre, two trunk buffers, the history gate and four

@@ -7,8 +7,14 @@ the adjusted capacity at global route, and area is the design area that the
 layout tool reports, macros included. Rows cts-4 to final-4 are the layout of
 release 1.0, built from commit ae5da4a, whose whole sign-off is
 ``runs/signoff-5.rst``. Rows cts-5 to final-5 are the layout of release 1.1,
-built from commit 74a0647, whose whole sign-off is ``runs/signoff-6.rst`` and
-whose figures stand in ``runs/signoff.csv``.
+built from commit 74a0647, whose whole sign-off is ``runs/signoff-6.rst``.
+Rows cts-6 to final-6 are the layout of commit 782eccd, whose whole sign-off
+is ``runs/signoff-7.rst``. Rows cts-7 to final-7 are the layout of commit
+5774a55, whose whole sign-off is ``runs/signoff-8.rst``. Rows cts-8 to
+final-8 are the layout of commit 60227bc, whose whole sign-off is
+``runs/signoff-9.rst``. Row final-9 is the ECO of commit 434d44e on the
+routed database of route-8, whose whole sign-off is ``runs/signoff-10.rst``
+and whose figures stand in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -147,5 +153,85 @@ whose figures stand in ``runs/signoff.csv``.
      - 0.00
      - 0.12
      - 11
+     - 0
+     - not read
+   * - cts-6
+     - clock tree (padding trimmed, seed 1)
+     - 0.21
+     - 0.00
+     - 0.10
+     - not routed
+     - not routed
+     - 2,935,143
+   * - route-6
+     - global route
+     - 0.52
+     - 0.00
+     - 0.02
+     - 6
+     - not routed
+     - 2,935,143
+   * - final-6
+     - final DEF and GDS
+     - 0.18
+     - 0.00
+     - 0.11
+     - 6
+     - 0
+     - not read
+   * - cts-7
+     - clock tree (far registers moved, seed 1)
+     - 0.22
+     - 0.00
+     - 0.10
+     - not routed
+     - not routed
+     - 2,933,426
+   * - route-7
+     - global route
+     - 0.44
+     - 0.00
+     - 0.02
+     - 7
+     - not routed
+     - 2,933,426
+   * - final-7
+     - final DEF and GDS
+     - 0.12
+     - 0.00
+     - 0.12
+     - 7
+     - 0
+     - not read
+   * - cts-8
+     - clock tree (driver for the test mux copies, seed 1)
+     - 0.19
+     - 0.00
+     - 0.10
+     - not routed
+     - not routed
+     - 2,932,915
+   * - route-8
+     - global route
+     - 0.52
+     - 0.00
+     - 0.02
+     - 7
+     - not routed
+     - 2,932,915
+   * - final-8
+     - final DEF and GDS
+     - 0.17
+     - 0.00
+     - 0.11
+     - 7
+     - 0
+     - not read
+   * - final-9
+     - final DEF and GDS (three slow clock leaves split)
+     - 0.17
+     - 0.00
+     - 0.11
+     - 7
      - 0
      - not read

@@ -18,59 +18,60 @@ tt_025C_1v80 and ff_n40C_1v95.
 
 ## Status
 
-Release 1.1 is the layout that the flow builds from commit 74a0647 (run
-final-5 in `runs/`). Figures come from the whole sign-off run signoff-6 on
+Release 1.1 is the layout that the flow builds from commit 434d44e (run
+final-9 in `runs/`). Figures come from the whole sign-off run signoff-10 on
 that layout, the project's clock report and own checks on it, unless a row
-names another source. The block is **not signed off**: the sign-off command
-passes, but the core clock's insertion delay at ss misses its target by
-0.014 ns, and global route leaves 11 gcell edges over capacity, so the
-release layout was routed past them. Both stand in `signoff/pending`.
+names another source. The block is **not signed off**: the sign-off command,
+the clock report and the own checks pass, but global route leaves 7 gcell
+edges over capacity, so the layout was routed past them. That item stands
+in `signoff/pending`.
 
 | Target | Measured | Source | State |
 | --- | --- | --- | --- |
-| 75 MHz core clock, setup at ss in every mode | +0.248 ns worst | signoff-6 slack | met |
-| hold in every mode at ss, tt and ff | +0.104 ns worst | signoff-6 slack | met |
-| recovery and removal on every reset, all modes, ss and ff | met | signoff-6 slack, hand-off reset reports | met |
+| 75 MHz core clock, setup at ss in every mode | +0.346 ns worst | signoff-10 slack | met |
+| hold in every mode at ss, tt and ff | +0.111 ns worst | signoff-10 slack | met |
+| recovery and removal on every reset, all modes, ss and ff | met | signoff-10 slack, hand-off reset reports | met |
 | no multicycle or false path on reset arcs after the synchronizers | 829 pins checked, none excepted | `make check-reset-arcs` | met |
-| setup uncertainty 3% of each period, hold 50 ps | as required | signoff-6 sdc | met |
-| `clk_core` skew 0.6 ns, insertion 3.5 ns | 0.351 / 3.514 ns at ss (3.346 without derate); 0.215 / 1.972 at tt; 0.138 / 1.304 at ff | `make clock-report` | insertion open at ss |
-| `clk_apb` 0.8 / 4.0 ns | 0.103 / 1.986 ns at ss | `make clock-report` | met |
-| `clk_sleep` 0.8 / 4.0 ns | 0.018 / 2.255 ns at ss | `make clock-report` | met |
-| port registers near the mean clock arrival | met in every mode | signoff-6 clocks | met |
+| setup uncertainty 3% of each period, hold 50 ps | as required | signoff-10 sdc | met |
+| `clk_core` skew 0.6 ns, insertion 3.5 ns | 0.568 / 3.467 ns at ss (3.302 without derate); 0.347 / 1.940 at tt; 0.225 / 1.282 at ff | `make clock-report` | met |
+| `clk_apb` 0.8 / 4.0 ns | 0.019 / 2.019 ns at ss | `make clock-report` | met |
+| `clk_sleep` 0.8 / 4.0 ns | 0.017 / 2.357 ns at ss | `make clock-report` | met |
+| clock-pin slew at tt, 150 ps | met | signoff-10 clocks | met |
+| port registers near the mean clock arrival | met in every mode | signoff-10 clocks | met |
 | wake request to first accepted sample, at most 6 core cycles | 4 cycles at 10 sleep-clock phases | `make check-wake` | met |
 | 20 stops and restarts of core and APB clocks, bit-exact | bit-exact | bench run `stops` | met |
-| minimum pulse width at every gated clock | met | signoff-6 slack, hand-off clock-stop reports | met |
+| minimum pulse width at every gated clock | met | signoff-10 slack, hand-off clock-stop reports | met |
 | capture to peak, at most 5,999 core cycles | 5,199 | bench, `FIGURE capture_cycles` | met |
-| static IR drop 2% per rail, 4 mW per SRAM | 0.16%, fed at the met5 stripe ends | signoff-6 ir | met |
-| 3:2 outline at 45% starting utilization | core 2,247.56 x 1,496.00 µm (1.502), 45.0% | floorplan of final-5 | met |
-| die area at most 3,460,000 µm² | 3,458,600 µm² | signoff-6 goals | met |
-| about 37,000 cells | 36,051 | signoff-6 size | met |
+| static IR drop 2% per rail, 4 mW per SRAM | 0.165%, fed at the met5 stripe ends | signoff-10 ir | met |
+| 3:2 outline at 45% starting utilization | core 2,247.56 x 1,496.00 µm (1.502), 45.0% | floorplan of final-9 | met |
+| die area at most 3,460,000 µm² | 3,458,600 µm² | signoff-10 goals | met |
+| about 37,000 cells | 36,051 | signoff-10 size | met |
 | nine SRAM macros as planned; four to seven lanes, one macro each, accepted | eight (`LANES` = 5 by the sizing rule) | `runs/sizing.rst` | met (within the accepted range) |
-| signals on met1 to met4, power on met4 and met5 | as required | signoff-6 routing | met |
-| no global-route overflow before detailed routing | 11 edges over (8 to 22 over five seeds) | run route-5 | open |
-| DRC, LVS, antennas | clean | signoff-6 | met |
-| slew, capacitance, fanout, port buffers | clean | signoff-6 electrical | met |
-| port budgets, drivers and loads | as required | signoff-6 sdc | met |
-| coverage 90% of lines and branches | 99.0% lines, 98.9% branches | signoff-6 coverage | met |
-| mutants 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff-6 mutants | met |
+| signals on met1 to met4, power on met4 and met5 | as required | signoff-10 routing | met |
+| no global-route overflow before detailed routing | 7 edges over (6, 21 and 10 over three seeds) | runs route-6, final-9 | open |
+| DRC, LVS, antennas | clean | signoff-10 | met |
+| slew, capacitance, fanout, port buffers | clean | signoff-10 electrical | met |
+| port budgets, drivers and loads | as required | signoff-10 sdc | met |
+| coverage 90% of lines and branches | 99.0% lines, 98.9% branches | signoff-10 coverage | met |
+| mutants 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff-10 mutants | met |
 
-The sign-off command ended signoff-6 with `SIGNOFF PASS` (30 checks
+The sign-off command ended signoff-10 with `SIGNOFF PASS` (30 checks
 passed; frozen, rebuilt, levels and record not applicable), and its figures
 are recorded in `runs/signoff.csv`.
 
-Open items, each in `signoff/pending`:
+Open item, in `signoff/pending`:
 
-- `clk_core` insertion delay at ss, 3.514 ns against 3.5 ns (3.346 ns
-  without the 5% late derate), down from 4.144 ns in release 1.0. Three
-  structural combinations were routed (`runs/cts-5.rst`); the stage budget
-  is in `doc/plan.rst`, Clock budget. What limits it: the tree builder puts
-  two buffers between the test mux and the gate of the latest branch, and
-  the stages driving the long wires to the far lanes take 0.55 ns.
-- Global route leaves 11 gcell edges over capacity at the chosen seed (8 to
-  22 over five seeds, from 14 to 42 before), mostly at the west gap's entry
-  beside `u_cap1` (`runs/route-5.rst`). `make signoff` therefore stops at
-  global route, and the release layout was routed with
-  `ROUTE_OVERFLOW_ALLOWED=11`. Detailed routing is clean.
+- Global route leaves 7 gcell edges over capacity at the chosen seed (6, 21
+  and 10 over seeds 1 to 3 with this clock tree), one to two tracks each, at
+  the corners of the middle row's macros in the gaps (`runs/route-6.rst`).
+  Placement settings, a swap of `u_cap2` and lane 4's macro and a move of
+  the gaps' met4 pairs were tried and not kept. `make signoff` therefore
+  stops at global route, and the release layout was routed with
+  `ROUTE_OVERFLOW_ALLOWED=7`. Detailed routing is clean.
+
+The core clock's insertion now meets at ss with 33 ps to spare and its skew
+with 32 ps (`runs/cts-6.rst`). Both margins are thin, and other placer seeds
+put the deepest tree later.
 
 The eight macros lie within the requirements' accepted four to seven lanes,
 and the locked 74,000 cells is the size ceiling (`doc/plan.rst`).
@@ -90,12 +91,12 @@ register comparison pairs them.
 
 ## Releases
 
-Release 1.1 is commit 74a0647 and the layout built from it
-(`runs/release-1.1.rst`); release 1.0 was commit ae5da4a
-(`runs/release-1.0.rst`). Neither is signed off, and each is made from the
+Release 1.1 is commit 434d44e and the layout built from it
+(`runs/release-1.1.rst`); an earlier build of it was commit 74a0647, and
+release 1.0 was commit ae5da4a (`runs/release-1.0.rst`). Neither is signed off, and each is made from the
 best routed database, as the open items above say. The release build is:
 
-    ROUTE_OVERFLOW_ALLOWED=11 make final picture views
+    ROUTE_OVERFLOW_ALLOWED=7 make final picture views
     make handoff-reports views-compare
     signoff run signoff/barrow_acq.toml -j 8 --record
     make clock-report
@@ -133,16 +134,15 @@ names (with their versions in `tools/README.rst`).
 
 While global route leaves edges over capacity, `make signoff` stops there,
 as it should. Release 1.1 was built and judged with these commands, in this
-order, from the checkout of 74a0647:
+order, from the checkout of 434d44e:
 
 ```
-ROUTE_OVERFLOW_ALLOWED=11 make final picture views
+ROUTE_OVERFLOW_ALLOWED=7 make final picture views
 make handoff-reports views-compare
 signoff run signoff/barrow_acq.toml -j 8 --record
 make clock-report
 make checks check
 ```
 
-`make clock-report` ends with an error while the core clock's insertion at
-ss stands open. The hand-off files are in `build/flow/views_out`, and
+The hand-off files are in `build/flow/views_out`, and
 `doc/integration.rst` describes them.
