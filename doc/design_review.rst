@@ -24,7 +24,12 @@ then ran, with the fixes that the review asked for before a run, and were not
 kept. Rows Z1 to Z17 come from a second review of a turn of lane 4's macro
 toward the south-east crossing, made before any run of it; the measurement
 that rows Z2 and Z5 asked for showed the crossing without room, and the turn
-was not made.
+was not made. Rows AA1 to AA9 come from a review of a proposed ring with the
+west column's middle slot free and ``u_cap1`` in the centre slot, made before
+its first run; two of its variants then ran at one seed and were not kept.
+Rows AB1 to AB7 come from a review of a proposed swap of ``u_cap2`` and lane
+0's macro, made before its first run; the swap then ran at three seeds and
+was not kept.
 
 .. list-table::
    :header-rows: 1
@@ -613,3 +618,119 @@ was not made.
        to 6 with no new edge at the south-east crossing and the clock report
        met.
      - none
+   * - AA1
+     - Lanes 1 to 3 lose the 71,165 µm² of cells that they keep in the centre
+       slot. The east arms and the east gap, with about 245,300 µm² of rows
+       outside the held strips, would then hold about 237,600 µm², about 95%.
+     - serious
+     - Not kept. Both variants that ran overflowed (runs/route-trials-8.rst).
+     - ``runs/route-trials-8.rst``, trials A1 and C1
+   * - AA2
+     - The centre slot is the north-south crossing for 727 nets of final-10
+       with no cell west of x = 795 µm. With it filled, the east gap's 239
+       tracks are their only way short of a detour west.
+     - serious
+     - Not kept. Seed 1 gave 24 edges over with ``u_cap1`` in R0 and 45 with
+       ``u_lane[2]`` also turned to R0.
+     - ``runs/route-trials-8.rst``, trials A1 and C1
+   * - AA3
+     - 2,009 of lane 2's registers and the latest sink of final-10 (a lane 1
+       history register) sit in the centre slot. Moved east they add about one
+       buffer level, about 0.44 ns, against 37 ps of insertion margin.
+     - serious
+     - Not kept.
+     - none
+   * - AA4
+     - The clock pin rule's 5% tolerance can fail either way once the 4,385
+       registers of the centre slot are placed again.
+     - moderate
+     - Not kept.
+     - none
+   * - AA5
+     - The broadcast registers and the lanes' input registers sit in the
+       centre slot. From the west region both east arms are about 1,425 µm
+       away, over the 1,350 µm of the plan.
+     - moderate
+     - Not kept.
+     - none
+   * - AA6
+     - The floorplan check's slot table rejects any macro in the centre slot,
+       and the plan's ring and region tables describe the old ring.
+     - moderate
+     - Not kept. The trials ran in a separate checkout and stopped at global
+       route.
+     - none
+   * - AA7
+     - The proposal set no acceptance rule.
+     - moderate
+     - A trial is kept only if it has no edge over on seeds 1 to 6, the clock
+       report passes at ss and ``make check`` passes. Neither variant came
+       near.
+     - ``runs/route-trials-8.rst``
+   * - AA8
+     - A 50 µm scan band across the middle row would meet ``u_cap1`` part way
+       and jump 683 µm round it.
+     - minor
+     - Not kept.
+     - none
+   * - AA9
+     - The proposal quoted the middle column at x = 794.65 µm, off the site
+       grid; the layout has 794.88 µm.
+     - minor
+     - Not kept.
+     - none
+   * - AB1
+     - Only 26 of the 104 nets at the cut beside ``u_cap1``'s south-east
+       corner belong to ``u_cap2``. Its address, select and write enable come
+       from gates in the gap and still run up it, and its data get a second
+       route of the same length through the south-west crossing, whose
+       horizontal edge is already over.
+     - serious
+     - Not kept. Seeds 1 to 3 gave 38, 17 and 22 edges over, with edges
+       still beside the corner.
+     - ``runs/route-trials-8.rst``, trial E
+   * - AB2
+     - Lane 0's accumulate loop sits beside the peak unit in the north
+       channel's middle. Following its macro west it fills the north channel's
+       west arm to about 75%; staying put, its macro paths run 550 to
+       1,000 µm.
+     - moderate
+     - Not kept. The north-west crossing ran over on seeds 2 and 3.
+     - ``runs/route-trials-8.rst``, trial E
+   * - AB3
+     - Two gated trees change shape against 37 ps of insertion margin.
+     - moderate
+     - Not kept. The latest sinks at the tree stage were 3.27 to 3.29 ns,
+       against 3.21 ns on final-10.
+     - ``runs/route-trials-8.rst``, trial E
+   * - AB4
+     - The floorplan check's slot table, the floorplan script and the plan
+       describe the old ring.
+     - moderate
+     - Not kept. The trial ran in a separate checkout and stopped at global
+       route.
+     - none
+   * - AB5
+     - Ten write-data bits into ``u_cap2`` run 1,461 to 1,618 µm from the
+       intake's registers, over the 1,500 µm that the plan allowed, with or
+       without the swap.
+     - moderate
+     - The plan now gives the measured reach of about 1,620 µm. These paths
+       meet setup, since the worst setup slack of run final-10 is +0.233 ns.
+     - ``runs/signoff-11.rst``
+   * - AB6
+     - The plan places the peak unit and the FLL in the north-east gap, at
+       most 420 µm from the ``dm_*`` pins. On final-10 their registers spread
+       over the centre slot and the north channel, up to about 1,000 µm from
+       the nearest ``dm_*`` pin.
+     - minor
+     - The plan now says where they stand. The demodulator ports meet their
+       budgets in sign-off.
+     - ``runs/signoff-11.rst``
+   * - AB7
+     - The proposal set no acceptance rule.
+     - moderate
+     - The rule of row AA7, with no edge over at the north-west crossing or
+       in the north channel's west arm and lane 0's macro paths within
+       500 µm. The swap failed its first part.
+     - ``runs/route-trials-8.rst``

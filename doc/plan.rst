@@ -411,7 +411,8 @@ rows. With the scan swap the placed cells fill about 62% of them:
    * - centre, between the west and east columns and the outer rows
      - 564,000
      - the five lanes' history, products and metric logic, the matched
-       filter's broadcast registers, the sequencer, the clock controller
+       filter's broadcast registers, the sequencer, the clock controller,
+       most of the peak unit and the FLL
    * - west arms of both channels
      - 147,000
      - the intake at the front-end pins, the matched filter's window and
@@ -421,8 +422,9 @@ rows. With the scan swap the placed cells fill about 62% of them:
      - lane logic, the sleep unit at the east pins
    * - gaps north and south of the centre
      - 150,000
-     - APB registers under the north-west pins, FLL and peak unit under the
-       north-east pins, reset and test logic near the south pins
+     - APB registers under the north-west pins, part of the FLL and the peak
+       unit under the north-east pins, reset and test logic near the south
+       pins
 
 The gaps north and south of the centre carry the side pins of two macros
 each and the wires from their pin mouths. Lane logic that the placer spread
@@ -471,11 +473,13 @@ Port and SRAM timing
 
 The front-end registers stand at the west mouth of the south channel, next to
 their pins, so the 4.23 ns inside the block covers their clock offset and a
-short wire. The intake's write words then have a full cycle for up to
-1,500 µm of channel to the capture macros. The demodulator ports have
-6.93 ns inside, and the peak unit and FLL registers stand in the north-east
-gap, at most 420 µm from their pins. APB has 18.8 ns and the sleep ports half
-a sleep period.
+short wire. The intake's write words then have a full cycle for the channel
+to the capture macros, up to about 1,620 µm for the bits of ``u_cap2`` on
+release 1.1. The demodulator ports have 6.93 ns inside. The peak unit and
+the FLL spread from the centre slot over the north channel into the east
+gap's north segment, up to about 1,000 µm from the nearest ``dm_*`` pin on
+release 1.1. APB has 18.8 ns and
+the sleep ports half a sleep period.
 
 Each SRAM read register is fixed beside its ``dout0`` pin before placement,
 in the first three rows past the halo, because read data arrives after the
