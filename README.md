@@ -48,7 +48,7 @@ in `signoff/pending`.
 | about 37,000 cells | 36,051 | signoff-11 size | met |
 | nine SRAM macros as planned; four to seven lanes, one macro each, accepted | eight (`LANES` = 5 by the sizing rule) | `runs/sizing.rst` | met (within the accepted range) |
 | signals on met1 to met4, power on met4 and met5 | as required | signoff-11 routing | met |
-| no global-route overflow before detailed routing | 8 edges over (6 to 23 over six seeds) | runs route-7, final-10 | open |
+| no global-route overflow before detailed routing | 8 edges over (6 to 23 over six seeds) | runs route-7, route-trials-8, final-10 | open |
 | DRC, LVS, antennas | clean | signoff-11 | met |
 | slew, capacitance, fanout, port buffers | clean | signoff-11 electrical | met |
 | port budgets, drivers and loads | as required | signoff-11 sdc | met |
@@ -67,9 +67,13 @@ Open item, in `signoff/pending`:
   corner (`runs/route-7.rst`). Placement settings, a swap of `u_cap2` and
   lane 4's macro, a move of the gaps' met4 pairs, routing corridors beside
   the outer columns and repeaters moved off the gap edges were tried and not
-  kept. `make signoff` therefore stops at global route, and the release
-  layout was routed with `ROUTE_OVERFLOW_ALLOWED=8`. Detailed routing is
-  clean.
+  kept. Later trials also left edges at both ends of the gap beside
+  `u_cap1`: `u_cap1` in the centre slot, a swap of `u_cap2` and lane 0's
+  macro, the filter and intake held in the centre slot, and the history's
+  shift registers as scan segments without scan inputs
+  (`runs/route-trials-8.rst`). `make signoff` therefore stops at global
+  route, and the release layout was routed with `ROUTE_OVERFLOW_ALLOWED=8`.
+  Detailed routing is clean.
 
 The core clock's insertion meets at ss with 37 ps to spare (`runs/cts-6.rst`,
 `runs/signoff-11.rst`). The margin is thin, and other placer seeds put the
