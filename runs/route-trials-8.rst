@@ -97,6 +97,20 @@ Trials
      - h with placement density 0.68
      - 64, 62, 113
      - 3.18 (seed 1)
+   * - hs
+     - h with the west gap's strip beside ``u_cap1`` (x 700.6 to 789.8 µm,
+       y 555.3 to 961.8 µm) held to 15% during global placement
+     - 17, 8, 6
+     - 3.18 to 3.28
+   * - hse
+     - hs with the mirror strip beside ``u_lane[2]`` held too
+     - 13, 27, 2
+     - 3.13 to 3.21
+   * - hsg
+     - hse with the gap segments north and south of the arms' blockages held
+       to 15% as well
+     - 9, 2, 12
+     - 3.13 to 3.19
 
 A first run of fd with a region of 150 x 200 µm stopped in global
 placement (GPL-0301, the region 168% full). Register spreading in timing-driven
@@ -128,6 +142,17 @@ What the trials showed
   stages ended the segment walk, and 4,888 stages fell out of the chains. That
   fault did not bear on the routing figures, and the trial code was not kept.
 
+- The area that the shift segments free lets the strip beside ``u_cap1`` be
+  held nearly empty, which the release's cells could not afford (trial c7 of
+  ``runs/route-5.rst`` overflowed in the thousands). Its south-east corner
+  then kept one or two edges a seed. The overflow moved to the west gap's
+  north mouth, where lane 0's datapath filled the gap's north segment (seed 2
+  of hse: 15 edges), to the west pin ring (seed 1 of hse: 10 edges), to the
+  south channel's west arm, which rose to 67.5%, and to the east gap's south
+  end. Holding each of these in turn moved the edges to the next, and no
+  setting was better than the release on all three seeds.
+
 Nothing was kept. Every trial left edges at one or both ends of the west gap
-beside ``u_cap1``, and most were worse than the release. The item stays open
+beside ``u_cap1``, or in the arm just west of its south end, and most were
+worse than the release. The item stays open
 in ``signoff/pending``.
