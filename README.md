@@ -98,7 +98,7 @@ register comparison pairs them.
 ## Releases
 
 Release 1.1 is commit 20d1468 and the layout built from it
-(`runs/release-1.1.rst`); later commits change only comments and records.
+(`runs/release-1.1.rst`); later commits change only comments, documents and records.
 Earlier builds of it were commits 74a0647 and 434d44e, and release 1.0 was
 commit ae5da4a (`runs/release-1.0.rst`). None is signed off, and each is made
 from the best routed database, as the open items above say. The release
