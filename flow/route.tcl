@@ -17,13 +17,28 @@ set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_report_file $flow_dir/route_congestion.rpt -congestion_iterations 100 -allow_congestion
+file delete -force $flow_dir/route_congestion.rpt
+utl::teeStringBegin
+global_route -congestion_report_file $flow_dir/route_congestion.rpt -congestion_iterations 100 -allow_congestion \
+  -verbose
+set route_log [utl::teeStringEnd]
 
 # Detailed routing starts only without overflow. ROUTE_OVERFLOW_ALLOWED lets a trial run go on past a few
-# edges, and such a run is recorded as one.
-set report [open $flow_dir/route_congestion.rpt]
-set overflow [regexp -all {violation type} [read $report]]
-close $report
+# edges, and such a run is recorded as one. The congestion report lists the edges over capacity and is
+# written only when there are some, so the Total row of the router's final congestion table, which counts
+# the tracks over, must be zero exactly when the report is missing, and a missing table stops the flow.
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> tracks_over]} {
+  error "global route printed no congestion total"
+}
+set overflow 0
+if {[file exists $flow_dir/route_congestion.rpt]} {
+  set report [open $flow_dir/route_congestion.rpt]
+  set overflow [regexp -all {violation type} [read $report]]
+  close $report
+}
+if {($tracks_over == 0) != ($overflow == 0) || $tracks_over < $overflow} {
+  error "global route's table gives $tracks_over tracks over capacity, and its report lists $overflow edges"
+}
 set allowed [expr {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)] ? $::env(ROUTE_OVERFLOW_ALLOWED) : 0}]
 puts "route: $overflow gcell edges over capacity, $allowed allowed"
 if {$overflow > $allowed} { error "global route left $overflow gcell edges over capacity" }
