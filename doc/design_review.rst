@@ -30,6 +30,13 @@ its first run; two of its variants then ran at one seed and were not kept.
 Rows AB1 to AB7 come from a review of a proposed swap of ``u_cap2`` and lane
 0's macro, made before its first run; the swap then ran at three seeds and
 was not kept.
+Rows AC1 to AC7 come from a review of a proposed move of the middle column
+onto the router's grid, together with three RTL changes that take lane 4's
+taps and ``u_cap2``'s words off the west gap, made before the move's first
+run. Rows AD1 to AD6 come from a second review, of holding the die to the
+limit when the netlist grows and of a taller south channel, made before
+their first runs. Neither the move nor the RTL changes were kept
+(``runs/route-trials-9.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -734,3 +741,86 @@ was not kept.
        in the north channel's west arm and lane 0's macro paths within
        500 µm. The swap failed its first part.
      - ``runs/route-trials-8.rst``
+   * - AC1
+     - The RTL changes' trials ran on dies 16,000 to 21,000 µm² over the
+       locked limit, since the floorplan follows the synthesized cell area,
+       with gaps 3.2 to 3.7 µm wider and a taller south channel, so their
+       counts cannot be credited to the RTL.
+     - serious
+     - The changes ran again on the release's outline (trial R): 0, 7, 9, 4,
+       2 and 2 edges over seeds 1 to 6. Not kept.
+     - ``runs/route-trials-9.rst``, trial R
+   * - AC2
+     - Neither middle-column variant was measured at the east crossings, and
+       moving the column east narrows an east gap whose partial column
+       already runs over.
+     - serious
+     - Not made.
+     - none
+   * - AC3
+     - With the column moved east, the grid rule puts all four met4 stripes
+       of the gap pairs across gcell boundaries; the release already has two.
+     - moderate
+     - Not made. The stripe rule is unchanged.
+     - none
+   * - AC4
+     - Nothing holds the half selector of ``u_cap2``'s split read word beside
+       its register, so the 32 wires may still cross.
+     - moderate
+     - Not kept.
+     - none
+   * - AC5
+     - The bench cannot tell the copy register's select, which only keeps the
+       copy beside ``u_cap2``, from a plain load.
+     - moderate
+     - Not kept.
+     - none
+   * - AC6
+     - A partial column width in the proposal was 5.75 µm; it is 5.52 µm.
+     - minor
+     - None needed.
+     - none
+   * - AC7
+     - Reset recovery and chain lengths of the new registers beside
+       ``u_cap2`` were not measured.
+     - minor
+     - Not kept.
+     - none
+   * - AD1
+     - Holding the die to the limit raises starting utilization to 45.3 to
+       45.5% for the new netlists, which the floorplan check and the
+       requirements' 45% do not allow.
+     - serious
+     - Not kept. The floorplan keeps the formula, and a netlist that grows
+       the die past the limit cannot be released.
+     - ``runs/route-trials-9.rst``
+   * - AD2
+     - The new netlists' trees end 50 to 110 ps later than the release's at
+       the tree stage, and their skew reached 0.82 ns there, against
+       37 ps of insertion spare.
+     - serious
+     - Not kept.
+     - ``runs/route-trials-9.rst``, trial R
+   * - AD3
+     - A taller south channel takes a row from the north channel, whose east
+       arm ran over on one seed of trial R.
+     - moderate
+     - G1 ran at four seeds with the release netlist (11, 6, 13, 6) and with
+       the new one (8, 5, 11, 7). Not kept.
+     - ``runs/route-trials-9.rst``, trials G1 and H1
+   * - AD4
+     - Both channels at 121.66 µm narrow the west gap to 97.52 µm.
+     - moderate
+     - Not run.
+     - none
+   * - AD5
+     - The east met4 pair stands on gcell boundaries.
+     - minor
+     - Not changed.
+     - none
+   * - AD6
+     - The die rule always picks the formula's rows less one for these
+       netlists, so the second variant needs a forced row count.
+     - minor
+     - Not run.
+     - none
