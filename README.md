@@ -48,7 +48,7 @@ in `signoff/pending`.
 | about 37,000 cells | 36,051 | signoff-11 size | met |
 | nine SRAM macros as planned; four to seven lanes, one macro each, accepted | eight (`LANES` = 5 by the sizing rule) | `runs/sizing.rst` | met (within the accepted range) |
 | signals on met1 to met4, power on met4 and met5 | as required | signoff-11 routing | met |
-| no global-route overflow before detailed routing | 8 edges over (6 to 23 over six seeds) | runs route-7, route-trials-8, final-10 | open |
+| no global-route overflow before detailed routing | 8 edges over (6 to 23 over six seeds) | runs route-7, route-trials-8, route-trials-9, final-10 | open |
 | DRC, LVS, antennas | clean | signoff-11 | met |
 | slew, capacitance, fanout, port buffers | clean | signoff-11 electrical | met |
 | port budgets, drivers and loads | as required | signoff-11 sdc | met |
@@ -71,7 +71,13 @@ Open item, in `signoff/pending`:
   `u_cap1`: `u_cap1` in the centre slot, a swap of `u_cap2` and lane 0's
   macro, the filter and intake held in the centre slot, and the history's
   shift registers as scan segments without scan inputs
-  (`runs/route-trials-8.rst`). `make signoff` therefore stops at global
+  (`runs/route-trials-8.rst`). Regions for whole lanes in placement, a
+  history tap pairing that keeps each multiplier beside one stretch of the
+  history, `u_cap2`'s words sent narrower across the gap, and a taller south
+  channel did not reach zero on the release's outline either. The pairing
+  lowered the counts over six seeds from 60 to 24 in all, but its netlist
+  is larger than the die limit allows at 45% and its clock tree ends later
+  (`runs/route-trials-9.rst`). `make signoff` therefore stops at global
   route, and the release layout was routed with `ROUTE_OVERFLOW_ALLOWED=8`.
   Detailed routing is clean.
 
@@ -98,7 +104,9 @@ register comparison pairs them.
 ## Releases
 
 Release 1.1 is commit 20d1468 and the layout built from it
-(`runs/release-1.1.rst`); later commits change only comments, documents and records.
+(`runs/release-1.1.rst`). Later commits change comments, documents and
+records, and the way global route counts its overflow, which gives the same
+8 edges and the same slack on the release's tree (`runs/route-trials-9.rst`).
 Earlier builds of it were commits 74a0647 and 434d44e, and release 1.0 was
 commit ae5da4a (`runs/release-1.0.rst`). None is signed off, and each is made
 from the best routed database, as the open items above say. The release
