@@ -112,6 +112,10 @@ Trials
        utilization 45.4%
      - 0, 7, 9, 4, 2, 2
      - 3.21 to 3.32
+   * - R4
+     - the second pairing form alone, on the outline of R
+     - 4, 5, 7, 6
+     - 3.23 to 3.39
    * - RB
      - R with the arm held as in B1
      - 15, 3, 2, 7
@@ -143,7 +147,8 @@ What the trials showed
   edges at the corner carry the matched filter, ``u_cap2``'s words and lane
   4's local multiplier cells. On the release's outline the counts fell from
   a total of 60 over six seeds to 24, but seeds 2 and 3 still left 7 and 9,
-  in the south channel's west arm and at the north-east crossing.
+  in the south channel's west arm and at the north-east crossing. The
+  pairing alone (R4) gave 4, 5, 7 and 6 over seeds 1 to 4.
 - Most of the gain of P0 to P2 came from their larger die. Half a percent more
   area, spent as 3.5 µm on each gap and 6.9 µm on the south channel, took the
   counts to 0 to 5. A taller south channel alone (G1) did not help, since the
@@ -152,7 +157,10 @@ What the trials showed
   the limit's die their starting utilization is 45.3 to 45.5%, where the
   plan holds 45.0 to 45.2%. Their trees' latest sinks came out 50 to 110 ps
   later than the release's on most seeds, which the insertion target's
-  37 ps of spare cannot take.
+  37 ps of spare cannot take. Most of the growth is the pairing's: in the
+  release's order the selector of one multiplier's second operand is the
+  same as that of the next multiplier's first in four places, which a local
+  pairing with equal signs in both halves keeps in one.
 
 Flow change
 -----------
