@@ -157,10 +157,12 @@ What the trials showed
   the limit's die their starting utilization is 45.3 to 45.5%, where the
   plan holds 45.0 to 45.2%. Their trees' latest sinks came out 50 to 110 ps
   later than the release's on most seeds, which the insertion target's
-  37 ps of spare cannot take. Most of the growth is the pairing's: in the
-  release's order the selector of one multiplier's second operand is the
-  same as that of the next multiplier's first in four places, which a local
-  pairing with equal signs in both halves keeps in one.
+  37 ps of spare cannot take. Most of the growth is the pairing's (R4's
+  netlist alone is 3,300 µm² larger, with about 390 more ``a22o`` cells). The
+  likely cause, read from the tap tables and not measured, is that in the
+  release's order the selector of one multiplier's second operand equals
+  that of its neighbour's first in four places, and the local pairing with
+  equal signs in both halves keeps one of them.
 
 Flow change
 -----------
