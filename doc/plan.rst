@@ -468,6 +468,60 @@ Signals may use met1 to met4 only, and the macros block all four, so every
 pin stands at the mouth of a gap or a channel. The port-1 pins of six macros
 face the core's edge and are tied through the pin ring and the halo.
 
+Routing at the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wire between a channel's west or east arm and the rest of the core
+passes a gap's mouth beside a middle-row macro. After the layer adjustments
+the global router gives a 6.9 µm gcell column 16 to 17 vertical tracks on
+met2 and met4, and the met4 pair in a gap takes four to six of them in each
+of its two columns. The 99.4 µm beside ``u_cap1`` or ``u_lane[2]`` therefore
+offers about 226 tracks at each mouth. The table gives the nets that cross
+each mouth on the layout of release 1.1 (run final-10, global route).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mouth
+     - Nets across
+     - Of these, crossing by the plan
+   * - west gap, south of ``u_cap1`` (y = 552 µm)
+     - 208
+     - ``u_cap2``'s read word (23) and write word and control (25), clock,
+       reset, test and scan nets (21)
+   * - west gap, north of ``u_cap1`` (y = 966 µm)
+     - 181
+     - ``u_cap2``'s read word (23) and write word, address and control (36),
+       clock, reset, test and scan nets (11)
+   * - east gap, south of ``u_lane[2]``
+     - 174
+     - the sleep unit's ports and ``scan_en`` (10)
+   * - east gap, north of ``u_lane[2]``
+     - 130
+     - clock and ``scan_en`` nets (6)
+
+About 70 of the nets at each west mouth must cross it by the plan. The
+rest is lane logic split across the corner. Each lane has about 66,000 µm²
+of placed cells. Lane 4's macro faces the south-west crossing, and 31,000
+µm² of its cells stand in the south channel's west arm and 13,000 µm² in the
+gap south of it, so its history taps, tap selectors and products cross the
+corner (about 95 nets at the south mouth), with the filter's window (19) and
+the address of ``u_cap0`` (11). Lane 0 stands in the north channel's west arm
+in the same way (36,000 µm²). The south mouth then runs at about 92% of its
+tracks on average, and the five columns beside the corner, where the wires
+from the arm turn north, carry 88 nets on about 83 tracks. The centre slot's
+columns further east carry fewer than 10 of 17.
+
+To leave a tenth of the tracks free on those five columns, about 15 nets
+must leave them. None of the levers tried so far left the crossings within
+capacity on several placer seeds (``runs/route-4.rst`` to
+``runs/route-trials-10.rst``), and the ones that take lane logic off the
+corner cost cell area that the die limit does not allow. At the release's
+netlist the die is 1,407 µm² under the limit, about 630 µm² of cells, while
+the same RTL with its sums grouped differently synthesized 3,431 µm²
+larger. Until the west crossings carry fewer nets, global route leaves a few
+edges over capacity there.
+
 Port and SRAM timing
 ~~~~~~~~~~~~~~~~~~~~
 

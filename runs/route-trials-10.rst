@@ -1,0 +1,158 @@
+route-trials-10: a pairing with fewer tap selectors, west-arm regions and the area of small RTL changes
+=======================================================================================================
+
+Release 1.1 (commit 20d1468, run final-10) was routed with 8 gcell edges over
+capacity, and its setting gives 8, 9, 6, 23, 7 and 7 over placer seeds 1 to 6
+(``runs/route-7.rst``). Every trial below ran in a separate checkout from
+synthesis, the floorplan or the scan stage through placement, the clock tree
+and global route, with the flow's layer adjustments and four threads, and was
+judged there. The release's scan stage, run again there at seed 1, gave the
+release's 8 edges and its tree stage's latest sink (3.213 ns) exactly. Nothing
+was routed in detail and no trial was kept.
+
+Demand at the crossings
+-----------------------
+
+The nets that cross each gap's mouth beside the middle row on final-10 were
+counted from its global route and traced through buffers to their drivers
+and loads. The counts now stand in the plan (Floorplan, Routing at the
+crossings): 208 and 181 nets at the west gap's south and north mouths, 174
+and 130 at the east gap's, of which about 70 at each west mouth must cross
+by the plan (``u_cap2``'s words, clock, reset, test and scan nets).
+
+The five gcell columns beside ``u_cap1``'s south-east corner (x 696.9 to
+731.4 µm at y = 552 µm) carry 88 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets on the five columns
+     - Count
+   * - lane 4: tap selectors, multipliers, history and product registers
+     - 24
+   * - ``u_cap2``'s read word, on repeaters at x 704 to 718 µm
+     - 12
+   * - the intake's write word and control to ``u_cap2``, and two other
+       intake nets
+     - 10
+   * - clock nets (the root's trunks and the capture, filter and lane 4
+       branches)
+     - 10
+   * - the filter's window to its logic in the gap
+     - 10
+   * - ``u_cap0``'s address and control, from selectors beside ``u_cap1``'s
+       pins
+     - 11
+   * - scan ports and ``scan_en``
+     - 4
+   * - other logic
+     - 7
+
+Placement by unit on final-10 (µm² of placed cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - All
+     - South channel's west arm
+     - Gap south of the crossing
+     - North channel's west arm
+   * - lane 4
+     - 65,687
+     - 30,738
+     - 13,240
+     - 0
+   * - lane 0
+     - 66,712
+     - 0
+     - 0
+     - 35,832
+   * - filter
+     - 16,148
+     - 1,222
+     - 0
+     - 0
+   * - intake
+     - 3,680
+     - 2,242
+     - 0
+     - 0
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against release 1.1
+     - Edges over, by seed
+     - Latest ``clk_core`` sink at the tree stage, ss (ns)
+   * - C3
+     - each multiplier keeps the middle tap of two neighbouring pairs as its
+       second operand, takes the pair below it in the first half of a
+       hypothesis and the pair above it, operands swapped, in the second, so
+       the five multipliers need five tap selectors where the release's need
+       six; the imaginary sum of the second half changes sign in the
+       accumulator. Synthesized 2,779 µm² larger, so the die was held to the
+       limit (2,273.32 x 1,522.00 µm, starting utilization 45.21%)
+     - 6, 2, 0 (seeds 1 to 3)
+     - 3.27 to 3.40
+   * - W1
+     - a region for the intake, the filter and the logic of ``u_cap0`` and
+       ``u_cap1`` with their logic cones (3,570 cells, 51,402 µm²) over the
+       south channel's west arm during global placement, which keeps every
+       other cell, lane 4's too, out of it
+     - 554, 429 (seeds 1, 2)
+     - 3.25 to 3.34
+   * - W2
+     - W1 with the registers alone (744 cells, 19,929 µm²)
+     - 6,839, 4,962, 5,162
+     - 3.23 to 3.36
+
+Three RTL forms of the pairing were synthesized, all with the same
+function: C0 with the sums written half by half (4,253 µm² larger than the
+release), C4 with the operands' roles exchanged (7,368 µm² larger), and C3,
+whose two multipliers that change sign between the halves form one partial
+sum (2,779 µm² larger). To split C0's growth, its tap change and its sums
+were also synthesized each without the other, which is not the function:
+1,555 and 4,251 µm² larger. The release's tap selectors and
+sums with the same function also came out larger when written differently:
+with the first half's four products summed in the reverse order, the
+netlist grew by 3,431 µm². Tying each macro's ``clk1`` low (review row V5)
+grew it by 2,625 µm². Synthesis is repeatable: comments, names and the order
+of the terms of one sum changed nothing, while each of the two changes above
+moved the cell mix all through the datapaths (about 130 to 160 full adders
+went from ``fa_1`` to ``fa_2``, and hundreds of other cells changed). At the
+release's netlist the die has 1,407 µm² of room under the limit,
+about 630 µm² of cells.
+
+What the trials showed
+----------------------
+
+- A pairing with one tap selector for each multiplier still leaves the products, taps
+  and selectors of lane 4's multipliers on both sides of the corner, because
+  the history itself lies on both sides. The counts (6, 2, 0) are close to
+  those of the earlier pairing alone (``runs/route-trials-9.rst``, R4: 4,
+  5, 7, 6), and at seed 1 its tree ended 0.19 ns later than the release's.
+- The west arm cannot hold the filter. With its logic cones the region ran
+  at 73% and overflowed in the arm itself (x 300 to 700 µm, y 400 to
+  600 µm) and at the north-west crossing. With the registers alone, the
+  cones left the arm, and the wires back to the registers overflowed by
+  thousands of edges in and around it.
+- Every RTL change synthesized here, the ``clk1`` tie-off included, grew
+  the netlist by 1,500 to 7,400 µm², so whether the formula's die can take
+  a change depends on where synthesis lands more than on the change's own
+  size. The release's netlist stands low in that spread.
+
+What was not done
+-----------------
+
+No trial was routed in detail or timed after the tree. C3 passed the bench
+(18 items, bit-exact against the model), which failed 11 of its 18 items with the
+second half's imaginary sum added in place of subtracted. No form was
+checked for equivalence or run through the gate-level bench, and C0 and C4
+were only synthesized. W1 and W2 were not run on more seeds once their
+first seeds showed the direction. The ``clk1`` tie-off was only
+synthesized. The item stays open in ``signoff/pending``.

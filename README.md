@@ -48,7 +48,7 @@ in `signoff/pending`.
 | about 37,000 cells | 36,051 | signoff-11 size | met |
 | nine SRAM macros as planned; four to seven lanes, one macro each, accepted | eight (`LANES` = 5 by the sizing rule) | `runs/sizing.rst` | met (within the accepted range) |
 | signals on met1 to met4, power on met4 and met5 | as required | signoff-11 routing | met |
-| no global-route overflow before detailed routing | 8 edges over (6 to 23 over six seeds) | runs route-7, route-trials-8, route-trials-9, final-10 | open |
+| no global-route overflow before detailed routing | 8 edges over (6 to 23 over six seeds) | runs route-7, route-trials-8 to route-trials-10, final-10 | open |
 | DRC, LVS, antennas | clean | signoff-11 | met |
 | slew, capacitance, fanout, port buffers | clean | signoff-11 electrical | met |
 | port budgets, drivers and loads | as required | signoff-11 sdc | met |
@@ -77,9 +77,16 @@ Open item, in `signoff/pending`:
   channel did not reach zero on the release's outline either. The pairing
   lowered the counts over six seeds from 60 to 24 in all, but its netlist
   is larger than the die limit allows at 45% and its clock tree ends later
-  (`runs/route-trials-9.rst`). `make signoff` therefore stops at global
-  route, and the release layout was routed with `ROUTE_OVERFLOW_ALLOWED=8`.
-  Detailed routing is clean.
+  (`runs/route-trials-9.rst`). A pairing with one tap selector for each
+  multiplier left 6, 2 and 0 edges on three seeds with a larger netlist
+  still, and regions that hold the filter and capture logic in the south
+  channel's west arm overflowed the arm (`runs/route-trials-10.rst`). The
+  plan now counts the nets at each crossing against its tracks (Floorplan,
+  Routing at the crossings): about 70 of the 208 nets at the west gap's
+  south mouth must cross there, and the rest is lane logic split across the
+  corner. `make signoff` therefore stops at global route, and the release
+  layout was routed with `ROUTE_OVERFLOW_ALLOWED=8`. Detailed routing is
+  clean.
 
 The core clock's insertion meets at ss with 37 ps to spare (`runs/cts-6.rst`,
 `runs/signoff-11.rst`). The margin is thin, and other placer seeds put the
