@@ -1,5 +1,5 @@
-route-trials-10: a pairing with fewer tap selectors, west-arm regions and the area of small RTL changes
-=======================================================================================================
+route-trials-10: a pairing with fewer tap selectors, west-arm regions, a capture swap and the area of small RTL changes
+=======================================================================================================================
 
 Release 1.1 (commit 20d1468, run final-10) was routed with 8 gcell edges over
 capacity, and its setting gives 8, 9, 6, 23, 7 and 7 over placer seeds 1 to 6
@@ -110,6 +110,13 @@ Trials
      - W1 with the registers alone (744 cells, 19,929 µm²)
      - 6,839, 4,962, 5,162
      - 3.23 to 3.36
+   * - SW
+     - ``u_cap2`` and lane 4's macro swapped, each slot keeping its
+       orientation, so that all three captures face the south-west crossing
+       (review rows W1 to W5; ``runs/route-6.rst`` ran it on an older
+       setting)
+     - 5, 3, 19, 15 (seeds 1 to 4; the release gives 8, 9, 6, 23)
+     - 3.26 to 3.32
 
 Three RTL forms of the pairing were synthesized, all with the same
 function: C0 with the sums written half by half (4,253 µm² larger than the
@@ -141,6 +148,12 @@ What the trials showed
   600 µm) and at the north-west crossing. With the registers alone, the
   cones left the arm, and the wires back to the registers overflowed by
   thousands of edges in and around it.
+- With all three captures at the south-west crossing, no capture word
+  crosses the west gap, but lane 4's logic then stands in both west arms
+  (22,467 µm² in the north arm and 26,658 µm² in the south arm at seed 1,
+  where lane 0 leaves the north arm), and the edges over moved to the east gap's
+  north mouth beside ``u_lane[2]`` (on every seed) and to the east pin
+  ring. Over seeds 1 to 4 the total is 42 against the release's 46.
 - Every RTL change synthesized here, the ``clk1`` tie-off included, grew
   the netlist by 1,500 to 7,400 µm², so whether the formula's die can take
   a change depends on where synthesis lands more than on the change's own
@@ -154,5 +167,6 @@ No trial was routed in detail or timed after the tree. C3 passed the bench
 second half's imaginary sum added in place of subtracted. No form was
 checked for equivalence or run through the gate-level bench, and C0 and C4
 were only synthesized. W1 and W2 were not run on more seeds once their
-first seeds showed the direction. The ``clk1`` tie-off was only
+first seeds showed the direction. SW was judged at global route only, and
+the floorplan check would fail it (row W3). The ``clk1`` tie-off was only
 synthesized. The item stays open in ``signoff/pending``.
