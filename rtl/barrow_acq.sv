@@ -371,7 +371,7 @@ module barrow_acq #(
 
   // BIN LANES
   // Each lane's registers and macro take a sleep gate of their own, with the same enable as the clock
-  // controller's, so that each gated tree spans one lane and not the whole core (doc/plan.rst, Clock budget).
+  // controller's, so that each gated tree spans one lane and not the whole core.
   for (genvar b = 0; b < LANES; b++) begin : u_lane
     logic        lane_clk;
     logic        ram_csb;
