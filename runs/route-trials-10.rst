@@ -1,5 +1,5 @@
-route-trials-10: a pairing with fewer tap selectors, west-arm regions, a capture swap and the area of small RTL changes
-=======================================================================================================================
+route-trials-10: a pairing with fewer tap selectors, west-arm regions, a capture swap, lane 4 turned and the area of small RTL changes
+======================================================================================================================================
 
 Release 1.1 (commit 20d1468, run final-10) was routed with 8 gcell edges over
 capacity, and its setting gives 8, 9, 6, 23, 7 and 7 over placer seeds 1 to 6
@@ -117,6 +117,12 @@ Trials
        setting)
      - 5, 3, 19, 15 (seeds 1 to 4; the release gives 8, 9, 6, 23)
      - 3.26 to 3.32
+   * - TL
+     - lane 4's macro turned to S, so that its port-0 corner faces the
+       south-east crossing beside lane 3's (review rows Z1 to Z17, which
+       had held it back unrun)
+     - 7, 9, 9, 5
+     - 3.28 to 3.36
 
 Three RTL forms of the pairing were synthesized, all with the same
 function: C0 with the sums written half by half (4,253 µm² larger than the
@@ -154,6 +160,13 @@ What the trials showed
   where lane 0 leaves the north arm), and the edges over moved to the east gap's
   north mouth beside ``u_lane[2]`` (on every seed) and to the east pin
   ring. Over seeds 1 to 4 the total is 42 against the release's 46.
+- Turned to the south-east, lane 4's macro still draws its logic into the
+  south channel's west arm (31,992 µm² there and 12,792 µm² in the gap
+  south of it at seed 4, against 30,738 and 13,240 µm² on final-10): the
+  lane fills the rows nearest its macro, whichever corner its pins face.
+  The edges over then stand at three crossings in place of one, with no
+  seed at zero and every tree 0.06 to 0.15 ns later than the release's at
+  seed 1.
 - Every RTL change synthesized here, the ``clk1`` tie-off included, grew
   the netlist by 1,500 to 7,400 µm², so whether the formula's die can take
   a change depends on where synthesis lands more than on the change's own
@@ -167,6 +180,7 @@ No trial was routed in detail or timed after the tree. C3 passed the bench
 second half's imaginary sum added in place of subtracted. No form was
 checked for equivalence or run through the gate-level bench, and C0 and C4
 were only synthesized. W1 and W2 were not run on more seeds once their
-first seeds showed the direction. SW was judged at global route only, and
-the floorplan check would fail it (row W3). The ``clk1`` tie-off was only
+first seeds showed the direction. SW and TL were judged at global route only.
+The floorplan check holds each macro to the plan's slot and orientation
+(rows W5 and V6), so it would stop both; it was not run on them. The ``clk1`` tie-off was only
 synthesized. The item stays open in ``signoff/pending``.

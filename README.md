@@ -79,8 +79,10 @@ Open item, in `signoff/pending`:
   is larger than the die limit allows at 45% and its clock tree ends later
   (`runs/route-trials-9.rst`). A pairing with one tap selector for each
   multiplier left 6, 2 and 0 edges on three seeds with a larger netlist
-  still, and regions that hold the filter and capture logic in the south
-  channel's west arm overflowed the arm (`runs/route-trials-10.rst`). The
+  still, regions that hold the filter and capture logic in the south
+  channel's west arm overflowed the arm, and a swap of `u_cap2` and lane 4's
+  macro or a turn of lane 4's macro to the south-east moved the edges to
+  other crossings (`runs/route-trials-10.rst`). The
   plan now counts the nets at each crossing against its tracks (Floorplan,
   Routing at the crossings): about 70 of the 208 nets at the west gap's
   south mouth must cross there, and the rest is lane logic split across the
