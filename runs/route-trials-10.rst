@@ -117,6 +117,13 @@ Trials
        setting)
      - 5, 3, 19, 15 (seeds 1 to 4; the release gives 8, 9, 6, 23)
      - 3.26 to 3.32
+   * - HF
+     - regions during global placement for lane 4's history registers
+       alone: entries 0 to 85 in the south channel's west arm east of
+       x = 300 µm, entries 86 to 171 in the channel's middle, so that the
+       multipliers between the two halves stay south of the crossing
+     - 534, 353 (seeds 1, 2)
+     - 3.28 to 3.30
    * - TL
      - lane 4's macro turned to S, so that its port-0 corner faces the
        south-east crossing beside lane 3's (review rows Z1 to Z17, which
@@ -160,6 +167,10 @@ What the trials showed
   where lane 0 leaves the north arm), and the edges over moved to the east gap's
   north mouth beside ``u_lane[2]`` (on every seed) and to the east pin
   ring. Over seeds 1 to 4 the total is 42 against the release's 46.
+- Held south of the crossing, lane 4's history pushed the cells that had
+  shared its rows into the west pin ring and the junction beside
+  ``u_cap1`` (hundreds of edges over there), as the regions of
+  ``runs/route-trials-9.rst`` did.
 - Turned to the south-east, lane 4's macro still draws its logic into the
   south channel's west arm (31,992 µm² there and 12,792 µm² in the gap
   south of it at seed 4, against 30,738 and 13,240 µm² on final-10): the
@@ -179,8 +190,8 @@ No trial was routed in detail or timed after the tree. C3 passed the bench
 (18 items, bit-exact against the model), which failed 11 of its 18 items with the
 second half's imaginary sum added in place of subtracted. No form was
 checked for equivalence or run through the gate-level bench, and C0 and C4
-were only synthesized. W1 and W2 were not run on more seeds once their
-first seeds showed the direction. SW and TL were judged at global route only.
+were only synthesized. W1, W2 and HF were not run on more seeds once
+their first seeds showed the direction. SW and TL were judged at global route only.
 The floorplan check holds each macro to the plan's slot and orientation
 (rows W5 and V6), so it would stop both; it was not run on them. The ``clk1`` tie-off was only
 synthesized. The item stays open in ``signoff/pending``.
