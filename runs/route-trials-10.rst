@@ -168,9 +168,10 @@ What the trials showed
   north mouth beside ``u_lane[2]`` (on every seed) and to the east pin
   ring. Over seeds 1 to 4 the total is 42 against the release's 46.
 - Held south of the crossing, lane 4's history pushed the cells that had
-  shared its rows into the west pin ring and the junction beside
-  ``u_cap1`` (hundreds of edges over there), as the regions of
-  ``runs/route-trials-9.rst`` did.
+  shared its rows out of the channel, and the edges over, hundreds of them,
+  stood at the junction south of ``u_cap1`` and in the west pin ring beside
+  it, where wires from the south arm went round the macro, as with the
+  regions of ``runs/route-trials-9.rst``.
 - Turned to the south-east, lane 4's macro still draws its logic into the
   south channel's west arm (31,992 µm² there and 12,792 µm² in the gap
   south of it at seed 4, against 30,738 and 13,240 µm² on final-10): the
