@@ -167,8 +167,8 @@ What the trials showed
   where lane 0 leaves the north arm), and the edges over moved to the east gap's
   north mouth beside ``u_lane[2]`` (on every seed) and to the east pin
   ring. Over seeds 1 to 4 the total is 42 against the release's 46.
-- Held south of the crossing, lane 4's history pushed the cells that had
-  shared its rows out of the channel, and the edges over, hundreds of them,
+- Held south of the crossing, lane 4's history kept every other cell out
+  of its regions, and the edges over, hundreds of them,
   stood at the junction south of ``u_cap1`` and in the west pin ring beside
   it, where wires from the south arm went round the macro, as with the
   regions of ``runs/route-trials-9.rst``.
