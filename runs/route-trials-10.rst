@@ -172,13 +172,16 @@ What the trials showed
   stood at the junction south of ``u_cap1`` and in the west pin ring beside
   it, where wires from the south arm went round the macro, as with the
   regions of ``runs/route-trials-9.rst``.
-- Turned to the south-east, lane 4's macro still draws its logic into the
-  south channel's west arm (31,992 µm² there and 12,792 µm² in the gap
-  south of it at seed 4, against 30,738 and 13,240 µm² on final-10): the
-  lane fills the rows nearest its macro, whichever corner its pins face.
-  The edges over then stand at three crossings in place of one, with no
-  seed at zero and every tree 0.06 to 0.15 ns later than the release's at
-  seed 1.
+- Turned to the south-east, lane 4's macro leaves its logic in the south
+  channel's west arm (31,992 µm² there and 12,792 µm² in the gap south of
+  it at seed 4, against 30,738 and 13,240 µm² on final-10). The lanes' logic
+  does not follow their macros: on final-10 lane 1, whose macro is in the
+  north-east slot, has 27,164 µm² in the south channel's east arm, lane 3
+  (south-east slot) has 20,150 µm² in the channel's middle above lane 4's
+  macro, and lane 2 has 51,187 µm² in the centre slot. A turn moves only a
+  lane's RAM interface. The edges over then stand at three crossings in
+  place of one, with no seed at zero and every tree 0.06 to 0.15 ns later
+  than the release's at seed 1.
 - Every RTL change synthesized here, the ``clk1`` tie-off included, grew
   the netlist by 1,500 to 7,400 µm², so whether the formula's die can take
   a change depends on where synthesis lands more than on the change's own
