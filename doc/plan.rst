@@ -502,12 +502,13 @@ each mouth on the layout of release 1.1 (run final-10, global route).
 
 About 70 of the nets at each west mouth must cross it by the plan. The
 rest is lane logic split across the corner. Each lane has about 66,000 µm²
-of placed cells. Lane 4's macro faces the south-west crossing, and 31,000
-µm² of its cells stand in the south channel's west arm and 13,000 µm² in the
-gap south of it, so its history taps, tap selectors and products cross the
-corner (about 95 nets at the south mouth), with the filter's window (19) and
-the address of ``u_cap0`` (11). Lane 0 stands in the north channel's west arm
-in the same way (36,000 µm²). The south mouth then runs at about 92% of its
+of named cells, most of them its history, and the placer spreads the lanes
+over the arms and the centre without regard to their macros' slots. On
+final-10, 31,000 µm² of lane 4's cells stand in the south channel's west arm
+and 13,000 µm² in the gap south of it, so its history taps, tap selectors
+and products cross the corner (about 95 nets at the south mouth), with the
+filter's window (19) and the address of ``u_cap0`` (11). Lane 0 stands in
+the north channel's west arm in the same way (36,000 µm²). The south mouth then runs at about 92% of its
 tracks on average, and the five columns beside the corner, where the wires
 from the arm turn north, carry 88 nets on about 83 tracks. The centre slot's
 columns further east carry fewer than 10 of 17.
