@@ -333,6 +333,8 @@ module barrow_acq_tb;
   bit     gain_check = 0;
   int     gain_failed = -1;
   logic [5:0] gain_expected [0:31];
+  bit     final_gain_check = 0;   // fe_gain after the last capture, until the peak word is taken
+  logic [5:0] final_gain = 0;
 
   bit     pilots_on = 0;
   int     pilot_count = 0;
@@ -382,6 +384,12 @@ module barrow_acq_tb;
         else if (pre_peak_data !== peak_held)
           fail($sformatf("dm_peak_data changed from %08h to %08h while held", peak_held, pre_peak_data));
       end
+      // gain after the run
+      if (final_gain_check && pre_peak_valid && pre_fe_gain !== final_gain) begin
+        fail($sformatf("fe_gain %0d while the peak word waits, expected %0d after the last capture",
+                       pre_fe_gain, final_gain));
+        final_gain_check = 0;
+      end
       if (pre_peak_valid && figure_armed && fe_last_edge >= 0) begin
         figure_cycles = int'(core_edges - 1 - fe_last_edge);
         figure_armed = 0;
@@ -394,6 +402,7 @@ module barrow_acq_tb;
         // of this run stop with the peak word.
         fe_enable = 0;
         gain_check = 0;
+        final_gain_check = 0;
       end
       peak_hold = pre_peak_valid && !pre_peak_ready;
       peak_held = pre_peak_data;
@@ -802,6 +811,7 @@ module barrow_acq_tb;
     reset_fault_seen = 0;
     core_reset_seen = 1;
     gain_check = 0;
+    final_gain_check = 0;
     figure_armed = 0;
     fll_e_prev = 0;
     fll_reload_pending = 1;
@@ -987,6 +997,49 @@ module barrow_acq_tb;
     return value;
   endfunction
 
+  // GAIN MODEL
+  // Largest |I| or |Q| over the decimated samples of one capture, from the samples that the bench drives.
+  function automatic int capture_peak(int capture, int lines);
+    int peak;
+    int sum_i;
+    int sum_q;
+    logic [31:0] line;
+    peak = 0;
+    for (int first = capture * PERIOD_SAMPLES; first < capture * PERIOD_SAMPLES + CAPTURE_SAMPLES; first += 8) begin
+      sum_i = 0;
+      sum_q = 0;
+      for (int index = first; index < first + 8; index++) begin
+        line = fe_mem[index % lines];
+        sum_i += int'($signed(line[11:0]));
+        sum_q += int'($signed(line[23:12]));
+      end
+      sum_i = sum_i >>> 7;
+      sum_q = sum_q >>> 7;
+      if (sum_i < 0) sum_i = -sum_i;
+      if (sum_q < 0) sum_q = -sum_q;
+      if (sum_i > peak) peak = sum_i;
+      if (sum_q > peak) peak = sum_q;
+    end
+    return peak;
+  endfunction
+
+  // Gain during each capture of a run and after its last.
+  function automatic void gain_model(logic [31:0] config_word, int captures, int lines);
+    int gain;
+    int peak;
+    gain = int'(config_word[14:9]);
+    for (int capture = 0; capture < 32; capture++) gain_expected[capture] = 6'h0;
+    for (int capture = 0; capture < captures; capture++) begin
+      gain_expected[capture] = 6'(gain);
+      if (config_word[8]) begin
+        peak = capture_peak(capture, lines);
+        if (peak >= 96 && gain > 0) gain--;
+        else if (peak < 32 && gain < 63) gain++;
+      end
+    end
+    final_gain = 6'(gain);
+  endfunction
+
   // RUNS OF A CASE
   int  run_tag = 0;
   int  peak_base = 0;
@@ -1009,8 +1062,12 @@ module barrow_acq_tb;
     fll_ki = int'(run_config[19:16]);
     fll_kp = int'(run_config[23:20]);
 
-    for (int capture = 0; capture < 32; capture++)
-      gain_expected[capture] = gain >= 0 ? 6'(gain) : (capture < case_captures ? meta[7 + capture][5:0] : 6'h0);
+    gain_model(run_config, case_captures, int'(meta[0]));
+    if (run_config == meta[2])
+      for (int capture = 0; capture < case_captures; capture++)
+        if (gain_expected[capture] != meta[7 + capture][5:0])
+          fail($sformatf("%s: bench gain model gives %0d in capture %0d, reference %0d",
+                         name, gain_expected[capture], capture, meta[7 + capture][5:0]));
     fe_lines = int'(meta[0]);
     fe_captures = case_captures;
     fe_last_index = (case_captures - 1) * PERIOD_SAMPLES + CAPTURE_SAMPLES - 1;
@@ -1023,6 +1080,7 @@ module barrow_acq_tb;
     extend_deadline(real'(fe_last_index + 60000) * period_ns + 400.0 * sleep_ns);
     @(negedge clk_core);
     gain_check = 1;
+    final_gain_check = 1;
     fe_enable = 1;
 
     run_pilots = with_pilots && meta[5] > 0;
@@ -1107,6 +1165,7 @@ module barrow_acq_tb;
     @(negedge clk_core);
     fe_enable = 0;
     gain_check = 0;
+    final_gain_check = 0;
     figure_armed = 0;
   endtask
 
