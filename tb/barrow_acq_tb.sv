@@ -354,6 +354,7 @@ module barrow_acq_tb;
   real    sleep_reset_at = 0.0;
 
   bit     peak_backpressure = 0;
+  bit     peak_refused = 0;
   int     peak_count = 0;
   logic [31:0] peak_last = 0;
   bit     peak_hold = 0;
@@ -477,7 +478,8 @@ module barrow_acq_tb;
       end
     end
 
-    dm_peak_ready = peak_backpressure ? (rand32() % 3 != 0) : 1'b1;
+    if (peak_refused) dm_peak_ready = 0;
+    else dm_peak_ready = peak_backpressure ? (rand32() % 3 != 0) : 1'b1;
 
     if (fe_enable) begin
       fe_valid = 1;
@@ -1047,6 +1049,7 @@ module barrow_acq_tb;
   bit  end_status_check = 1; // STATUS idle after the run
   bit  run_pilots = 0;
   bit  run_fresh = 0;
+  bit  force_agc = 0;         // AGC on whatever the case says
   logic [31:0] run_config = 0;
 
   task automatic case_begin(string name, bit with_pilots, int gain);
@@ -1054,6 +1057,7 @@ module barrow_acq_tb;
     run_config = meta[2];
     if (gain >= 0 && meta[2][8]) gain = -1;
     if (gain >= 0) run_config[14:9] = 6'(gain);
+    if (force_agc) run_config[8] = 1'b1;
 
     reg_write(ADDR_CONFIG, run_config);
     reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, run_config & CONFIG_MASK, "CONFIG before START");
@@ -1394,6 +1398,22 @@ module barrow_acq_tb;
     if (pilot_index >= pilot_count) fail("agc: pilots ended before the sleep reset");
     case_end();
     trim_settle("agc: trim after sleep reset");
+
+    // a capture peak between the thresholds leaves the gain where it is
+    force_agc = 1;
+    case_begin("single", 0, urange(1, 62));
+    force_agc = 0;
+    if (final_gain != gain_expected[0]) fail("bench: the single case's capture peak is no longer between the thresholds");
+    case_end();
+
+    // no further capture while the peak word waits a whole capture period
+    note("agc: peak word refused past a further capture window");
+    case_begin("workload", 0, -1);
+    peak_refused = 1;
+    while (fe_count < 2 * PERIOD_SAMPLES + CAPTURE_SAMPLES + 64) core_cycles(64);
+    if (!dm_peak_valid || peak_count != peak_base) fail("agc: no peak word waiting at the end of the refusal");
+    peak_refused = 0;
+    case_end();
   endtask
 
   task automatic test_dither();
