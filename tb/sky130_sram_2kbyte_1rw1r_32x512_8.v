@@ -1,4 +1,4 @@
-// Simulation model of the kit's 512x32 SRAM, quiet and with read data after the falling edge.
+// Model of the kit's 512x32 SRAM, with read data after the falling edge and a check of the port-0 rate.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input         clk0,
   input         csb0,
@@ -47,6 +47,41 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
     if (!csb0_q && web0_q)
       dout0 <= mem[addr0_q];
+  end
+
+  // PORT 0 RATE
+  // In a pass each macro takes one read and one write every twelve cycles, and capture writes come
+  // further apart. Only the system bench, whose runs name a test, holds the macros to this, because
+  // the scan bench shifts the select registers at will. The first three faults of a macro are reported.
+  reg     rate_check;
+  integer read_gap;
+  integer write_gap;
+  integer rate_faults;
+
+  initial begin
+    rate_check  = $test$plusargs("test=");
+    read_gap    = 12;
+    write_gap   = 12;
+    rate_faults = 0;
+  end
+
+  always @(negedge clk0) begin
+    if (read_gap < 12) read_gap = read_gap + 1;
+    if (write_gap < 12) write_gap = write_gap + 1;
+    if (rate_check && csb0_q === 1'b0 && web0_q === 1'b1) begin
+      if (read_gap < 12 && rate_faults < 3) begin
+        $error("%m: read only %0d cycle(s) after the one before", read_gap);
+        rate_faults = rate_faults + 1;
+      end
+      read_gap = 0;
+    end
+    if (rate_check && csb0_q === 1'b0 && web0_q === 1'b0) begin
+      if (write_gap < 12 && rate_faults < 3) begin
+        $error("%m: write only %0d cycle(s) after the one before", write_gap);
+        rate_faults = rate_faults + 1;
+      end
+      write_gap = 0;
+    end
   end
 
   // PORT 1 ACCESS
