@@ -718,7 +718,9 @@ Verification
 The reference model implements the interface specification's arithmetic bit
 for bit and writes the bench's inputs and expected results. The top-level
 bench is written from the specification and checks the block against those
-results through its ports alone.
+results through its ports alone. Its SRAM model adds one check from this
+plan: no macro takes two reads, or two writes, within twelve cycles, which
+is the port-0 rate given under Memories.
 
 .. list-table::
    :header-rows: 1
@@ -747,4 +749,6 @@ results through its ports alone.
    * - ``slow_sleep``
      - a sleep and wake cycle at the real sleep clock
    * - ``agc``
-     - gain steps between captures, and a sleep reset while receiving
+     - gain steps between captures, a sleep reset while receiving, a capture
+       whose peak lies between the thresholds, and a peak word that waits
+       past a further capture window
