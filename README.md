@@ -53,7 +53,7 @@ in `signoff/pending`.
 | slew, capacitance, fanout, port buffers | clean | signoff-11 electrical | met |
 | port budgets, drivers and loads | as required | signoff-11 sdc | met |
 | coverage 90% of lines and branches | 99.0% lines, 98.9% branches | signoff-11 coverage | met |
-| mutants 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff-11 mutants | met |
+| mutants 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | mutants-1 (27 and 17 in signoff-11) | met |
 
 The sign-off command ended signoff-11 with `SIGNOFF PASS` (30 checks
 passed; frozen, rebuilt, levels and record not applicable), and its figures
@@ -113,9 +113,10 @@ register comparison pairs them.
 ## Releases
 
 Release 1.1 is commit 20d1468 and the layout built from it
-(`runs/release-1.1.rst`). Later commits change comments, documents and
-records, and the way global route counts its overflow, which gives the same
-8 edges and the same slack on the release's tree (`runs/route-trials-9.rst`).
+(`runs/release-1.1.rst`). Later commits change comments, documents,
+records and the bench (`runs/mutants-1.rst`), and the way global route
+counts its overflow, which gives the same 8 edges and the same slack on the
+release's tree (`runs/route-trials-9.rst`).
 Earlier builds of it were commits 74a0647 and 434d44e, and release 1.0 was
 commit ae5da4a (`runs/release-1.0.rst`). None is signed off, and each is made
 from the best routed database, as the open items above say. The release
