@@ -162,15 +162,36 @@ from a bench run of 9efc7fc on this machine. The other eleven runs end at
 the same simulated time as before. Wall times move by a few seconds from
 run to run here.
 
+Checks run after the bench changed
+----------------------------------
+
+On the commit that carries these changes, with the release's layout
+(final-10) in the build folder:
+
+.. code-block:: text
+
+   signoff run signoff/barrow_acq.toml --only bench --out build/bench_m1 -j 6
+   PASS  bench        18 of 18 items passed, 29 s
+   signoff run signoff/barrow_acq.toml --only gatesim --out build/gatesim_m1 -j 6
+   PASS  gatesim      24 of 24 items passed, 451 s
+   make checks
+   check-xprop: PASS (9554 samples of the control outputs, none unknown)
+   check-wake: PASS (at most 4 core cycles from run to the first sample over 10 phases, limit 6)
+   check-reset-arcs: PASS (829 pins behind 5 synchronizers: func 829 timed, sleep 277 timed and 552 with the clock off, shift 829 timed)
+   check-scan: PASS (8 chains hold 14944 of 14944 scan flops, longest 2387, 2451 pattern bits each)
+   check-xfer: PASS (seeds 1 2 3 4, 400 random rounds each)
+   check-history-clock: PASS (bench run dither)
+
+The gate-level runs carry the SRAM model's rate check too, and the scan
+check passed with it in place.
+
 Not run
 -------
 
-* No whole sign-off, gate-level simulation or coverage run. The SRAM
-  model's check also acts in gate-level simulation, where the same access
-  rate holds.
-* The scan check, since this build folder holds no placed netlist. The rate
-  check stays out of it by the plusarg rule alone.
+* No whole sign-off and no coverage run. The coverage figure stays that of
+  signoff-11.
 * In the team simulator we ran ``agc``, ``workload``, ``single`` and ``stops``,
   the history-clock check (``dither``), and the X-propagation and wake
-  checks. All passed, and the three killed mutants fail there too. The
-  other seven runs were not repeated there.
+  checks before the commits above, and ``make checks`` after them. All
+  passed, and the three killed mutants fail there too. The other bench
+  runs were not repeated there.
