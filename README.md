@@ -86,7 +86,9 @@ Open item, in `signoff/pending`:
   plan now counts the nets at each crossing against its tracks (Floorplan,
   Routing at the crossings): about 70 of the 208 nets at the west gap's
   south mouth must cross there, and the rest is lane logic split across the
-  corner. `make signoff` therefore stops at global route, and the release
+  corner. Every RTL change synthesized in these trials grew the netlist by
+  1,500 to 7,400 µm², against about 630 µm² of cells that the die limit
+  leaves at 45%. `make signoff` therefore stops at global route, and the release
   layout was routed with `ROUTE_OVERFLOW_ALLOWED=8`. Detailed routing is
   clean.
 
