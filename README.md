@@ -53,11 +53,13 @@ in `signoff/pending`.
 | slew, capacitance, fanout, port buffers | clean | signoff-11 electrical | met |
 | port budgets, drivers and loads | as required | signoff-11 sdc | met |
 | coverage 90% of lines and branches | 99.0% lines, 98.9% branches | signoff-11 coverage | met |
-| mutants 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | mutants-1 (27 and 17 in signoff-11) | met |
+| mutants 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff-12 mutants (27 and 17 in signoff-11) | met |
 
 The sign-off command ended signoff-11 with `SIGNOFF PASS` (30 checks
 passed; frozen, rebuilt, levels and record not applicable), and its figures
-are recorded in `runs/signoff.csv`.
+are recorded in `runs/signoff.csv`. signoff-12 ran it again on the same
+layout with the bench of commit b5e9463, which adds the checks of
+`runs/mutants-1.rst`: `SIGNOFF PASS`, 31 checks, the same layout figures.
 
 Open item, in `signoff/pending`:
 
