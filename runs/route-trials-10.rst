@@ -124,6 +124,12 @@ Trials
        multipliers between the two halves stay south of the crossing
      - 534, 353 (seeds 1, 2)
      - 3.28 to 3.30
+   * - NW
+     - the nets driven by the history registers of lanes 0 and 4 (4,128
+       nets) at four times the placer's weight, to hold each history
+       together
+     - 7, 7 (seeds 1, 2)
+     - 3.29 to 3.31
    * - TL
      - lane 4's macro turned to S, so that its port-0 corner faces the
        south-east crossing beside lane 3's (review rows Z1 to Z17, which
@@ -172,6 +178,9 @@ What the trials showed
   stood at the junction south of ``u_cap1`` and in the west pin ring beside
   it, where wires from the south arm went round the macro, as with the
   regions of ``runs/route-trials-9.rst``.
+- Heavier history nets did not move the lanes: at seed 1 lane 4 kept
+  31,252 µm² in the south channel's west arm and lane 0 37,752 µm² in the
+  north channel's, and the counts barely changed.
 - Turned to the south-east, lane 4's macro leaves its logic in the south
   channel's west arm (31,992 µm² there and 12,792 µm² in the gap south of
   it at seed 4, against 30,738 and 13,240 µm² on final-10). The lanes' logic
@@ -194,8 +203,8 @@ No trial was routed in detail or timed after the tree. C3 passed the bench
 (18 items, bit-exact against the model), which failed 11 of its 18 items with the
 second half's imaginary sum added in place of subtracted. No form was
 checked for equivalence or run through the gate-level bench, and C0 and C4
-were only synthesized. W1, W2 and HF were not run on more seeds once
-their first seeds showed the direction. SW and TL were judged at global route only.
+were only synthesized. W1, W2, HF and NW were not run on more seeds
+once their first seeds showed the direction. SW and TL were judged at global route only.
 The floorplan check holds each macro to the plan's slot and orientation
 (rows W5 and V6), so it would stop both; it was not run on them. The ``clk1`` tie-off was only
 synthesized. The item stays open in ``signoff/pending``.
