@@ -224,6 +224,20 @@ if {!$sinks} {
   } elseif {abs($found - $sink_x) > 1.05 * $nearest} {
     miss "clk_core is not in the south mouth nearest its sinks' centre"
   }
+
+  # TEST PORTS
+  # The other south ports stand in clk_core's mouth, beside the test mux that takes clk_scan.
+  if {$found ne ""} {
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![regexp {^(clk_scan|rst_core_n|test_mode|scan_en|scan_in|scan_out)} $name]} continue
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {abs(([$box xMin] + [$box xMax]) / 2.0 - $found) > $half_gap} { miss "$name is not in clk_core's mouth" }
+        }
+      }
+    }
+  }
 }
 
 # ROUTING LAYERS
