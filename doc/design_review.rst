@@ -36,7 +36,11 @@ taps and ``u_cap2``'s words off the west gap, made before the move's first
 run. Rows AD1 to AD6 come from a second review, of holding the die to the
 limit when the netlist grows and of a taller south channel, made before
 their first runs. Neither the move nor the RTL changes were kept
-(``runs/route-trials-9.rst``).
+(``runs/route-trials-9.rst``). Rows AE1 to AE4 come from a review of a proposed
+move of the core clock and test pins to the east gap's south mouth, and rows
+AF1 to AF5 from a review of a proposed move of the middle column one gcell
+east. Both reviews were made before any run, and neither change was made
+(``runs/route-trials-11.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -824,3 +828,69 @@ their first runs. Neither the move nor the RTL changes were kept
      - minor
      - Not run.
      - none
+   * - AE1
+     - Of the 88 nets on the five gcell columns beside ``u_cap1``'s
+       south-east corner, only four follow the moved pins: three root
+       trunks and ``scan_in[5]``. The other clock nets there are branches
+       and leaves whose sinks lie on both sides of y = 552 µm. 84 nets stay
+       on 83 tracks, against the 15 that must leave.
+     - serious
+     - Not made.
+     - ``runs/route-trials-11.rst``
+   * - AE2
+     - Five of the eight edges over capacity on final-10 hold no moved net,
+       among them the east gap's partial column (10 nets on 9 tracks) and
+       the north-east corner of ``u_cap1``.
+     - moderate
+     - Not made.
+     - none
+   * - AE3
+     - The move shifts 21 pins of a released block by about 780 µm, and the
+       integration notes place them and ``clk_core`` in the west gap.
+     - moderate
+     - Not made.
+     - none
+   * - AE4
+     - The floorplan check held the test ports only to the south edge, not
+       to ``clk_core``'s mouth.
+     - minor
+     - The check now holds them to ``clk_core``'s mouth.
+     - ``make check``
+   * - AF1
+     - The centre slot is free, so the cuts at y = 552 and 966 µm already
+       run open from ``u_cap1`` to ``u_lane[2]``, and the column east of
+       the west gap carries 12 nets there. The move adds no track at the
+       crossings. 70 of the 88 nets beside ``u_cap1``'s corner have every
+       pin west of x 760 µm, and seven of the eight edges over lie where the
+       move changes nothing.
+     - serious
+     - Not made.
+     - ``runs/route-trials-11.rst``
+   * - AF2
+     - The same lever ran in ``runs/route-4.rst`` (the middle column 10 and
+       20 µm east) within the spread of its seeds, and the proposal set no
+       acceptance rule.
+     - moderate
+     - Not made.
+     - none
+   * - AF3
+     - With the west gap's centre half a gcell east, the proposed pitch
+       rule puts the west pair's stripes on gcell boundaries, where they
+       take tracks from three columns (row U4).
+     - moderate
+     - Not made.
+     - none
+   * - AF4
+     - The proposal gave the pitch as about 71.45 µm. The distance between
+       the gap centres is 782.23 µm wherever the middle column stands, so
+       the pitch stays 71.11 µm.
+     - minor
+     - Not made.
+     - none
+   * - AF5
+     - The integration notes give the two south mouths as equally near the
+       core clock's sinks within 2%. On final-10 the sinks centre at
+       x 1,131 µm, 386 and 396 µm from the mouths, 2.7% apart.
+     - minor
+     - The notes now say 3%.
+     - ``make check`` prints the centre

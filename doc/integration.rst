@@ -131,7 +131,7 @@ channel, and the top reaches the block's pins only there:
 
 ``clk_core`` stands in the middle of the west gap's south mouth. The core
 clock's sinks centre near the middle of the core, and the two south mouths
-are then equally near within 2%; the floorplan check holds the pin to a mouth
+are then equally near within 3%; the floorplan check holds the pin to a mouth
 within 5% of the nearest. The top should bring ``clk_core`` to that point
 with its own tree's latency for this pin.
 

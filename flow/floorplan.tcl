@@ -166,8 +166,8 @@ set_io_pin_constraint -region bottom:$west_gap_x0-$west_gap_x1 \
   -pin_names [get_ports {clk_scan rst_core_n test_mode scan_en scan_in* scan_out*}]
 
 # The core clock enters at the middle of the west gap's south mouth, the edge point nearest the centre of
-# its sinks that a channel reaches: the sinks centre at x 1,132 um, 387 um from this mouth and 394 um from
-# the east gap's.
+# its sinks that a channel reaches: on release 1.1 they centre at x 1,131 um, 386 um from this mouth and
+# 396 um from the east gap's.
 set clock_x [expr {($west_gap_x0 + $west_gap_x1) / 2.0}]
 set_io_pin_constraint -region bottom:[expr {$clock_x - 2}]-[expr {$clock_x + 2}] -pin_names [get_ports clk_core]
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 15 -min_distance 1 -min_distance_in_tracks
