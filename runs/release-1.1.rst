@@ -80,5 +80,16 @@ What is open
 * Global-route overflow: 8 edges at seed 1, 6 to 23 over seeds 1 to 6
   (``signoff/pending``). ``make signoff`` therefore stops at global route.
 
-``signoff run signoff/barrow_acq.toml --release`` was not run, since an item
-stands open.
+The release bars were applied later, on the same layout from the checkout
+of commit 062c9e5 (``runs/signoff-13.rst``). Since 20d1468 that checkout
+changed comments, documents and records, the bench's checks
+(``runs/mutants-1.rst``) and the way global route counts its overflow, so
+it builds the same netlist and layout. The last line of
+``signoff run signoff/barrow_acq.toml -j 8 --release`` was:
+
+.. code-block:: text
+
+   SIGNOFF PASS barrow_acq: 31 passed; not applicable: frozen, rebuilt, levels
+
+The sign-off command does not judge global route, and its pass does not
+close the overflow, so the release is still not signed off.

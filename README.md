@@ -48,7 +48,7 @@ in `signoff/pending`.
 | about 37,000 cells | 36,051 | signoff-11 size | met |
 | nine SRAM macros as planned; four to seven lanes, one macro each, accepted | eight (`LANES` = 5 by the sizing rule) | `runs/sizing.rst` | met (within the accepted range) |
 | signals on met1 to met4, power on met4 and met5 | as required | signoff-11 routing | met |
-| no global-route overflow before detailed routing | 8 edges over (6 to 23 over six seeds) | runs route-7, route-trials-8 to route-trials-10, final-10 | open |
+| no global-route overflow before detailed routing | 8 edges over (6 to 23 over six seeds) | runs route-7, route-trials-8 to route-trials-11, final-10 | open |
 | DRC, LVS, antennas | clean | signoff-11 | met |
 | slew, capacitance, fanout, port buffers | clean | signoff-11 electrical | met |
 | port budgets, drivers and loads | as required | signoff-11 sdc | met |
@@ -60,6 +60,10 @@ passed; frozen, rebuilt, levels and record not applicable), and its figures
 are recorded in `runs/signoff.csv`. signoff-12 ran it again on the same
 layout with the bench of commit b5e9463, which adds the checks of
 `runs/mutants-1.rst`: `SIGNOFF PASS`, 31 checks, the same layout figures.
+signoff-13 ran it with the release bars (`--release`) on the same layout
+from commit 062c9e5: `SIGNOFF PASS barrow_acq: 31 passed; not applicable:
+frozen, rebuilt, levels`. The sign-off command does not judge global route,
+so that pass leaves the overflow open.
 
 Open item, in `signoff/pending`:
 
@@ -84,7 +88,13 @@ Open item, in `signoff/pending`:
   still, regions that hold the filter and capture logic in the south
   channel's west arm overflowed the arm, and a swap of `u_cap2` and lane 4's
   macro or a turn of lane 4's macro to the south-east moved the edges to
-  other crossings (`runs/route-trials-10.rst`). The
+  other crossings (`runs/route-trials-10.rst`). Cutting the gaps' met4
+  pairs between the outer rows left two to six edges at the corner and put
+  10 to 12 in the east pin ring on three seeds of four. Moves of the test
+  pins to the east gap and of the middle column one gcell east were
+  reviewed and not made: the corner's nets have their pins beside it, and
+  the free centre slot already leaves the cut open east of the gap
+  (`runs/route-trials-11.rst`). The
   plan now counts the nets at each crossing against its tracks (Floorplan,
   Routing at the crossings): about 70 of the 208 nets at the west gap's
   south mouth must cross there, and the rest is lane logic split across the
