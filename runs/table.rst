@@ -1,8 +1,10 @@
 Layout runs
 ===========
 
-Each run below has a record of its own in this folder. Slack is in ns, setup
-at ss_100C_1v60 and hold at ff_n40C_1v95. Overflow counts gcell edges over
+Each run below is described in the record of its own name in this folder,
+or, where there is none, in the sign-off record that this paragraph names for
+its build (route-0 in ``runs/route-1.rst``). Slack is in ns, setup at
+ss_100C_1v60 and hold at ff_n40C_1v95. Overflow counts gcell edges over
 the adjusted capacity at global route, and area is the design area that the
 layout tool reports, macros included. Rows cts-4 to final-4 are the layout of
 release 1.0, built from commit ae5da4a, whose whole sign-off is
