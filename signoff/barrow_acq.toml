@@ -174,6 +174,9 @@ reason = "reserved bits of CONFIG, which the APB carries and the register ignore
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+# The kit's LEF gives the SRAM inputs no gate area, which leaves the nets into them unjudged for antennas.
+# The flow's run-time copy gives each input 0.06 um2, as the flow repairs against.
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # POWER
 
