@@ -80,12 +80,15 @@ What is open
 * Global-route overflow: 8 edges at seed 1, 6 to 23 over seeds 1 to 6
   (``signoff/pending``). ``make signoff`` therefore stops at global route.
 
-The release bars were applied later, on the same layout from the checkout
-of commit 062c9e5 (``runs/signoff-13.rst``). Since 20d1468 that checkout
-changed comments, documents and records, the bench's checks
-(``runs/mutants-1.rst``) and the way global route counts its overflow, so
-it builds the same netlist and layout. The last line of
-``signoff run signoff/barrow_acq.toml -j 8 --release`` was:
+The release bars were applied later, on the same layout, from the checkouts
+of commits 062c9e5 (``runs/signoff-13.rst``) and 0bdc639
+(``runs/signoff-15.rst``), whose sign-off configuration also names the
+flow's SRAM LEF so that the nets into the SRAMs are judged for antennas
+(``runs/signoff-14.rst``). Since 20d1468 these checkouts changed comments,
+documents and records, the bench's checks (``runs/mutants-1.rst``), the
+floorplan check and the way global route counts its overflow, so they build
+the same netlist and layout. The last line of
+``signoff run signoff/barrow_acq.toml -j 8 --release`` was, both times:
 
 .. code-block:: text
 

@@ -49,7 +49,7 @@ in `signoff/pending`.
 | nine SRAM macros as planned; four to seven lanes, one macro each, accepted | eight (`LANES` = 5 by the sizing rule) | `runs/sizing.rst` | met (within the accepted range) |
 | signals on met1 to met4, power on met4 and met5 | as required | signoff-11 routing | met |
 | no global-route overflow before detailed routing | 8 edges over (6 to 23 over six seeds) | runs route-7, route-trials-8 to route-trials-11, final-10 | open |
-| DRC, LVS, antennas | clean | signoff-11 | met |
+| DRC, LVS, antennas | clean, the nets into the SRAMs included | signoff-11, signoff-14 | met |
 | slew, capacitance, fanout, port buffers | clean | signoff-11 electrical | met |
 | port budgets, drivers and loads | as required | signoff-11 sdc | met |
 | coverage 90% of lines and branches | 99.0% lines, 98.9% branches | signoff-11 coverage | met |
@@ -60,10 +60,13 @@ passed; frozen, rebuilt, levels and record not applicable), and its figures
 are recorded in `runs/signoff.csv`. signoff-12 ran it again on the same
 layout with the bench of commit b5e9463, which adds the checks of
 `runs/mutants-1.rst`: `SIGNOFF PASS`, 31 checks, the same layout figures.
-signoff-13 ran it with the release bars (`--release`) on the same layout
-from commit 062c9e5: `SIGNOFF PASS barrow_acq: 31 passed; not applicable:
-frozen, rebuilt, levels`. The sign-off command does not judge global route,
-so that pass leaves the overflow open.
+signoff-14 ran it with a configuration that names the flow's SRAM LEF, so
+that the antenna check also judges the nets into the SRAMs: `SIGNOFF PASS`,
+31 checks, the same figures. signoff-15 then applied the release bars
+(`--release`) on the same layout from commit 0bdc639: `SIGNOFF PASS
+barrow_acq: 31 passed; not applicable: frozen, rebuilt, levels` (as
+signoff-13 did from 062c9e5). The sign-off command does not judge global
+route, so that pass leaves the overflow open.
 
 Open item, in `signoff/pending`:
 
@@ -128,9 +131,11 @@ register comparison pairs them.
 
 Release 1.1 is commit 20d1468 and the layout built from it
 (`runs/release-1.1.rst`). Later commits change comments, documents,
-records and the bench (`runs/mutants-1.rst`), and the way global route
-counts its overflow, which gives the same 8 edges and the same slack on the
-release's tree (`runs/route-trials-9.rst`).
+records and the bench (`runs/mutants-1.rst`), the way global route counts
+its overflow, which gives the same 8 edges and the same slack on the
+release's tree (`runs/route-trials-9.rst`), the floorplan check, which now
+also holds the test ports to `clk_core`'s mouth, and the sign-off
+configuration, which names the flow's SRAM LEF (`runs/signoff-14.rst`).
 Earlier builds of it were commits 74a0647 and 434d44e, and release 1.0 was
 commit ae5da4a (`runs/release-1.0.rst`). None is signed off, and each is made
 from the best routed database, as the open items above say. The release
