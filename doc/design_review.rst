@@ -39,8 +39,10 @@ their first runs. Neither the move nor the RTL changes were kept
 (``runs/route-trials-9.rst``). Rows AE1 to AE4 come from a review of a proposed
 move of the core clock and test pins to the east gap's south mouth, and rows
 AF1 to AF5 from a review of a proposed move of the middle column one gcell
-east. Both reviews were made before any run, and neither change was made
-(``runs/route-trials-11.rst``).
+east, and rows AG1 to AG5 from a review of a proposed routing corridor beside
+the core's west edge (``u_cap1`` moved 34.5 µm east, ``u_cap2`` turned to
+R0). The reviews were made before any run, and none of the changes was
+made (``runs/route-trials-11.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -894,3 +896,40 @@ east. Both reviews were made before any run, and neither change was made
      - minor
      - The notes now say 3%.
      - ``make check`` prints the centre
+   * - AG1
+     - With ``u_cap1`` 34.5 µm east, the crossing beside its south-east
+       corner narrows by the same amount. Even if all 47 of the 211 nets
+       there that reach ``u_cap2`` took the corridor, the other 164 (lane 4's
+       taps and products, ``u_cap0``'s port-0 nets, the filter's window,
+       clock nets) would cross in about 146 to 157 tracks, 104 to 112%.
+     - serious
+     - Not made.
+     - ``runs/route-trials-11.rst``
+   * - AG2
+     - The west gap's met4 pair derives from the west column and would stand
+       10.9 µm from the moved corner, in two of its five columns.
+     - moderate
+     - Not made.
+     - none
+   * - AG3
+     - ``u_cap2``'s address, select, write enable and clock come from
+       registers and gates that all three capture macros share, in the gap
+       beside ``u_cap1``. Turned to R0, ``u_cap2`` would take them across the
+       north-east corner and about 700 µm west, 1,070 to 1,210 µm of wire
+       against the plan's 500 µm.
+     - serious
+     - Not made.
+     - none
+   * - AG4
+     - The placement density script and the floorplan check's clock-pin
+       test take the columns from the sorted macro positions, and a fourth
+       column position would silently give them wrong gaps.
+     - minor
+     - Not made.
+     - none
+   * - AG5
+     - The plan's figures for the SRAM clock pins, the gap beside
+       ``u_cap1`` and the write words' wire would go stale.
+     - minor
+     - Not made.
+     - none

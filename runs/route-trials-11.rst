@@ -1,12 +1,12 @@
-route-trials-11: the gaps' met4 pairs cut, and two moves reviewed and not made
-=============================================================================
+route-trials-11: the gaps' met4 pairs cut, and three floorplan changes reviewed and not made
+==========================================================================================
 
 Release 1.1 (commit 20d1468, run final-10) was routed with 8 gcell edges over
 capacity, and its setting gives 8, 9, 6, 23, 7 and 7 over placer seeds 1 to 6
 (``runs/route-7.rst``). One trial ran in a separate checkout from the
 release's synthesis through the floorplan, placement, the clock tree and
 global route, with the flow's layer adjustments and four threads, and was
-judged there. Two further changes were reviewed before any run and not
+judged there. Three further changes were reviewed before any run and not
 made. Nothing was kept.
 
 Gap pairs cut
@@ -92,6 +92,25 @@ nets each, about half their tracks. Of the 88 nets on the five columns beside th
 every pin west of x 760 µm. The move would widen only the gap segments
 beside ``u_lane[4]`` and ``u_lane[0]``. It was not made.
 
+A corridor beside the west edge
+-------------------------------
+
+Of the nets that cross the two corners of ``u_cap1``, 47 at the south-east
+corner and 61 at the north-east one reach a cell of ``u_cap2``, its macro or
+its read registers. The change moves ``u_cap1`` 34.5 µm east, with no rows
+in the 34.5 µm it leaves beside the core's west edge, and turns ``u_cap2``
+to R0, so that its port-0 pins face that corridor and ``u_cap2``'s words
+could run there from the intake and to the filter. The floorplan stage was
+built once in the trial checkout to check the geometry (rows and taps
+removed from the corridor); nothing was placed. The review (rows AG1 to
+AG5) found the corridor itself wide enough and the words shorter through
+it, but the move takes 34.5 µm from both corners, where the other 164 nets
+at the south-east corner stay and would need 104 to 112% of the tracks
+left. ``u_cap2``'s address, select, write enable and clock come from
+registers shared by the three capture macros in the gap, so they would
+still cross the north-east corner and then run about 700 µm further. The
+change was not made.
+
 What the reviews showed
 -----------------------
 
@@ -111,5 +130,5 @@ What was not done
 -----------------
 
 PG ran at four seeds and was judged at global route only. It was not timed
-after the tree or routed in detail. Neither move was run. The item stays
-open in ``signoff/pending``.
+after the tree or routed in detail. None of the three reviewed changes was
+placed or routed. The item stays open in ``signoff/pending``.

@@ -94,10 +94,11 @@ Open item, in `signoff/pending`:
   other crossings (`runs/route-trials-10.rst`). Cutting the gaps' met4
   pairs between the outer rows left two to six edges at the corner and put
   10 to 12 in the east pin ring on three seeds of four. Moves of the test
-  pins to the east gap and of the middle column one gcell east were
-  reviewed and not made: the corner's nets have their pins beside it, and
-  the free centre slot already leaves the cut open east of the gap
-  (`runs/route-trials-11.rst`). The
+  pins to the east gap and of the middle column one gcell east, and a
+  routing corridor beside the west edge for `u_cap2`'s words, were reviewed
+  and not made: the corner's nets have their pins beside it, the free
+  centre slot already leaves the cut open east of the gap, and the corridor
+  would take its width from the corner (`runs/route-trials-11.rst`). The
   plan now counts the nets at each crossing against its tracks (Floorplan,
   Routing at the crossings): about 70 of the 208 nets at the west gap's
   south mouth must cross there, and the rest is lane logic split across the
