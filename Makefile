@@ -27,7 +27,7 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/placed.odb
 cts: $(FLOW_DIR)/cts.odb
-global-route: $(FLOW_DIR)/groute.odb
+global-route: $(FLOW_DIR)/route.guide
 route: $(FLOW_DIR)/routed.odb
 final: $(FINAL).def $(FINAL).gds
 picture: $(FINAL).png
@@ -54,7 +54,12 @@ $(FLOW_DIR)/place.sum: $(FLOW_DIR)/scan.odb flow/libraries.tcl flow/place.tcl fl
 	$(stamp)
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/libraries.tcl flow/cts.tcl flow/clock_trim.tcl flow/clock_spread.tcl flow/clock_path.tcl flow/test_clock.tcl tools/pnr_hooks.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/libraries.tcl flow/route.tcl $(CONSTRAINTS) FORCE
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb flow/libraries.tcl flow/route.tcl flow/route_layers.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/guides.sum: $(FLOW_DIR)/groute.def flow/guides.tcl flow/route_layers.tcl $(FLOW_DIR)/views.sum FORCE
+	$(stamp)
+$(FLOW_DIR)/detail.sum: $(FLOW_DIR)/groute.odb $(FLOW_DIR)/route.guide flow/libraries.tcl flow/detail_route.tcl \
+  flow/route_layers.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/routed.odb flow/libraries.tcl flow/eco.tcl flow/clock_leaves.tcl flow/test_clock.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -97,8 +102,16 @@ $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.sum
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum
 	$(PNR_RUN) $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
 
-$(FLOW_DIR)/groute.odb $(FLOW_DIR)/routed.odb &: $(FLOW_DIR)/route.sum
+$(FLOW_DIR)/groute.odb $(FLOW_DIR)/groute.def &: $(FLOW_DIR)/route.sum
 	$(PNR_RUN) $(FLOW_DIR)/route.log flow/route.tcl > /dev/null
+
+# The guides for detailed routing come from OpenROAD's global router (flow/guides.tcl says why).
+$(FLOW_DIR)/route.guide: $(FLOW_DIR)/guides.sum
+	openroad -exit -no_splash -threads $(NUM_THREADS) flow/guides.tcl > $(FLOW_DIR)/guides.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/guides.log; exit 1)
+
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/detail.sum
+	$(PNR_RUN) $(FLOW_DIR)/detail_route.log flow/detail_route.tcl > /dev/null
 
 $(FINAL).odb $(FINAL).def &: $(FLOW_DIR)/eco.sum
 	@mkdir -p $(FLOW_DIR)/final
