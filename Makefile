@@ -61,7 +61,7 @@ $(FLOW_DIR)/guides.sum: $(FLOW_DIR)/groute.def flow/guides.tcl flow/route_layers
 $(FLOW_DIR)/detail.sum: $(FLOW_DIR)/groute.odb $(FLOW_DIR)/route.guide flow/libraries.tcl flow/detail_route.tcl \
   flow/route_layers.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/routed.odb flow/libraries.tcl flow/eco.tcl flow/clock_leaves.tcl flow/test_clock.tcl $(CONSTRAINTS) FORCE
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/routed.odb flow/libraries.tcl flow/eco.tcl flow/slow_loads.tcl flow/clock_leaves.tcl flow/test_clock.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/stream.sum: $(FINAL).def $(FLOW_DIR)/final/antenna.rpt flow/stream.py $(FLOW_DIR)/views.sum FORCE
 	$(stamp)

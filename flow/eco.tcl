@@ -73,6 +73,10 @@ foreach {scene value} {slow 0 fast 0 shift_slow 1 shift_fast 1} {
   set_case_analysis $value $test_controls
 }
 set_mode slow
+source flow/slow_loads.tcl
+set resized [size_up_slow_drivers 0.6]
+puts "eco: [llength $resized] drivers of slow loads sized up"
+set standing [lmap inst $standing { expr {[lsearch -exact $resized $inst] < 0 ? $inst : [continue]} }]
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 foreach inst $standing { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
@@ -80,6 +84,32 @@ detailed_placement
 foreach inst $standing { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64
+
+# FURTHER ROUNDS
+# The new routes of the repaired nets can take back part of the gain: on release 1.1's placement with the
+# clock nets routed first, the repair reached +0.085 ns on its own estimate and the extraction after it
+# read -0.14 ns. On the extraction of the new routes, setup and hold are repaired again while the slow
+# corner's setup is still missed, up to two more rounds, and again only new and resized cells move.
+for {set round 1} {$round <= 2} {incr round} {
+  extract_scenes eco_round
+  set_mode slow
+  sta::with_output_to_variable text { report_worst_slack -max -digits 3 }
+  if {![regexp {worst slack max (-?[0-9.]+)} $text -> worst]} { error "no worst slack after ECO round $round" }
+  puts "eco: worst setup slack at ss $worst ns after round $round"
+  if {$worst >= 0} { break }
+  set standing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing $inst }
+  }
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin 0.05
+  foreach inst $standing { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
+  detailed_placement
+  foreach inst $standing { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64
+}
 
 # ANTENNAS
 # Sign-off checks the antenna rules on the final wires, which rerouted long nets can break again after the
