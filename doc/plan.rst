@@ -477,7 +477,8 @@ the global router gives a 6.9 µm gcell column 16 to 17 vertical tracks on
 met2 and met4, and the met4 pair in a gap takes four to six of them in each
 of its two columns. The 99.4 µm beside ``u_cap1`` or ``u_lane[2]`` therefore
 offers about 226 tracks at each mouth. The table gives the nets that cross
-each mouth on the layout of release 1.1 (run final-10, global route).
+each mouth on the layout of commit 20d1468 (run final-10, the layout tool's
+global route), whose placement release 1.1 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -514,14 +515,29 @@ from the arm turn north, carry 88 nets on about 83 tracks. The centre slot's
 columns further east carry fewer than 10 of 17.
 
 To leave a tenth of the tracks free on those five columns, about 15 nets
-must leave them. None of the levers tried so far left the crossings within
-capacity on several placer seeds (``runs/route-4.rst`` to
-``runs/route-trials-10.rst``), and the ones that take lane logic off the
+must leave them. None of the floorplan and placement levers tried left the
+crossings within capacity on several placer seeds (``runs/route-4.rst`` to
+``runs/route-trials-12.rst``), and the ones that take lane logic off the
 corner cost cell area that the die limit does not allow. At the release's
 netlist the die is 1,407 µm² under the limit, about 630 µm² of cells, while
 the same RTL with its sums grouped differently synthesized 3,431 µm²
-larger. Until the west crossings carry fewer nets, global route leaves a few
-edges over capacity there.
+larger.
+
+The crossings hold their nets once the router spends its rounds on them.
+The layout tool's global router stopped after six of 100 rounds with 8 edges
+over, each still with free tracks, and the detailed router laid 18 to 21
+wires across the corner's edges, where the global router counted 16 to 17
+tracks. OpenROAD's global router, with the same layer adjustments, routes
+the same placement without an edge over. The route stage therefore routes the clock nets in
+detail first, on its own global route, so that no trunk detours, and
+OpenROAD's global router then routes the signal nets around them with the
+overflow gate on its result (``flow/route.tcl``, ``flow/guides.tcl``). Over
+placer seeds 1 to 9 that leaves 0 edges over on eight and 2 on seed 5, in
+the north channel's east arm (``runs/route-trials-13.rst``). The price is a
+dozen nets that detour 0.8 to 1.5 mm round the gaps, mostly ones that ran in
+the pin rings beside the outer columns, which OpenROAD's model counts
+fuller; the ECO sizes up their drivers and repairs setup a second time on
+the new routes.
 
 Port and SRAM timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -660,9 +676,11 @@ far lanes took 0.55 ns where the budget allows 0.42. With the padding
 trimmed, run final-9 meets with 0.033 ns to spare. Its latest branch keeps
 one buffer in front of lane 2's sleep gate, ends at ``u_lane[2]``'s unused
 ``clk1`` pin at the core's east edge, and its fourth level takes 0.585 ns
-where the budget allows 0.42. The layout of release 1.1, run final-10, meets
-with 0.037 ns to spare (3.298 ns without the derate), its latest sink a
-history register of lane 1.
+where the budget allows 0.42. Run final-10 (commit 20d1468) met with
+0.037 ns to spare (3.298 ns without the derate), its latest sink a history
+register of lane 1. Release 1.1, run final-11, keeps that tree and routes
+the clock nets before the signal nets, and meets with 0.051 ns to spare
+(3.285 ns without the derate).
 
 Release 1.0 had nine stages on its deepest path: a root buffer at the pin,
 the test mux at the centre, two trunk buffers, the history gate and four

@@ -18,7 +18,14 @@ final-8 are the layout of commit 60227bc, whose whole sign-off is
 routed database of route-8, whose whole sign-off is ``runs/signoff-10.rst``.
 Rows cts-9 to final-10 are the layout of commit 20d1468 (scan chains
 stitched again on the placement), whose whole sign-off is
-``runs/signoff-11.rst`` and whose figures stand in ``runs/signoff.csv``.
+``runs/signoff-11.rst``. Rows route-10 and final-11 are the layout of
+commit e9975c2 (clock nets routed first, the signal nets' guides from
+OpenROAD's global router, ``runs/route-trials-13.rst``), built by
+``make signoff`` in a fresh clone; its tree stage came out identical to
+cts-9, its whole sign-off is ``runs/signoff-16.rst``, and its figures stand
+in ``runs/signoff.csv``. The trials of ``runs/route-trials-8.rst`` to
+``runs/route-trials-13.rst`` have no rows; their records give their
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +270,20 @@ stitched again on the placement), whose whole sign-off is
      - 8
      - 0
      - not read
+   * - route-10
+     - global route (the signal nets' guides; the route stage's own global
+       route, whose estimate gives the slack here, left 8)
+     - 0.34
+     - 0.00
+     - 0.05
+     - 0
+     - not routed
+     - not read
+   * - final-11
+     - final DEF and GDS
+     - 0.06
+     - 0.00
+     - 0.12
+     - 0
+     - 0
+     - 2,937,060
