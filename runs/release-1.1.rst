@@ -6,8 +6,8 @@ from it (run final-11). ``make signoff`` ran in a fresh clone of e9975c2
 with an empty ``HOME`` and no overflow allowance, reached GDS and ended in
 ``SIGNOFF PASS`` (``runs/signoff-16.rst``); the clock report and the
 project's own checks passed in the same target, and the floorplan check
-after it. The release bars were then applied to that layout from the
-checkout of the records commit (below).
+after it. The release bars then passed on that layout, from the checkout of
+the records commit 17aadb4 (below).
 
 Three earlier builds of release 1.1 were made, none signed off. Commit
 74a0647 (run final-5) missed the core clock's insertion at ss by 0.014 ns
@@ -67,15 +67,21 @@ What passed
 Release bars
 ------------
 
-The release bars had not been run on this layout when this record was
-written; ``runs/signoff-17.rst`` records them.
+``signoff run signoff/barrow_acq.toml -j 8 --release`` on this layout, from
+the checkout of the records commit 17aadb4 (``runs/signoff-17.rst``), ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS barrow_acq: 31 passed; not applicable: frozen, rebuilt, levels
 
 What is open
 ------------
 
 * Over placer seeds 1 to 9, the route stage leaves 0 edges over on eight
   and 2 on seed 5 (``signoff/pending``). Only seed 1 was routed in detail.
-* A dozen signal nets detour 0.8 to 1.5 mm round the gaps; the worst setup
-  path runs through one of them. Why OpenROAD's model counts the pin rings
-  fuller than the layout tool's was not traced.
+* A dozen signal nets detour 0.8 to 1.5 mm round the gaps. On the ECO's
+  extraction the worst setup path runs through one of them; in sign-off the
+  worst is the filter's ``u_mf.duo_re_q[6][11]``, as on final-10. Why
+  OpenROAD's model counts the pin rings fuller than the layout tool's was
+  not traced.
 * The core clock's insertion at ss has 51 ps to spare.

@@ -191,8 +191,9 @@ Clock nets first, and a second ECO round
 
 In CK4 the ECO's first repair reached +0.085 ns on its own estimate and the
 extraction after the new routes read -0.138 ns, which the second round
-mended. The worst path is lane 1's product, through one of the nets that
-detour round the east pin ring.
+mended. On the ECO's extraction the worst path was lane 1's product,
+through one of the nets that detour round the east pin ring; sign-off's
+worst setup path on CK4 was not read.
 
 What was kept
 -------------

@@ -22,7 +22,8 @@ stitched again on the placement), whose whole sign-off is
 commit e9975c2 (clock nets routed first, the signal nets' guides from
 OpenROAD's global router, ``runs/route-trials-13.rst``), built by
 ``make signoff`` in a fresh clone; its tree stage came out identical to
-cts-9, its whole sign-off is ``runs/signoff-16.rst``, and its figures stand
+cts-9, its whole sign-off is ``runs/signoff-16.rst`` (the release bars
+``runs/signoff-17.rst``), and its figures stand
 in ``runs/signoff.csv``. The trials of ``runs/route-trials-8.rst`` to
 ``runs/route-trials-13.rst`` have no rows; their records give their
 figures.

@@ -24,7 +24,8 @@ checkout. Figures come from the whole sign-off run signoff-16, made by
 `make signoff` in a fresh clone of e9975c2, and the clock report and own
 checks of the same target, unless a row names another source. The sign-off
 command ended `SIGNOFF PASS`, global route left no edge over capacity, and
-the clock report and the own checks pass.
+the clock report and the own checks pass; the release bars pass too
+(signoff-17). Release 1.1 is signed off.
 
 | Target | Measured | Source | State |
 | --- | --- | --- | --- |
@@ -59,6 +60,9 @@ The sign-off command ended signoff-16 with `SIGNOFF PASS barrow_acq: 29
 passed; not applicable: lock, frozen, rebuilt, levels, record`: in the clone
 there were no locked files beside the checkout to compare, and `--record`
 wrote the figures to `runs/signoff.csv` rather than comparing them.
+signoff-17 then applied the release bars to the same layout from the
+checkout of the records commit 17aadb4: `SIGNOFF PASS barrow_acq: 31
+passed; not applicable: frozen, rebuilt, levels`.
 
 How the overflow closed. The layout tool's global router ends its rounds
 against overflow as soon as every edge over the adjusted capacity still has
@@ -85,9 +89,11 @@ Open and weak points:
   channel's east arm, after OpenROAD's 100 rounds. The rule of zero edges on
   every seed holds on eight of nine, and only the release's seed was routed
   in detail and signed off. The item stays in `signoff/pending`.
-- The detours cost setup: +0.210 ns against +0.233 ns on final-10, with the
-  worst path through a net that detours round the east pin ring. Why
-  OpenROAD counts the pin rings fuller than the layout tool does was not
+- The detours cost setup. On the ECO's own extraction the worst path, lane
+  1's product, runs through a net that detours round the east pin ring and
+  needed a second repair round; in sign-off the worst path is the filter's
+  (`u_mf.duo_re_q[6][11]`, as on final-10), at +0.210 ns against +0.233 ns.
+  Why OpenROAD counts the pin rings fuller than the layout tool does was not
   traced.
 - The core clock's insertion meets at ss with 51 ps to spare. The margin is
   thin, and other placer seeds put the deepest tree later (`runs/cts-6.rst`,
