@@ -209,7 +209,10 @@ the kept flow on four threads, 0, 0 and 0. Seed 5 ran OpenROAD's 100 rounds
 and ended with 2 edges in the north channel's east arm (x 1,718 to
 1,732 µm, y 987 to 1,014 µm). The release's seed is 1.
 A run of seed 5 with a limit of 300 rounds was stopped after 30 rounds, as
-too slow for the flow.
+too slow for the flow. The gate was seen to fail there: OpenROAD's global
+route of seed 5 without ``ROUTE_OVERFLOW_ALLOWED`` printed ``route: 2 gcell
+edges over capacity, 0 allowed`` and stopped with ``global route left 2
+gcell edges over capacity`` (exit 1).
 
 What was not done
 -----------------
