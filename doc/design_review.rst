@@ -47,6 +47,9 @@ proposed corridor without rows beside the core's west edge, with every
 capture macro's port-0 corner turned to the west end, made before its first
 run; the change then ran at six seeds and was not kept
 (``runs/route-trials-12.rst``).
+Rows AI1 to AI10 come from a review of release 1.2's detection threshold
+(the specification change and the ECO plan in the release 1.2 ECO plan),
+made before the RTL patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -1004,4 +1007,94 @@ run; the change then ran at six seeds and was not kept
        would go stale.
      - moderate
      - Not kept.
+     - none
+   * - AI1
+     - A START word in flight when ``rst_apb_n`` comes is still taken once,
+       also after a park, and starts a run with the THRESHOLD it was loaded
+       with, while the new text said the next run uses 0.
+     - moderate
+     - The specification now states the exception: such a word starts one run
+       with the CONFIG and THRESHOLD it was loaded with, and STATUS shows it
+       busy while COMMAND reads no start pending. The RTL follows the
+       release's transfer rule unchanged.
+     - the bench's ``apb_reset`` run
+   * - AI2
+     - A CONFIG write during a run does not apply to a START that was written
+       before it and is still pending, which carries the value of its load, so
+       "applies from the next run start" was false.
+     - moderate
+     - The specification says a write applies to every run whose START is
+       written after it, and that a pending START carries the old value, or
+       either value if another CONFIG word was in flight.
+     - the bench's ``single`` run
+   * - AI3
+     - A new flop inserted into the nearest shift link could split a
+       synchronizer's first and second stage, which the crossing check and the
+       floorplan check refuse.
+     - serious
+     - The ECO inserts a new flop only in front of a flop that is no
+       synchronizer's second stage, so no first stage feeds anything but its
+       own second stage.
+     - the ECO's crossings check, ``make check`` and ``check-scan`` on the
+       ECO's layout
+   * - AI4
+     - Removing every start cell that drives no load would also remove taps,
+       decaps, antenna diodes and fill.
+     - serious
+     - The dead-gate sweep starts only from the nets that the changed
+       registers left, counts no antenna diode as a load, and removes only
+       cells with an output (and the diodes of nets it removes). Every removed
+       cell is listed.
+     - the ECO's placement, antenna and frozen checks
+   * - AI5
+     - The ECO's sign-off configuration would keep the allowance for
+       ``apb_pwdata[31:24]`` and ``apb_pstrb[3]`` as unread inputs, which
+       would hide a cone that the ECO failed to connect, and held none of the
+       release's tables.
+     - moderate
+     - The release's modes, ports, crossings, scan and power tables move to a
+       common include of both configurations, and the ECO's allowance holds
+       only ``apb_pwdata[15]``.
+     - the ECO's structure check
+   * - AI6
+     - The project's own checks (scan shift, reset arcs, four-state, wake,
+       transfers) point at the release's build by default and would not see
+       the ECO.
+     - moderate
+     - ``make signoff`` runs every own check, the clock report, the hand-off
+       reports and the Liberty comparison again on the ECO's folder and
+       patched RTL.
+     - ``make signoff``
+   * - AI7
+     - The bench already has the twelve runs that sign-off allows and takes
+       about 30 of its 40 seconds.
+     - moderate
+     - The new cases go into existing runs, using the stored captures' metrics
+       (``single`` m = 155 at T = 39, ``bin_m30`` m = 344 at T = 86, ``agc`` m
+       = 652 at T = 163 and 164). No stored case reaches m of 1020, so the top
+       of the range rests on equivalence.
+     - the ECO's bench check
+   * - AI8
+     - The test list left out ``rst_sleep_n``, resets together and at minimum
+       length, resets in each cycle of the START transfer, a CONFIG write that
+       ends with an error, and writes with no strobe; the bench writes only
+       with all four strobes.
+     - moderate
+     - The bench patch gives the register model the byte strobes, the CONFIG
+       mask 0xFFFF_7FFF and ID version 2, and adds these cases to the reset
+       runs.
+     - the bench's ``resets``, ``reset_min`` and ``apb_reset`` runs
+   * - AI9
+     - The text said that the core's copy of THRESHOLD follows the register,
+       while the plan leaves the receiver's copy behind after a THRESHOLD-only
+       write, a state that no port shows.
+     - minor
+     - The claim is gone. The specification says only that a run uses the T
+       its START word carried.
+     - none
+   * - AI10
+     - "LANES is at most 5" contradicted the parameter range (4 to 7), and
+       with T = 0 ID still differs from release 1.1.
+     - minor
+     - The specification gives the bin range as the reason, and excepts ID.
      - none

@@ -12,6 +12,12 @@ This document gives everything that is seen at the ports and the registers,
 to the bit. The reference model implements the arithmetic sections exactly,
 and the testbench checks against it.
 
+This is the specification of release 1.2. Release 1.2 adds one feature to
+release 1.1: the detection threshold (``CONFIG.THRESHOLD``, the rule under
+`Detection threshold`_, and ``ID`` version 2). Every passage that belongs to
+it says "from release 1.2"; release 1.1 has none of it, reads ``ID``
+version 1 and ``CONFIG[31:24]`` as 0, and ignores writes to those bits.
+
 Ports
 -----
 
@@ -247,7 +253,7 @@ Gain control
 ~~~~~~~~~~~~
 
 ``fe_gain`` takes ``CONFIG.GAIN`` when a run starts. During capture k the
-intake keeps the largest of |I[j]| and |Q[j]| over the capture (|-128| is
+intake keeps the largest of ``|I[j]|`` and ``|Q[j]|`` over the capture (``|-128|`` is
 128). After the capture's last sample, and with ``CONFIG.AGC`` set, the gain
 steps down by one if that peak is 96 or more and the gain is above 0, or up by
 one if the peak is below 32 and the gain is below 63. This also happens after
@@ -374,11 +380,35 @@ also sums every metric of that pass into ``METRIC_SUM``. The result word is
    * - [31:29]
      - run tag, the number of earlier completed runs modulo 8
 
+From release 1.2 the bin field can also say that no cell was found (see
+`Detection threshold`_).
+
 It is offered on ``dm_peak_data`` with ``dm_peak_valid`` until the demodulator
 takes it, and copied into the ``PEAK`` register. The run ends, and the tag
 increases, when the word is taken. ``FIGURE capture_cycles`` counts core
 cycles from the last front-end sample of the final capture to
 ``dm_peak_valid``, at most 5,999.
+
+Detection threshold
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.2. A run uses the ``THRESHOLD`` value T (``CONFIG[31:24]``)
+that its ``START`` word carried (see `Where requests meet`_). At the end of
+the run, if the best metric m is below 4 x T, the result word's bin field
+[23:21] is 7, which means that no cell was found. At m = 4 x T exactly, and
+above, the word is as described under `Peak`_. Every other field is unchanged
+in both cases, so the host still sees the weak metric m, its timing cell c,
+the exponent E and the run tag, and ``METRIC_SUM`` is the same. The word is
+offered on ``dm_peak_data``, taken, and copied into ``PEAK`` as any other,
+and the run ends, and the tag increases, when it is taken.
+
+.. code-block:: text
+
+   bin field = (m < 4 x T) ? 7 : b           (m: bits [9:0], 0 to 1023; 4 x T: 0 to 1020)
+
+With T = 0 no metric is below the bound, and apart from ``ID`` the block
+behaves exactly as release 1.1. Bin 7 is never a frequency bin, since bins
+run from 0 to ``LANES`` - 1.
 
 Frequency-locked loop
 ---------------------
@@ -465,15 +495,18 @@ are 32 bits wide at word addresses.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4241_01LL
-     - [7:0] ``LANES``, [15:8] version 1, [31:16] 0x4241
+     - 0x4241_02LL
+     - [7:0] ``LANES``, [15:8] version 2 (from release 1.2; 1 in
+       release 1.1), [31:16] 0x4241
    * - 0x004
      - ``CONFIG``
      - RW
      - 0x0024_5081
      - [4:0] ``CAPTURES`` (N - 1, reset 1), [7:5] ``SHIFT`` (reset 4),
        [8] ``AGC`` (reset 0), [14:9] ``GAIN`` (reset 40),
-       [19:16] ``KI`` (reset 4), [23:20] ``KP`` (reset 2); other bits read 0
+       [19:16] ``KI`` (reset 4), [23:20] ``KP`` (reset 2),
+       [31:24] ``THRESHOLD`` (reset 0, from release 1.2); other bits
+       read 0
    * - 0x008
      - ``COMMAND``
      - W, R
@@ -511,7 +544,10 @@ are 32 bits wide at word addresses.
      - 
      - [11:0] slope, [19:16] table index
 
-``CONFIG`` honours the byte strobes. Every other write takes the whole word.
+``CONFIG`` honours the byte strobes: ``apb_pstrb[0]`` writes ``CAPTURES``
+and ``SHIFT``, ``apb_pstrb[1]`` ``AGC`` and ``GAIN``, ``apb_pstrb[2]`` ``KI``
+and ``KP``, and, from release 1.2, ``apb_pstrb[3]`` ``THRESHOLD``. A field
+whose strobe is low keeps its value. Every other write takes the whole word.
 The ``STATUS``, ``PEAK``, ``METRIC_SUM``, ``TRIM`` and ``TEMP`` values are
 snapshots that the core and the sleep unit send to the APB domain whenever
 they change. They lag the source by a few cycles of the slower clock.
@@ -539,6 +575,15 @@ Where requests meet
   park, so a start stays pending while a run is in progress or the core is
   asleep. ``CONFIG`` words are taken at any time. ``KI`` and ``KP`` apply to
   the next pilot, and the other fields at the next run start.
+* From release 1.2, ``THRESHOLD`` travels in the same word as the other
+  ``CONFIG`` fields, and like ``SHIFT`` and ``CAPTURES`` a run uses the value
+  that its ``START`` word carried. A ``CONFIG`` write during a run, with any
+  strobes, changes neither the running run's threshold nor its result word.
+  It applies to every run whose ``START`` is written after it. A ``START``
+  that was written before it and is still pending was loaded when it was
+  written, and carries the old value, unless another ``CONFIG`` word was in
+  flight at that moment; it may then carry either value. This holds for every
+  field that applies at a run start.
 * A ``SLOPE`` write reaches the table a few sleep cycles after the access.
   A second write is held in wait states until the first has arrived.
 * A ``SLOPE`` write and a temperature step in the same sleep cycle: the step
@@ -602,12 +647,14 @@ valid bit) are not.
      - Does not touch
    * - ``rst_core_n``
      - 3 ``clk_sleep`` periods
-     - the run, the run tag, the exponent, the FLL's T and e_prev, the peak
-       port, the clock gate (closed), the core ends of every transfer
+     - the run, the run tag, the exponent, the run's threshold (from
+       release 1.2), the FLL's T and e_prev, the peak port, the clock gate
+       (closed), the core ends of every transfer
      - ``CONFIG``, pending start, T_s, slopes, ``slp_ack``
    * - ``rst_apb_n``
      - 3 ``clk_sleep`` periods
-     - ``CONFIG``, pending start, snapshots, the APB ends of every transfer
+     - ``CONFIG`` (with ``THRESHOLD`` from release 1.2), pending start,
+       snapshots, the APB ends of every transfer
      - every core and sleep register
    * - ``rst_sleep_n``
      - 3 ``clk_apb`` periods
@@ -623,7 +670,10 @@ for the sleep unit's trim as after a wake, and takes no pilot until the
 answer arrives. The core sends its status word once, so ``STATUS``, ``PEAK``
 and ``METRIC_SUM`` then show the core's reset state (no run, tag 0, peak and
 sum 0). The APB domain sends ``CONFIG`` again, so the core's copy of KI and
-KP follows the register. A reset while the core is parked leaves
+KP follows the register. From release 1.2 a run cut off by the reset hands
+off no word, and the next run uses the ``THRESHOLD`` that its ``START`` word
+carries, which is the register's value when that word is sent, whatever the
+reset did to a ``CONFIG`` word in flight. A reset while the core is parked leaves
 ``slp_ack`` high.
 
 After ``rst_sleep_n`` the sleep unit holds ``ready`` low until its
@@ -635,7 +685,17 @@ controller keeps the gate as it is. When ``ready`` rises, the FLL sends its
 trim again, or repeats its request if it was waiting for an answer.
 
 After ``rst_apb_n`` the APB domain resends ``CONFIG`` to the core, so that the
-core's copy follows the register's reset value. The snapshot registers read
+core's copy follows the register's reset value. From release 1.2 that
+includes ``THRESHOLD`` = 0. A run in progress keeps the threshold that its
+``START`` word carried and ends with it. The next run uses what its own
+``START`` word carries, which is 0 unless ``CONFIG[31:24]`` has been written
+since the reset. The exception is a ``START`` word that was in flight when
+``rst_apb_n`` came. As any word in flight, it may still be taken once, even
+after a park, and it then starts one run with the ``CONFIG`` and
+``THRESHOLD`` that it was loaded with. ``STATUS`` then shows that run busy
+while ``COMMAND`` reads no start pending. A ``CONFIG`` word that was in flight
+may likewise still reach the core once, and is then followed by the reset
+value. The snapshot registers read
 their reset values until the core and the sleep unit have sent them again,
 which each does as soon as its link to the APB domain is up again.
 
