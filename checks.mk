@@ -3,6 +3,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 RESET_ARCS_NETLIST ?= $(FLOW_DIR)/synth.v
 SCAN_DB ?= $(FLOW_DIR)/placed.odb
 SCAN_NETLIST ?= $(CHECKS_DIR)/scan/placed.v
+BENCH_FILES ?= tb/barrow_acq_tb.sv
 
 .PHONY: checks check-xprop check-wake check-reset-arcs check-scan
 checks: check-xprop check-wake check-reset-arcs check-scan
@@ -101,7 +102,7 @@ check-xfer:
 checks: check-history-clock
 check-history-clock:
 	$(call need_simulator,check-history-clock)
-	$(call file_list,$(CHECKS_DIR)/history/files.f,$(RTL_FILES) tb/barrow_acq_tb.sv tests/history/history_fold_check.sv)
+	$(call file_list,$(CHECKS_DIR)/history/files.f,$(RTL_FILES) $(BENCH_FILES) tests/history/history_fold_check.sv)
 	@$(call SIM_RUN,$(CHECKS_DIR)/history/files.f,barrow_acq_tb) +test=dither +seed=7 \
 	  > $(CHECKS_DIR)/history/sim.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(CHECKS_DIR)/history/sim.log; then \

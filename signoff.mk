@@ -1,7 +1,7 @@
 # SIGN-OFF
 # Rebuilds the level from its RTL to GDS, the picture, the hand-off views and reports, runs the whole
-# sign-off with its record, and then the project's own checks. Every step after the build runs; the target
-# fails if any did.
+# sign-off with its record, and then the project's own checks, and the same for release 1.2's ECO on that
+# layout. Every step after the build runs; the target fails if any did.
 .PHONY: signoff
 signoff:
 	env -u ROUTE_OVERFLOW_ALLOWED $(MAKE) final picture views
@@ -10,6 +10,7 @@ signoff:
 	signoff run signoff/barrow_acq.toml -j $(NUM_THREADS) --record || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # README PICTURE
@@ -18,3 +19,4 @@ signoff:
 doc-picture: $(FINAL).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen WIDTH=600 DEF=$(FINAL).def PNG=doc/layout.png openroad -exit -no_splash \
 	  -threads $(NUM_THREADS) flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/doc_picture.log; exit 1)
+include eco.mk
