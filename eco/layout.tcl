@@ -1,0 +1,460 @@
+source flow/libraries.tcl
+source flow/scan_chains.tcl
+read_fast_libraries
+read_db $::env(START_DB)
+set ::clock_tree_built 1
+read_scenes {func shift}
+
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $flow_dir/cones.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set prefix eco1_
+
+# START CELLS
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# EXTRACTION
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+proc extract_scenes {stem} {
+  global rules flow_dir
+  foreach {role corner} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules.$corner.calibre
+    write_spef $flow_dir/$stem.$role.spef
+  }
+  foreach {scene role} {slow slow fast fast shift_slow slow shift_fast fast} {
+    read_spef -corner $scene $flow_dir/$stem.$role.spef
+  }
+}
+proc worst_slacks {} {
+  set result {}
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach delay {max min} {
+      sta::with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -format end]
+      set slacks [lmap {line slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] { set slack }]
+      lappend result $scene $delay [tcl::mathfunc::min {*}$slacks]
+    }
+  }
+  return $result
+}
+proc report_stage {stem} {
+  global flow_dir
+  set report [open $flow_dir/$stem.rpt w]
+  foreach {scene delay slack} [worst_slacks] {
+    puts $report [format "%-10s %-4s worst slack %.3f ns" $scene $delay $slack]
+  }
+  close $report
+  report_tns -max >> $flow_dir/$stem.rpt
+  report_tns -min >> $flow_dir/$stem.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_dir/$stem.rpt
+  foreach scene {slow fast shift_slow shift_fast} {
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format end >> $flow_dir/$stem.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -format end >> $flow_dir/$stem.rpt
+  }
+}
+extract_scenes eco_before
+report_stage eco_before
+
+# NETS OF THE PATCH
+# A name from the cone file is a new net, a constant, or a signal that the layout already carries on one or
+# more nets (a register output and its buffered copies). Such a signal takes the copy nearest to the pin.
+set matches [dict create]
+foreach {token candidates} $eco_matches { dict set matches $token $candidates }
+
+proc new_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
+  return $net
+}
+proc pin_distance {net x y} {
+  set best 1e12
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] px py
+    set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set best [expr {min($best, abs([$box xMin] - $x) + abs([$box yMin] - $y))}]
+      }
+    }
+  }
+  return $best
+}
+set tie_count 0
+set unread_ports {}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT"} continue
+  if {[$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0} { lappend unread_ports [$port getName] }
+}
+proc resolve {token x y} {
+  if {[string match const:* $token]} {
+    set tie [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__conb_1] "${::prefix}tie_$::tie_count"]
+    incr ::tie_count
+    $tie setLocation $x $y
+    set net [new_net "[$tie getName]_net"]
+    [$tie findITerm [expr {[string index $token end] eq "1" ? "HI" : "LO"}]] connect $net
+    return $net
+  }
+  if {[string match match:* $token]} {
+    set best ""
+    set distance 1e12
+    foreach name [dict get $::matches $token] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        # an input port that nothing read in the start layout has no net yet
+        set port [$::block findBTerm $name]
+        if {$port eq "NULL"} { error "eco: net $name of the cone file is not in the layout" }
+        set net [odb::dbNet_create $::block $name]
+        $port connect $net
+      }
+      set here [pin_distance $net $x $y]
+      if {$here < $distance} { set distance $here; set best $net }
+    }
+    return $best
+  }
+  return [new_net $token]
+}
+proc connect_pin {inst pin token} {
+  lassign [$inst getLocation] x y
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect [resolve $token $x $y]
+}
+
+# INCREMENTAL EDIT
+remove_fillers
+global_route -start_incremental
+
+# New cells of the cones, and the new registers as their scan twins
+set twins {dfrtp sdfrtp dfstp sdfstp dfxtp sdfxtp dfrtn sdfrtn}
+set added {}
+set connections [dict create]
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  lappend added $inst
+  dict set connections $inst $pins
+}
+set new_flops {}
+foreach flop $eco_added {
+  lassign $flop name master pins clock
+  set peers [dict get $eco_clock_peers $clock]
+  if {![regexp {^sky130_fd_sc_hd__([a-z]+)_(\d+)$} $master -> kind drive]} { error "eco: $master is no register" }
+  set twin [$db findMaster "sky130_fd_sc_hd__[dict get $twins $kind]_$drive"]
+  set inst [odb::dbInst_create $block $twin $name]
+  lappend added $inst
+  lappend new_flops [list $inst $peers]
+  dict set connections $inst $pins
+}
+
+# Changed registers move to their new cones, and what they leave behind may fall dead
+set released {}
+set changed {}
+foreach {name pin token} $eco_changed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: register $name is not in the layout" }
+  set iterm [$inst findITerm $pin]
+  lappend released [$iterm getNet]
+  lappend changed [list $inst $pin $token]
+}
+
+# First places: each new cell at the centre of the placed pins on its nets, repeated so that chains of new
+# cells settle between their fixed ends.
+proc anchor_points {inst pins} {
+  set points {}
+  foreach {pin token} $pins {
+    if {[string match const:* $token]} continue
+    if {[string match match:* $token]} {
+      foreach name [lrange [dict get $::matches $token] 0 0] {
+        set net [$::block findNet $name]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} { lappend points [[$iterm getInst] getLocation] }
+        }
+      }
+      continue
+    }
+    foreach other [dict keys $::connections] {
+      if {$other eq $inst} continue
+      if {[lsearch -exact [dict values [dict get $::connections $other]] $token] >= 0} {
+        if {[dict exists $::places $other]} { lappend points [dict get $::places $other] }
+      }
+    }
+    foreach item $::changed {
+      lassign $item changed_inst changed_pin changed_token
+      if {$changed_token eq $token} { lappend points [$changed_inst getLocation] }
+    }
+  }
+  return $points
+}
+set core [$block getCoreArea]
+set places [dict create]
+for {set round 0} {$round < 12} {incr round} {
+  foreach inst $added {
+    set points [anchor_points $inst [dict get $connections $inst]]
+    if {![llength $points]} continue
+    set x 0
+    set y 0
+    foreach point $points { lassign $point px py; set x [expr {$x + $px}]; set y [expr {$y + $py}] }
+    dict set places $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+}
+foreach inst $added {
+  if {![dict exists $places $inst]} { error "eco: no place found for [$inst getName]" }
+  lassign [dict get $places $inst] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Connections, each matched signal from its copy nearest to the pin
+foreach inst $added {
+  foreach {pin token} [dict get $connections $inst] { connect_pin $inst $pin $token }
+}
+foreach item $changed {
+  lassign $item inst pin token
+  connect_pin $inst $pin $token
+}
+# Inputs that the start layout left unread get a buffer at the port, as every other input has.
+set core [$block getCoreArea]
+foreach name $unread_ports {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set name "${prefix}input_[string map {[ _ ] {}} $name]"
+  set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_1] $name]
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 5000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block "${name}_net"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  lappend added $buffer
+}
+
+foreach {alias token} $eco_assigns {
+  error "eco: the cone file joins $alias to $token, which this script does not handle"
+}
+
+# DEAD GATES
+# A start cell whose outputs drive nothing any more is removed, and then whatever only it loaded.
+set removed {}
+set work $released
+while {[llength $work]} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  if {[$net getBTerms] ne ""} continue
+  set diodes {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {__diode} [[[$iterm getInst] getMaster] getName]]} { lappend diodes [$iterm getInst] } else { lappend loads $iterm }
+  }
+  if {[llength $loads]} continue
+  foreach diode $diodes {
+    lappend removed [$diode getName]
+    odb::dbInst_destroy $diode
+  }
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+  foreach driver $drivers {
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$driver findITerm CLK] ne "NULL" || [$driver findITerm GCLK] ne "NULL"} continue
+    set busy 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        foreach other [[$iterm getNet] getITerms] { if {[$other isInputSignal]} { set busy 1 } }
+      }
+    }
+    if {$busy} continue
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend work [$iterm getNet] }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+  }
+  if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+}
+puts "eco: [llength $added] cells added, [llength $removed] start cells removed"
+
+# LEGAL PLACES
+# Start cells are locked, so that only the new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# CLOCKS AND SCAN
+# A new register takes the clock net of the nearest register that shares its clock in the new netlist, and
+# joins a scan chain of its domain in front of the nearest flop of that domain that is no synchronizer's
+# second stage.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set scd [$inst findITerm SCD]
+  if {$scd ne "NULL" && [$scd getNet] ne "NULL" && [lsearch -exact $added $inst] < 0} { lappend scan_flops $inst }
+}
+proc nearest {inst candidates} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set distance 1e12
+  foreach other $candidates {
+    lassign [$other getLocation] ox oy
+    set here [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$here < $distance} { set distance $here; set best $other }
+  }
+  return $best
+}
+# A leaf takes at most two new registers and 32 sinks in all: at tt a leaf of 38 sinks, with nine new ones,
+# gave 172 ps of clock slew against sign-off's 150 ps.
+set leaf_added [dict create]
+proc choose_leaf {inst peers} {
+  lassign [$inst getLocation] x y
+  set ranked [lsort -real -index 0 [lmap peer $peers {
+    lassign [$peer getLocation] px py
+    list [expr {abs($px - $x) + abs($py - $y)}] $peer
+  }]]
+  foreach entry $ranked {
+    set leaf [[[lindex $entry 1] findITerm CLK] getNet]
+    set sinks [expr {[llength [$leaf getITerms]] - 1}]
+    if {[dict exists $::leaf_added $leaf] && [dict get $::leaf_added $leaf] >= 2} continue
+    if {$sinks >= 32} continue
+    dict incr ::leaf_added $leaf
+    return $leaf
+  }
+  error "eco: no leaf of the clock of [$inst getName] has room"
+}
+set stitched {}
+foreach item $new_flops {
+  lassign $item inst peers
+  set peer_insts [lmap name $peers { set peer [$block findInst $name]; expr {$peer eq "NULL" ? [continue] : $peer} }]
+  if {![llength $peer_insts]} { error "eco: no register shares the clock of [$inst getName]" }
+  set leaf [choose_leaf $inst $peer_insts]
+  [$inst findITerm CLK] connect $leaf
+  set port [clock_port $leaf]
+  set domain_flops [lmap flop $scan_flops {
+    expr {[regexp {stage2_q} [$flop getName]] || [clock_port [[$flop findITerm CLK] getNet]] ne $port ? [continue] : $flop}
+  }]
+  set next [nearest $inst $domain_flops]
+  set link [[$next findITerm SCD] getNet]
+  [$next findITerm SCD] disconnect
+  [$inst findITerm SCD] connect $link
+  [$next findITerm SCD] connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
+  lappend stitched "[$inst getName] before [$next getName] ($port)"
+}
+foreach line $stitched { puts "eco: scan $line" }
+
+# ROUTES OF THE PATCH
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64
+extract_scenes eco_patch
+report_stage eco_patch
+
+# REPAIR
+# Slew, setup and hold are repaired on the extraction of the new routes, in rounds while any is missed.
+# Start cells are neither sized nor moved: the repair may only add buffers and size the new cells.
+foreach name [dict keys $start_places] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { set_dont_touch [get_cells [string map {\\ {}} $name]] }
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set missed 0
+  foreach {scene delay slack} [worst_slacks] { if {$slack < 0} { set missed 1 } }
+  sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  if {[regexp {VIOLATED} $text]} { set missed 1 }
+  if {!$missed} break
+  puts "eco: repair round $round"
+  set standing [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]} }]
+  global_route -start_incremental
+  repair_design -slew_margin 30 -cap_margin 20
+  repair_timing -setup
+  repair_timing -hold -hold_margin 0.05
+  foreach inst $standing { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
+  detailed_placement
+  foreach inst $standing { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64
+  extract_scenes eco_round
+}
+
+# ANTENNAS
+set round 0
+while {[set antennas [check_antennas -report_file $flow_dir/eco_antenna.rpt]] > 0} {
+  if {[incr round] > 3} { error "$antennas nets still break the antenna rules after three rounds of repair" }
+  puts "eco: $antennas nets break the antenna rules, repair round $round"
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64
+}
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_*}
+global_connect
+check_placement -verbose
+set antennas [check_antennas -report_file $flow_dir/eco_antenna.rpt]
+if {$antennas > 0} { error "$antennas nets break the antenna rules after fill" }
+
+# START CELLS KEPT
+# Every start cell that is still there stands where it stood, with its master; the removed ones are
+# listed for the sign-off configuration.
+set moved 0
+set gone {}
+dict for {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    if {[regexp {^FILLER_} $name] || [lsearch -exact $removed $name] >= 0} { lappend gone $name; continue }
+    error "eco: start cell $name vanished"
+  }
+  lassign $place x y master
+  if {[list {*}[$inst getLocation] [[$inst getMaster] getName]] ne [list $x $y $master]} {
+    puts "eco: start cell $name moved or changed"
+    incr moved
+  }
+}
+if {$moved} { error "eco: $moved start cells moved or changed" }
+set listing [open $flow_dir/eco_removed.txt w]
+foreach name [lsort $removed] { puts $listing $name }
+close $listing
+set listing [open $flow_dir/eco_added_flops.txt w]
+foreach item $new_flops { puts $listing [[lindex $item 0] getName] }
+close $listing
+
+write_db $flow_dir/final/barrow_acq.odb
+write_def $flow_dir/final/barrow_acq.def
+
+extract_scenes eco_after
+report_stage eco_after
+report_clock_latency -scenes slow > $flow_dir/eco_latency.rpt
+report_clock_latency -scenes fast >> $flow_dir/eco_latency.rpt
+report_design_area >> $flow_dir/eco_after.rpt
+
+# FROZEN EXCEPTIONS
+# The sign-off configuration's [frozen] table, for comparison with the committed one.
+set listing [open $flow_dir/frozen.toml w]
+puts $listing "# Written by the ECO stage (eco/layout.tcl) from release 1.1's final layout; make eco-check compares it."
+puts $listing {[frozen]}
+puts $listing {start = "build/flow/final/barrow_acq.def"}
+puts $listing {keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]}
+puts $listing "except = \["
+puts $listing "  # start cells of the changed registers' old cones that drove nothing once those registers took their new cones"
+foreach name [lsort $removed] { puts $listing "  \"[string map {\\ \\\\} $name]\"," }
+puts $listing "  # new registers of the threshold, each a new sink of its clock's tree"
+foreach item $new_flops { puts $listing "  \"[string map {\\ \\\\} [[lindex $item 0] getName]]\"," }
+puts $listing "\]"
+puts $listing {reason = "release 1.2 adds the detection threshold: its new registers hang on the nearest leaves of their clocks, and the gates that only the replaced cones used are removed"}
+close $listing
