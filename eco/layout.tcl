@@ -446,7 +446,7 @@ report_design_area >> $flow_dir/eco_after.rpt
 # FROZEN EXCEPTIONS
 # The sign-off configuration's [frozen] table, for comparison with the committed one.
 set listing [open $flow_dir/frozen.toml w]
-puts $listing "# Written by the ECO stage (eco/layout.tcl) from release 1.1's final layout; make eco-check compares it."
+puts $listing "# Written by the ECO stage (eco/layout.tcl) from release 1.1's final layout; make eco-frozen compares it."
 puts $listing {[frozen]}
 puts $listing {start = "build/flow/final/barrow_acq.def"}
 puts $listing {keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]}

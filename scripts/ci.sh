@@ -36,6 +36,12 @@ model_cases() {
 step model model_cases
 step function signoff run signoff/barrow_acq.toml -j "${NUM_THREADS:-8}" --out build/ci/function --only lock,design,bench,coverage,mutants
 
+# RELEASE 1.2
+# The patched copy of the RTL, model and bench, and its bench under the ECO's configuration
+step eco-source make eco-source
+step eco-model python3 build/eco/src/model/acq_model.py --selftest
+step eco-function signoff run signoff/barrow_acq_eco.toml -j "${NUM_THREADS:-8}" --out build/ci/eco --only lock,design,bench
+
 # FLOW THROUGH PLACEMENT
 step flow make flow-ci
 step floorplan make check

@@ -1,0 +1,27 @@
+include = ["signoff/barrow_acq.limits.toml", "signoff/barrow_acq.common.toml", "signoff/barrow_acq_eco.frozen.toml"]
+design = "eco/design.json"
+name = "barrow_acq_eco"
+
+# Release 1.2: the detection threshold as a functional ECO on release 1.1's final layout.
+[vars]
+flow = "build/eco"
+
+[files]
+synth = "$flow/synth.v"
+def = "$flow/final/barrow_acq.def"
+gds = "$flow/final/barrow_acq.gds"
+
+# RESERVED BITS
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[15]"]
+reason = "the reserved bit of CONFIG, which the APB carries and the register ignores"
+
+# MACROS
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+# The ECO's run-time copy of the SRAM's LEF, with an antenna gate area on every input, as release 1.1's.
+lef = "build/eco/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
