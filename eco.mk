@@ -75,16 +75,18 @@ eco-frozen: $(ECO_FINAL).def
 # SIGN-OFF OF RELEASE 1.2
 # The ECO's layout goes through every step that release 1.1's goes through: the hand-off views and reports,
 # the Liberty comparison, the whole sign-off with its record, the clock report, the floorplan check on the
-# final database and every own check on the patched RTL and the ECO's netlist.
+# final database, every own check on the patched RTL and the ECO's netlist, and the equivalence checker's
+# proof of the ECO's routed netlist against the patched RTL.
 eco-signoff: eco-final
 	status=0; \
 	$(MAKE) --no-print-directory eco-frozen || status=1; \
 	$(ECO_MAKE) handoff-reports views-compare || status=1; \
 	signoff run signoff/barrow_acq_eco.toml -j $(NUM_THREADS) --record || status=1; \
 	$(ECO_MAKE) clock-report || status=1; \
-	DB=$(ECO_FINAL).odb FLOW_DIR=$(ECO_DIR) $(PNR_RUN) $(ECO_DIR)/check.log scripts/check_floorplan.tcl > /dev/null \
+	DB=$(ECO_FINAL).odb FLOW_DIR=build/flow $(PNR_RUN) $(ECO_DIR)/check.log scripts/check_floorplan.tcl > /dev/null \
 	  || status=1; grep -E '^(MISS|check:)' $(ECO_DIR)/check.log || status=1; \
 	$(ECO_MAKE) checks || status=1; \
+	$(ECO_MAKE) equiv EQUIV_DB=$(ECO_FINAL).odb EQUIV_DIR=$(ECO_DIR)/equiv || status=1; \
 	exit $$status
 
 endif

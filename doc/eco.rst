@@ -92,8 +92,14 @@ The ECO is one scripted stage on release 1.1's final database
    joins a chain of its own domain: it is inserted in front of the nearest
    flop of that domain that is no synchronizer's second stage, so that every
    first stage still feeds only its own second stage, and no chain gains a
-   new end. Its scan enable joins that flop's scan-enable net. Its clock pin joins the nearest leaf net of the
-   same clock, behind the same clock gate as in the patched netlist.
+   new end. Its scan enable joins that flop's scan-enable net. Its clock pin
+   joins a leaf of the same clock, behind the same clock gate as in the
+   patched netlist: of the leaves of the nearest registers, the one whose
+   buffer is nearest, if its registers see at most 0.18 ns of slew at ss
+   and it has fewer than 32 sinks and two new ones. The new register then
+   moves beside that leaf's registers, since sign-off's 150 ps clock slew at
+   tt leaves no room for a long stub.
+
 #. **Placement.** New cells are placed at the centre of their connections and
    legalized with every start cell locked, so that no start cell moves.
 #. **Routing and repair.** Fill is removed, global routing is incremental over

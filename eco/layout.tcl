@@ -61,6 +61,24 @@ proc report_stage {stem} {
 extract_scenes eco_before
 report_stage eco_before
 
+# LEAF SLEWS
+# The worst clock slew that each leaf's registers see at ss before the patch, which a new register must
+# leave room under.
+set_mode slow
+set leaf_slews [dict create]
+foreach buffer [$block getInsts] {
+  if {![regexp {clkbuf} [[$buffer getMaster] getName]]} continue
+  set output [[$buffer findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  set worst 0.0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set slew [get_property [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK] slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  dict set leaf_slews [$output getName] $worst
+}
+
 # NETS OF THE PATCH
 # A name from the cone file is a new net, a constant, or a signal that the layout already carries on one or
 # more nets (a register output and its buffered copies). Such a signal takes the copy nearest to the pin.
@@ -288,6 +306,62 @@ while {[llength $work]} {
 }
 puts "eco: [llength $added] cells added, [llength $removed] start cells removed"
 
+# Of the leaves of the nearest registers, the one whose buffer is nearest takes a new register, if its
+# registers see at most 0.18 ns of slew at ss and it has fewer than 32 sinks and two new ones. Sign-off holds
+# clock pins to 150 ps at tt, which the release's tree kept at 0.21 ns at ss. Leaves chosen by distance alone
+# gave 155 to 172 ps at tt where one leaf took four to nine new registers.
+set leaf_added [dict create]
+proc choose_leaf {inst peers} {
+  lassign [$inst getLocation] x y
+  set ranked [lsort -real -index 0 [lmap peer $peers {
+    lassign [$peer getLocation] px py
+    list [expr {abs($px - $x) + abs($py - $y)}] $peer
+  }]]
+  set leaves {}
+  foreach entry [lrange $ranked 0 999] {
+    set leaf [[[lindex $entry 1] findITerm CLK] getNet]
+    set name [$leaf getName]
+    if {[dict exists $leaves $leaf] || ![dict exists $::leaf_slews $name]} continue
+    if {[dict get $::leaf_slews $name] > 0.18} continue
+    if {[dict exists $::leaf_added $name] && [dict get $::leaf_added $name] >= 2} continue
+    if {[llength [$leaf getITerms]] - 1 >= 32} continue
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] bx by
+        dict set leaves $leaf [expr {abs($bx - $x) + abs($by - $y)}]
+      }
+    }
+  }
+  if {![dict size $leaves]} { error "eco: no leaf of the clock of [$inst getName] has room" }
+  set leaf [lindex [lsort -real -stride 2 -index 1 $leaves] 0]
+  dict incr ::leaf_added [$leaf getName]
+  return $leaf
+}
+
+# CLOCK LEAVES
+# Each new register takes a leaf near its first place, and then moves beside that leaf's registers: the
+# slew that sign-off allows leaves no room for a long stub (a register 150 um from its leaf's buffer read
+# 149.5 ps at tt, and stubs of 100 to 300 um up to 165 ps).
+set flop_leaves [dict create]
+foreach item $new_flops {
+  lassign $item inst peers
+  set peer_insts [lmap name $peers { set peer [$block findInst $name]; expr {$peer eq "NULL" ? [continue] : $peer} }]
+  if {![llength $peer_insts]} { error "eco: no register shares the clock of [$inst getName]" }
+  set leaf [choose_leaf $inst $peer_insts]
+  dict set flop_leaves $inst $leaf
+  set x 0
+  set y 0
+  set sinks 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+    incr sinks
+  }
+  $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+}
+
 # LEGAL PLACES
 # Start cells are locked, so that only the new cells move.
 set locked {}
@@ -301,9 +375,8 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # CLOCKS AND SCAN
-# A new register takes the clock net of the nearest register that shares its clock in the new netlist, and
-# joins a scan chain of its domain in front of the nearest flop of that domain that is no synchronizer's
-# second stage.
+# A new register takes the leaf chosen for it, and joins a scan chain of its domain in front of the nearest
+# flop of that domain that is no synchronizer's second stage.
 set scan_flops {}
 foreach inst [$block getInsts] {
   set scd [$inst findITerm SCD]
@@ -320,31 +393,10 @@ proc nearest {inst candidates} {
   }
   return $best
 }
-# A leaf takes at most two new registers and 32 sinks in all: at tt a leaf of 38 sinks, with nine new ones,
-# gave 172 ps of clock slew against sign-off's 150 ps.
-set leaf_added [dict create]
-proc choose_leaf {inst peers} {
-  lassign [$inst getLocation] x y
-  set ranked [lsort -real -index 0 [lmap peer $peers {
-    lassign [$peer getLocation] px py
-    list [expr {abs($px - $x) + abs($py - $y)}] $peer
-  }]]
-  foreach entry $ranked {
-    set leaf [[[lindex $entry 1] findITerm CLK] getNet]
-    set sinks [expr {[llength [$leaf getITerms]] - 1}]
-    if {[dict exists $::leaf_added $leaf] && [dict get $::leaf_added $leaf] >= 2} continue
-    if {$sinks >= 32} continue
-    dict incr ::leaf_added $leaf
-    return $leaf
-  }
-  error "eco: no leaf of the clock of [$inst getName] has room"
-}
 set stitched {}
 foreach item $new_flops {
   lassign $item inst peers
-  set peer_insts [lmap name $peers { set peer [$block findInst $name]; expr {$peer eq "NULL" ? [continue] : $peer} }]
-  if {![llength $peer_insts]} { error "eco: no register shares the clock of [$inst getName]" }
-  set leaf [choose_leaf $inst $peer_insts]
+  set leaf [dict get $flop_leaves $inst]
   [$inst findITerm CLK] connect $leaf
   set port [clock_port $leaf]
   set domain_flops [lmap flop $scan_flops {
@@ -356,7 +408,11 @@ foreach item $new_flops {
   [$inst findITerm SCD] connect $link
   [$next findITerm SCD] connect [[$inst findITerm Q] getNet]
   [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
-  lappend stitched "[$inst getName] before [$next getName] ($port)"
+  lassign [$inst getLocation] x y
+  set buffer [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+  lassign [$buffer getLocation] bx by
+  lappend stitched [format "%s before %s (%s), clock from %s at %.0f um, %.3f ns at ss before" [$inst getName] \
+    [$next getName] $port [$leaf getName] [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}] [dict get $leaf_slews [$leaf getName]]]
 }
 foreach line $stitched { puts "eco: scan $line" }
 
@@ -368,11 +424,30 @@ report_stage eco_patch
 
 # REPAIR
 # Slew, setup and hold are repaired on the extraction of the new routes, in rounds while any is missed.
-# Start cells are neither sized nor moved: the repair may only add buffers and size the new cells.
+# Start cells are neither sized nor moved, and only the nets of the patch may take buffers: left free,
+# the repair also buffered about 150 nets of release 1.1 that its own margins caught and sign-off had
+# passed.
+set held_cells {}
 foreach name [dict keys $start_places] {
   set inst [$block findInst $name]
-  if {$inst ne "NULL"} { set_dont_touch [get_cells [string map {\\ {}} $name]] }
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
 }
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set patch 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_places [[$iterm getInst] getName]]} { set patch 1; break }
+  }
+  if {!$patch} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: [llength $held_cells] cells and [llength $held_nets] nets of release 1.1 held from repair"
 for {set round 1} {$round <= 3} {incr round} {
   set missed 0
   foreach {scene delay slack} [worst_slacks] { if {$slack < 0} { set missed 1 } }
@@ -392,6 +467,9 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64
   extract_scenes eco_round
 }
+
+foreach inst $held_cells { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
 
 # ANTENNAS
 set round 0

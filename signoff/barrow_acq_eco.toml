@@ -25,3 +25,19 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 # The ECO's run-time copy of the SRAM's LEF, with an antenna gate area on every input, as release 1.1's.
 lef = "build/eco/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# ECO GOALS
+# From the cones (runs/eco-1.rst): the patch is 84 gates, 32 registers and 9 input buffers, 125 cells.
+# Repair may at most double them; no start cell moves; the router may touch at most eight nets a patch cell.
+
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
