@@ -49,7 +49,8 @@ run; the change then ran at six seeds and was not kept
 (``runs/route-trials-12.rst``).
 Rows AI1 to AI10 come from a review of release 1.2's detection threshold
 (the specification change and the ECO plan in the release 1.2 ECO plan),
-made before the RTL patch was written.
+made before the RTL patch was written, and row AI11 from the bench written
+to cover them.
 
 .. list-table::
    :header-rows: 1
@@ -1014,10 +1015,12 @@ made before the RTL patch was written.
        with, while the new text said the next run uses 0.
      - moderate
      - The specification now states the exception: such a word starts one run
-       with the CONFIG and THRESHOLD it was loaded with, and STATUS shows it
-       busy while COMMAND reads no start pending. The RTL follows the
+       with the CONFIG and THRESHOLD it was loaded with, while COMMAND reads
+       no start pending. The RTL follows the
        release's transfer rule unchanged.
-     - the bench's ``apb_reset`` run
+     - the bench's ``apb_reset`` run (START followed by
+       ``rst_apb_n`` after 0 to 4 APB cycles and after the run shows busy;
+       either no run, or one run with bin 7)
    * - AI2
      - A CONFIG write during a run does not apply to a START that was written
        before it and is still pending, which carries the value of its load, so
@@ -1083,7 +1086,11 @@ made before the RTL patch was written.
      - The bench patch gives the register model the byte strobes, the CONFIG
        mask 0xFFFF_7FFF and ID version 2, and adds these cases to the reset
        runs.
-     - the bench's ``resets``, ``reset_min`` and ``apb_reset`` runs
+     - the bench's ``resets`` run (``rst_sleep_n`` in mid-run, CONFIG read
+       in the first cycle after ``rst_core_n`` and ``rst_sleep_n``),
+       ``single`` (a write that ends with an error), ``apb_reset`` (no
+       strobe) and ``reset_min`` (each reset during a CONFIG transfer).
+       Resets together with THRESHOLD nonzero are not run.
    * - AI9
      - The text said that the core's copy of THRESHOLD follows the register,
        while the plan leaves the receiver's copy behind after a THRESHOLD-only
@@ -1098,3 +1105,15 @@ made before the RTL patch was written.
      - minor
      - The specification gives the bin range as the reason, and excepts ID.
      - none
+   * - AI11
+     - Found by the bench while covering AI1, in release 1.1's RTL: after
+       ``rst_apb_n`` the core's status sender sends again only when the
+       status changes, so ``STATUS`` can read not busy for a whole run that
+       had started before the reset, while the specification says the core
+       sends its snapshots again as soon as the link is up.
+     - moderate
+     - Left open in release 1.2, whose ECO carries only the threshold. The
+       specification's new text makes no claim on ``STATUS`` after
+       ``rst_apb_n``, and the bench judges that case by ``fe_gain`` and the
+       peak word.
+     - none; open item in the README

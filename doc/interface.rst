@@ -692,8 +692,8 @@ includes ``THRESHOLD`` = 0. A run in progress keeps the threshold that its
 since the reset. The exception is a ``START`` word that was in flight when
 ``rst_apb_n`` came. As any word in flight, it may still be taken once, even
 after a park, and it then starts one run with the ``CONFIG`` and
-``THRESHOLD`` that it was loaded with. ``STATUS`` then shows that run busy
-while ``COMMAND`` reads no start pending. A ``CONFIG`` word that was in flight
+``THRESHOLD`` that it was loaded with, while ``COMMAND`` reads no start
+pending. A ``CONFIG`` word that was in flight
 may likewise still reach the core once, and is then followed by the reset
 value. The snapshot registers read
 their reset values until the core and the sleep unit have sent them again,

@@ -122,7 +122,7 @@
        fail($sformatf("ID reads %08h", data));
      reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, "CONFIG reset value");
      reg_expect(ADDR_COMMAND, 32'h1, 32'h0, "COMMAND reset value");
-@@ -1357,9 +1404,48 @@
+@@ -1357,9 +1404,55 @@
    endtask
  
    task automatic test_single();
@@ -168,10 +168,17 @@
 +    case_start("threshold", 0);
 +    reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, run_config, "single: CONFIG after the THRESHOLD write");
 +    case_end();
++
++    // an unprivileged THRESHOLD write is refused and the next run keeps the old value
++    apb_transfer(1, ADDR_CONFIG, {low, 24'h00_0000}, 4'b1000, 3'b000, data, error);
++    if (!error) fail("single: unprivileged THRESHOLD write ended without apb_pslverr");
++    reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, run_config, "single: CONFIG after the refused THRESHOLD write");
++    case_start("threshold", 0);
++    case_end();
    endtask
  
    task automatic test_runs32();
-@@ -1380,6 +1466,14 @@
+@@ -1380,6 +1473,14 @@
        if (index == 1 && peak_last[23:21] != 3'd0)
          fail($sformatf("bin_m30: bin %0d, expected 0", peak_last[23:21]));
      end
@@ -186,7 +193,7 @@
    endtask
  
    task automatic test_agc();
-@@ -1749,6 +1843,61 @@
+@@ -1749,6 +1850,78 @@
      trim_watch = 1;
      trim_probe(8, "resets: pilots after the parked core reset");
      run_case("single", 0, -1);
@@ -195,8 +202,8 @@
 +
 +  // Resets in the middle of a run with THRESHOLD set. A run cut off by
 +  // rst_core_n gives no word, and the next START carries the register's
-+  // THRESHOLD. A run during rst_apb_n ends with its own THRESHOLD, and the
-+  // next START carries the reset value 0.
++  // THRESHOLD. A run during rst_apb_n or rst_sleep_n ends with its own
++  // THRESHOLD, and after rst_apb_n the next START carries the reset value 0.
 +  task automatic threshold_resets();
 +    logic [31:0] data;
 +    logic [7:0] low;
@@ -217,8 +224,11 @@
 +    stop = urange(3000, CAPTURE_SAMPLES + 4000);
 +    while (fe_count < stop) core_cycles(64);
 +    if (peak_count != peak_base) fail("resets: peak before the reset");
-+    pulse_core_reset(core_reset_min() + rrange(0.0, sleep_ns));
++    core_reset_on();
 +    case_abort();
++    #(core_reset_min() + rrange(0.0, sleep_ns));
++    hook_setup = HOOK_CORE_RELEASE;
++    reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, run_config, "resets: CONFIG in the first cycle after rst_core_n");
 +    run_tag = 0;
 +    wait_domains("resets: after rst_core_n with THRESHOLD");
 +    reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, run_config, "resets: CONFIG after rst_core_n");
@@ -245,10 +255,24 @@
 +    reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, run_config, "resets: CONFIG bytes 0 to 2 after rst_apb_n");
 +    case_start("threshold", 0);
 +    case_end();
++
++    note("resets: rst_sleep_n during a run with THRESHOLD set");
++    start_threshold = high;
++    case_begin("threshold", 0, -1);
++    start_threshold = 0;
++    stop = urange(3000, CAPTURE_SAMPLES + 4000);
++    while (fe_count < stop) core_cycles(64);
++    sleep_reset_on();
++    #(sleep_reset_min() + rrange(0.0, sleep_ns));
++    hook_setup = HOOK_SLEEP_RELEASE;
++    reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, run_config, "resets: CONFIG in the first cycle after rst_sleep_n");
++    wait_domains("resets: after rst_sleep_n with THRESHOLD");
++    case_end();
++    reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, run_config, "resets: CONFIG after the run across rst_sleep_n");
    endtask
  
    // One reset of minimum length and a check that every link works after it.
-@@ -1919,6 +2068,63 @@
+@@ -1919,6 +2092,63 @@
      // a run with a fresh CONFIG
      peak_backpressure = 1;
      run_case("single", 0, urange(0, 63));
@@ -312,7 +336,76 @@
    endtask
  
    task automatic test_stopped_partner();
-@@ -2098,10 +2304,19 @@
+@@ -2032,6 +2262,68 @@
+     end
+   endtask
+ 
++  // rst_apb_n with a START word on its way to the idle core, zero to four
++  // APB cycles after the access and once after STATUS shows the run. The
++  // word may still start one run with its own THRESHOLD. STATUS can keep its
++  // reset value until the run changes it, so the bench gives the START a
++  // GAIN other than fe_gain's, sees the run start on fe_gain, and holds
++  // fe_valid low until then.
++  task automatic threshold_start_resets();
++    logic [31:0] start_config;
++    logic [31:0] data;
++    logic [5:0] gain;
++    string outcome;
++    bit running;
++    bit error;
++
++    case_thresholds("threshold");
++    for (int round = 0; round < 6; round++) begin
++      load_case("threshold");
++      start_config = meta[2];
++      start_config[31:24] = threshold_values[1];
++      gain = 6'((int'(fe_gain) + urange(1, 63)) % 64);
++      start_config[14:9] = gain;
++      config_write(start_config);
++      reg_write(ADDR_COMMAND, 32'h1);
++      if (round < 5) apb_cycles(round);
++      else reg_poll(ADDR_STATUS, 32'h2, 32'h2, sleep_reads(12), "apb_reset: run busy before rst_apb_n");
++      #(rrange(0.0, apb_ns));
++      peak_base = peak_count;
++      pulse_apb_reset(core_reset_min());
++      fll_ki = 4;
++      fll_kp = 2;
++      apb_cycles(4);
++      wait_domains("apb_reset: after rst_apb_n with a START in flight");
++      reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, "apb_reset: CONFIG after rst_apb_n with a START in flight");
++      reg_expect(ADDR_COMMAND, 32'h1, 32'h0, "apb_reset: no start pending after rst_apb_n");
++      reg_expect(ADDR_STATUS, 32'h1, 32'h0, "apb_reset: STATUS no start pending after rst_apb_n");
++
++      // one run with the old THRESHOLD, or none
++      running = fe_gain == gain;
++      outcome = running ? "one run" : "no run";
++      if (round < 5) note($sformatf("apb_reset: rst_apb_n %0d cycles after START, %s", round, outcome));
++      else note($sformatf("apb_reset: rst_apb_n after STATUS shows the run, %s", outcome));
++      if (running) begin
++        run_config = start_config;
++        status_checks = 0;
++        case_run("threshold", 0);
++        case_end();
++        status_checks = 1;
++      end else if (peak_count != peak_base) begin
++        fail("apb_reset: peak word without a run after rst_apb_n");
++      end
++
++      // a fresh START carries THRESHOLD 0
++      apb_transfer(1, ADDR_CONFIG, start_config, 4'b0111, PROT_DATA, data, error);
++      if (error) fail("apb_reset: CONFIG write refused after rst_apb_n");
++      run_config = start_config;
++      run_config[31:24] = 8'h00;
++      reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, run_config, "apb_reset: CONFIG bytes 0 to 2 after rst_apb_n");
++      case_start("threshold", 0);
++      case_end();
++    end
++  endtask
++
+   task automatic test_apb_reset();
+     logic [31:0] data;
+     logic [31:0] previous;
+@@ -2098,10 +2390,19 @@
        apb_transfer(1, ADDR_CONFIG, 32'h0000_0000, 4'b0100, PROT_DATA, unused, error);
        reg_expect(ADDR_CONFIG, 32'hFFFF_FFFF, 32'h0000_50FF, "CONFIG after a byte 2 write");
        apb_transfer(1, ADDR_CONFIG, 32'hFFFF_FFFF, 4'b1010, PROT_DATA, unused, error);
@@ -333,3 +426,11 @@
      end
  
      // START while pending
+@@ -2126,6 +2427,7 @@
+     gain_check = 1;
+     fe_enable = 1;
+     case_end();
++    threshold_start_resets();
+ 
+     // core reset: first cycle, during, first cycle after
+     note("apb_reset: accesses into rst_core_n");
