@@ -1072,10 +1072,11 @@ to cover them.
      - The bench already has the twelve runs that sign-off allows and takes
        about 30 of its 40 seconds.
      - moderate
-     - The new cases go into existing runs, using the stored captures' metrics
-       (``single`` m = 155 at T = 39, ``bin_m30`` m = 344 at T = 86, ``agc`` m
-       = 652 at T = 163 and 164). No stored case reaches m of 1020, so the top
-       of the range rests on equivalence.
+     - The new cases go into existing runs, with one capture each from two
+       new stored cases (``threshold``, m = 268 at T = 67 and 68, and
+       ``noise``, m = 64 at T = 128). The twelve runs took 23.8 to 35 s in
+       sign-off. No stored case reaches m of 1020, so the top of the range
+       rests on equivalence.
      - the ECO's bench check
    * - AI8
      - The test list left out ``rst_sleep_n``, resets together and at minimum

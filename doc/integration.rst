@@ -10,6 +10,31 @@ and clock-stop reports under ``views_out/reports``. The interface
 specification gives every port, register and reset rule, and the plan gives
 the floorplan and clocking.
 
+Release 1.2 is release 1.1 with the detection threshold, made as a
+functional ECO on release 1.1's routed layout. Its outline, pins, macros and
+supply grid are release 1.1's, and ``make signoff`` writes its views and
+reports into ``views_out`` of the ECO's build folder, ``build/eco``. The
+notes below are for release 1.2.
+
+Detection threshold
+-------------------
+
+``CONFIG[31:24]`` is ``THRESHOLD``, written under ``apb_pstrb[3]`` and reset
+to 0. A run whose best metric m is below 4 x ``THRESHOLD`` hands off its peak
+word with bin 7 in ``dm_peak_data[23:21]``, which means that no cell was
+found. The rest of the word, the hand-off and the end of the run are as
+before, so the demodulator must still take the word, and it should read
+bin 7 as no cell and not as a frequency bin. With ``THRESHOLD`` at 0 the
+block behaves as release 1.1, apart from ``ID``, which reads version 2.
+
+* ``apb_pwdata[31:24]`` and ``apb_pstrb[3]`` are read from release 1.2 on. A
+  top that tied them off for release 1.1 must now drive them from the bus.
+* A run uses the ``THRESHOLD`` that its ``START`` word carried. Software
+  should write ``CONFIG`` before ``START``; a ``CONFIG`` write during a run
+  applies from the next ``START`` written after it.
+* The 32 new registers are scan flops in chains of their own domain: 16 in
+  chain 6 (APB) and 16 in the core chains.
+
 Supplies
 --------
 
@@ -66,8 +91,8 @@ constraints put on cells and wires, which is the figure the targets are
 judged on, and nominal, without that derate. A top that applies its own
 derate should balance on the nominal figure.
 
-The figures below come from the release layout of commit ae5da4a (run
-final-4), measured with ``make clock-report``.
+The figures below come from release 1.2's layout (run eco-1), measured with
+``make clock-report`` in the sign-off run signoff-18.
 
 .. list-table::
    :header-rows: 1
@@ -77,17 +102,17 @@ final-4), measured with ``make clock-report``.
      - tt_025C_1v80, derated / nominal (ns)
      - ff_n40C_1v95, derated / nominal (ns)
    * - ``clk_core``
-     - 4.144 / 3.946
-     - 2.278 / 2.169
-     - 1.512 / 1.440
+     - 3.453 / 3.289
+     - 1.936 / 1.844
+     - 1.291 / 1.230
    * - ``clk_apb``
-     - 1.934 / 1.842
-     - 1.087 / 1.036
-     - 0.731 / 0.697
+     - 1.891 / 1.801
+     - 1.065 / 1.014
+     - 0.708 / 0.675
    * - ``clk_sleep``
-     - 2.184 / 2.080
-     - 1.231 / 1.172
-     - 0.821 / 0.782
+     - 2.182 / 2.078
+     - 1.233 / 1.174
+     - 0.825 / 0.785
 
 ``clk_scan`` reaches the three domains through the test muxes and delay
 cells that match the core's arrival. It is timed in the ``shift`` mode only,
@@ -147,7 +172,8 @@ The constraints come in three modes, which the top merges into its own:
 
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 5 hold the core domain's flops, chain 6 the APB domain's and chain 7 the
-sleep domain's.
+sleep domain's. In release 1.2 they hold 2,387, 2,387, 2,387, 2,393, 2,389,
+2,393, 272 and 368 flops, and the longest shift takes 2,393 cycles.
 
 Views
 -----

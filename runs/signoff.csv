@@ -13,3 +13,17 @@ barrow_acq,setup_slack_ns,0.210152
 barrow_acq,synth_cells,36051
 barrow_acq,timed_endpoints,63306
 barrow_acq,wire_length_um,1.91799e+06
+barrow_acq_eco,bench_capture_cycles,5199
+barrow_acq_eco,cell_area_um2,645866
+barrow_acq_eco,core_area_um2,3.36235e+06
+barrow_acq_eco,die_area_um2,3.45859e+06
+barrow_acq_eco,excepted_endpoints,506
+barrow_acq_eco,exceptions,39
+barrow_acq_eco,hold_slack_ns,0.100156
+barrow_acq_eco,max_delays_ns,53.333
+barrow_acq_eco,period_ns,13.333
+barrow_acq_eco,power_mw,80.7896
+barrow_acq_eco,setup_slack_ns,0.210091
+barrow_acq_eco,synth_cells,36056
+barrow_acq_eco,timed_endpoints,63466
+barrow_acq_eco,wire_length_um,1.95212e+06

@@ -26,7 +26,11 @@ cts-9, its whole sign-off is ``runs/signoff-16.rst`` (the release bars
 ``runs/signoff-17.rst``), and its figures stand
 in ``runs/signoff.csv``. The trials of ``runs/route-trials-8.rst`` to
 ``runs/route-trials-13.rst`` have no rows; their records give their
-figures.
+figures. Row eco-1 is release 1.2, the functional ECO of the detection
+threshold on final-11 (``runs/eco-1.rst``), built by ``make signoff`` in a
+fresh clone of defa10c, whose whole sign-off is ``runs/signoff-18.rst``;
+its overflow is that of the ECO's incremental global route, and its slack
+is the ECO's own extraction (sign-off read +0.210 and +0.100).
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +292,11 @@ figures.
      - 0
      - 0
      - 2,937,060
+   * - eco-1
+     - final DEF and GDS
+     - 0.06
+     - 0.00
+     - 0.11
+     - 1
+     - 0
+     - 2,939,083
