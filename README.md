@@ -16,6 +16,9 @@ tt_025C_1v80 and ff_n40C_1v95.
 
 ![layout](doc/layout.png)
 
+The picture is release 1.2's layout (run eco-1), written by `make
+doc-picture` from the ECO's folder.
+
 ## Status
 
 Release 1.2 is release 1.1 with the detection threshold (`CONFIG.THRESHOLD`,
@@ -37,7 +40,9 @@ report unless a row names another source; release 1.1's are in
 
 Release 1.2 is signed off on `make signoff`: both configurations ended
 `SIGNOFF PASS` and every own step passed, in signoff-18 and again, with the
-final bench, in signoff-19.
+final bench, in signoff-19. The release bars then passed on that layout
+from the records commit 291857b (signoff-20): `SIGNOFF PASS barrow_acq_eco:
+31 passed; not applicable: rebuilt, levels, faults`.
 
 | Target | Release 1.2 | Source | State |
 | --- | --- | --- | --- |
