@@ -185,6 +185,15 @@ equivalence proof as above). The bench's twelve runs took 30.2 s:
      excepted_endpoints=506 max_delays_ns=53.333
    SIGNOFF PASS barrow_acq_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
+``signoff run signoff/barrow_acq_eco.toml -j 8 --release`` then ran from the
+checkout of the records commit 291857b, on that clone's layout (signoff-20).
+``lock`` compared the locked files and ``record`` the committed figures:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 172 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS barrow_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Not checked, or open
 --------------------
