@@ -152,3 +152,119 @@ Risks
 * The peak word's bin field gains a 10-bit comparison on the core clock,
   beside the release's filter path.
 * The shift links of the new flops need hold repair in shift mode.
+
+Release 1.3 ECO plan
+====================
+
+Release 1.3 mends row AI11 of the design review: after ``rst_apb_n`` the
+core sent its status word again only when it changed. It is a functional ECO
+on release 1.2's final database (run eco-1). Release 1.1's ``rtl/`` and
+release 1.2's three patches stay as they are, and ``make`` still builds both
+releases from them. Release 1.3's RTL, bench and model changes are patches
+under ``eco/status/``, applied after release 1.2's to a copy under
+``build/eco2/src``.
+
+Transfers after a reset
+-----------------------
+
+Every transfer between domains was held against the rule of each reset in
+the interface specification (Resets, Clock-domain transfers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Sender, receiver
+     - Receiver reset with the sender's clock running
+     - Receiver reset with the sender's clock stopped
+   * - command
+     - APB, core
+     - ``CONFIG`` sent again (link restart)
+     - missed in release 1.2: the core arms at once and the APB end never
+       sees the reset, so ``CONFIG`` is not sent again
+   * - status
+     - core, APB
+     - missed in release 1.2 (AI11): the link restarts but the word is sent
+       only when it changes
+     - missed in release 1.2, as for the command link
+   * - snapshot
+     - sleep, APB
+     - ``TRIM`` and ``TEMP`` sent again (the launch register is marked stale
+       while the link is down)
+     - the sleep clock never stops
+   * - slope
+     - APB, sleep
+     - nothing to resend: ``rst_sleep_n`` clears the slopes
+     - as before
+   * - trim
+     - core, sleep
+     - the FLL sends its trim again when ``ready`` rises
+     - as before, once the core wakes
+   * - reload
+     - sleep, core
+     - the FLL asks again after ``rst_core_n``
+     - the sleep clock never stops
+
+Two faults follow. The status sender marks its word for sending once after
+its own reset only. And a receiver arms itself on a low request alone, so a
+receiver reset while the sender's clock is stopped and its link idle arms at
+once, with its echo high: the sender finds the link as it left it and never
+restarts it. The core's clock is stopped whenever the core is parked, and
+the host may stop ``clk_apb`` at will.
+
+RTL change
+----------
+
+``eco/status/rtl.patch`` changes three files. No register is added.
+
+* ``acq_xfer_rx``: ``armed_q`` is set only in a cycle where the synchronized
+  request and link are both low. A reset receiver therefore keeps ``arm``
+  low until the sender has dropped its link, whenever the sender's clock
+  runs again.
+* ``acq_xfer_tx``: the link is lost when ``arm`` is seen low in any state
+  with the link up, and, as before, when the echo is seen low with the link
+  open. Before this change a sender between raising and opening its link
+  waited for ``arm``, and with the new receiver the two would wait for each
+  other.
+* ``acq_seq``: ``fresh_q`` is set again whenever the status link is down,
+  so the first word on a restarted link is the current status, changed or
+  not. The sleep unit's snapshot sender already does this.
+
+Registers whose next state changes: ``armed_q`` of the six receivers,
+``link_q``, ``open_q``, ``req_q`` and ``wait_q`` of the six senders, and
+``u_seq.fresh_q``. ``ID`` stays at version 2, since no register or field
+changes.
+
+Layout ECO
+----------
+
+The release 1.2 stage (``eco/layout.tcl``) runs again, on eco-1's final
+database, with release 1.3's cones. Its per-release values (cell prefix,
+start database, the ``[frozen]`` table's wording) come from a settings file
+of each ECO, and eco-1 is rebuilt with it and compared, so that release 1.2
+stays identical. The incremental global route is gated at zero gcell edges
+over capacity. Release 1.2's own route left one edge over by one track, and
+its settings allow exactly that one, so that it rebuilds as signed off.
+
+Sign-off
+--------
+
+``signoff/barrow_acq_eco2.toml`` includes the same limits and the common
+file, names the patched copy, and holds a ``[frozen]`` table that starts
+from eco-1's final DEF, written by the stage. Its goals on cells added,
+cells moved and nets rerouted come from the cone sizes in the run record. It
+lists a ``[[fault]]`` that takes the ``fresh_q`` change back out, which the
+bench must catch. The transfer check (``check-xfer``) reads the patched
+copy's transfer modules, and its testbench gains a receiver reset with the
+sender's clock stopped.
+
+Tests
+-----
+
+The bench patch is written from the specification, apart from the RTL
+patch. It judges ``STATUS``, ``PEAK`` and ``METRIC_SUM`` directly after
+``rst_apb_n``: alone in mid-run, with the core parked, after a run has
+ended, at the minimum length in each cycle of a status transfer, together
+with ``rst_core_n`` and with ``rst_sleep_n``, and ``TRIM`` and ``TEMP``
+with the core clock stopped. It also runs resets with ``THRESHOLD`` nonzero,
+and an APB access in the first cycle after ``rst_apb_n`` ends.

@@ -18,6 +18,12 @@ release 1.1: the detection threshold (``CONFIG.THRESHOLD``, the rule under
 it says "from release 1.2"; release 1.1 has none of it, reads ``ID``
 version 1 and ``CONFIG[31:24]`` as 0, and ignores writes to those bits.
 
+Release 1.3 changes no register and no port. After ``rst_apb_n`` every
+snapshot is sent again whether or not it has changed, and a transfer's
+receiver that has been reset arms itself only once the sender has restarted
+the link, so that a sender whose clock was stopped through the whole reset
+still sees it. The passages say "from release 1.3".
+
 Ports
 -----
 
@@ -550,7 +556,8 @@ and ``KP``, and, from release 1.2, ``apb_pstrb[3]`` ``THRESHOLD``. A field
 whose strobe is low keeps its value. Every other write takes the whole word.
 The ``STATUS``, ``PEAK``, ``METRIC_SUM``, ``TRIM`` and ``TEMP`` values are
 snapshots that the core and the sleep unit send to the APB domain whenever
-they change. They lag the source by a few cycles of the slower clock.
+they change, and after a reset as `Resets`_ gives. They lag the source by a
+few cycles of the slower clock.
 
 An access ends with ``apb_pslverr`` high, and has no effect, in these cases:
 
@@ -605,15 +612,24 @@ receiver's clock is stopped. The receiver takes a word while its synchronized
 request and link are high and its acknowledge is low.
 
 A receiver that leaves reset arms itself only once it has sampled the request
-low, and until then it takes no word. It reports this on a third level,
+low, and until then it takes no word. From release 1.3 it must sample the
+request and the link low in the same cycle. It reports this on a third level,
 ``arm``, beside the echo and the acknowledge. Its request and link
 synchronizers reset to 1, so that only a sampled low counts. The sender drops
-the link whenever it sees ``arm`` or the echo low, raises it again only once
-it has seen the echo low with ``arm`` high, and opens the link only once the
-echo and ``arm`` are high and the acknowledge is low. A request that was
-already high when the receiver's reset ended may belong to a word that the
-sender gives up, so taking it could credit its acknowledge to the sender's
-next word.
+the link whenever it sees ``arm`` low, and once the link is open also
+whenever it sees the echo low. It raises the link again only once it has seen
+the echo low with ``arm`` high, and opens it only once the echo and ``arm``
+are high and the acknowledge is low. A request that was already high when the
+receiver's reset ended may belong to a word that the sender gives up, so
+taking it could credit its acknowledge to the sender's next word.
+
+Release 1.2 armed the receiver on a low request alone. A receiver reset while
+the sender's clock was stopped and its link idle then armed itself at once
+and kept its echo high, so the sender never saw the reset. From release 1.3
+``arm`` stays low until the sender has dropped the link, which it does at its
+first clock edges after the receiver's reset. Before the link is open the
+sender watches ``arm`` alone, because the echo is still low from the link's
+restart.
 
 This gives the following outcomes, which the testbench checks.
 
@@ -622,8 +638,10 @@ This gives the following outcomes, which the testbench checks.
 * A word that had reached the receiver's synchronizer when the sender was
   reset may still be taken once after the receiver's clock restarts. The
   sender then sends its next word, which is not lost.
-* If the receiver is reset, the echo falls, the sender restarts the link and
-  sends the word in flight again.
+* If the receiver is reset, ``arm`` falls, the sender restarts the link and
+  sends the word in flight again. From release 1.3 this also holds when the
+  sender's clock is stopped through the whole reset: the sender restarts the
+  link at its first clock edges after it runs again.
 
 The levels ``run``, ``ready`` (sleep to core) and ``parked`` (core to sleep)
 are synchronized continuously by their receivers. A domain that comes out of
@@ -698,6 +716,20 @@ may likewise still reach the core once, and is then followed by the reset
 value. The snapshot registers read
 their reset values until the core and the sleep unit have sent them again,
 which each does as soon as its link to the APB domain is up again.
+
+From release 1.3 the core and the sleep unit each send their current
+snapshot once their link is up again, whether or not it has changed since
+the last word sent. While both clocks run, ``STATUS``, ``PEAK`` and
+``METRIC_SUM`` show the core's current values again at most 24 ``clk_apb``
+periods plus 16 ``clk_core`` periods after ``rst_apb_n`` rises, and ``TRIM``
+and ``TEMP`` the sleep unit's at most 24 ``clk_apb`` periods plus 16
+``clk_sleep`` periods after it. The core's link can come up only while the
+core clock runs. While the core is parked, or its clock is stopped at the
+port, ``STATUS``, ``PEAK`` and ``METRIC_SUM`` read their reset values, and
+the core sends them within the same bound counted from the first core clock
+edge after the clock runs again. Release 1.2 sent the core's word only when
+it had changed, so ``STATUS`` could read no run busy through a whole run that
+began before the reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``dm_peak_valid`` and ``dm_pilot_ready`` are low during ``rst_core_n``,
