@@ -45,11 +45,21 @@ check-wake:
 	$(call verdict,check-wake,$(CHECKS_DIR)/wake/sim.log)
 
 # RESET ARCS
-# Reads the synthesized netlist unless RESET_ARCS_NETLIST names another.
-check-reset-arcs: $(filter $(FLOW_DIR)/synth.v,$(RESET_ARCS_NETLIST)) $(VIEWS)
+# Reads the synthesized netlist unless RESET_ARCS_NETLIST names another. The synchronizers that it finds
+# there must be the ones that the RTL instantiates, which elaboration lists with the wrapper kept whole.
+RESET_SYNCS := $(CHECKS_DIR)/reset_arcs/synchronizers.txt
+$(RESET_SYNCS): $(RTL_FILES) $(DESIGN) $(VIEWS)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib; \
+	  read_liberty -lib $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib; \
+	  read_slang --blackboxed-module acq_rst_sync $(RTL_FILES) --top $(shell jq -r .top $(DESIGN)); \
+	  tee -q -o $@ select -list $(shell jq -r .top $(DESIGN))/t:acq_rst_sync" > $(@D)/synchronizers.log 2>&1 \
+	  || { rm -f $@; tail -5 $(@D)/synchronizers.log; exit 1; }
+
+check-reset-arcs: $(filter $(FLOW_DIR)/synth.v,$(RESET_ARCS_NETLIST)) $(VIEWS) $(RESET_SYNCS)
 	@mkdir -p $(CHECKS_DIR)/reset_arcs
-	@RESET_ARCS_NETLIST=$(RESET_ARCS_NETLIST) sta -no_init -exit scripts/check_reset_arcs.tcl \
-	  > $(CHECKS_DIR)/reset_arcs/report.txt 2>&1; \
+	@RESET_ARCS_NETLIST=$(RESET_ARCS_NETLIST) RESET_SYNCS=$(RESET_SYNCS) sta -no_init -exit \
+	  scripts/check_reset_arcs.tcl > $(CHECKS_DIR)/reset_arcs/report.txt 2>&1; \
 	$(call verdict,check-reset-arcs,$(CHECKS_DIR)/reset_arcs/report.txt)
 
 # SCAN SHIFT

@@ -4,6 +4,20 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 set modes {func sleep shift}
 set exceptions {set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups}
 
+# CLEAR ROOT
+# The net ahead of any buffers that drive a clear pin.
+proc clear_root {pin} {
+  set net [get_nets -of_objects $pin]
+  while 1 {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} break
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    if {![regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_\d+$} [get_property $cell ref_name]]} break
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == A"]]
+  }
+  return [get_full_name $net]
+}
+
 # SESSION
 # Each mode is timed in a session of its own, once as written and once with its timing exceptions
 # dropped. OpenSTA keeps only the first of several modes read into one session.
@@ -36,14 +50,15 @@ proc session {mode variant} {
   }
 
   # RESET SYNCHRONIZERS
-  # A synchronizer is two flops on one clear net, the first with its D tied high and the second fed by it.
+  # A synchronizer is two flops on one clear, the first with its D tied high and the second fed by it. The
+  # clear is traced back through buffers, since repair may give the two flops different branches of it.
   set by_clear {}
   dict for {name pin} $async_pins {
     set inst [get_cells -of_objects $pin]
     set d [get_pins -quiet -of_objects $inst -filter "lib_pin_name == D"]
     set q [get_pins -quiet -of_objects $inst -filter "lib_pin_name == Q"]
     if {![llength $d] || ![llength $q]} continue
-    dict lappend by_clear [get_full_name [get_nets -of_objects $pin]] [list $inst $d $q]
+    dict lappend by_clear [clear_root $pin] [list $inst $d $q]
   }
   set outputs {}
   dict for {clear flops} $by_clear {
@@ -105,6 +120,9 @@ proc session {mode variant} {
     }
   }
   puts "SYNCHRONIZERS [llength [dict keys $outputs]] [expr {[dict size $async_pins] - [dict size $reached]}]"
+  foreach sync [dict keys $outputs] {
+    puts "SYNC [regsub {\.[^.]*$} [regsub {\$.*$} $sync {}] {}]"
+  }
   foreach pin $pins {
     set name [get_full_name $pin]
     set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
@@ -135,6 +153,8 @@ proc run_sessions {mode} {
         dict set rows [lindex $row 0] [lrange $row 1 end]
       } elseif {[string match "SYNCHRONIZERS *" $line]} {
         lassign $line - ::synchronizers ::others
+      } elseif {[string match "SYNC *" $line]} {
+        dict set ::found_syncs $mode $variant [lindex $line 1] 1
       } elseif {[regexp {^(Error|Warning)} $line]} {
         puts "  $mode $variant: $line"
       }
@@ -160,6 +180,15 @@ proc compare {} {
     if {![dict size $real]} {
       puts "check-reset-arcs: FAIL ($mode finds no reset arc after a synchronizer)"
       exit 1
+    }
+    foreach variant {real bare} {
+      set found [expr {[dict exists $::found_syncs $mode $variant] ? [lsort [dict keys [dict get $::found_syncs $mode $variant]]] : {}}]
+      if {$found ne $::expected_syncs} {
+        puts "  found:    $found"
+        puts "  expected: $::expected_syncs"
+        puts "check-reset-arcs: FAIL (the netlist's reset synchronizers differ from the design's in $mode)"
+        exit 1
+      }
     }
     foreach count {timed stopped missing excepted} { set $count 0 }
     dict for {name row} $real {
@@ -210,5 +239,19 @@ if {[info exists ::env(RESET_ARCS_SESSION)]} {
   puts "check-reset-arcs: FAIL (no netlist $netlist)"
   exit 1
 } else {
+  # The design's synchronizers, by instance, as elaboration of the RTL lists them
+  set list [expr {[info exists ::env(RESET_SYNCS)] ? $::env(RESET_SYNCS) : ""}]
+  if {$list eq "" || ![file exists $list]} {
+    puts "check-reset-arcs: FAIL (no list of the design's reset synchronizers)"
+    exit 1
+  }
+  set file [open $list]
+  set ::expected_syncs [lsort [lmap line [split [string trim [read $file]] \n] { regsub {^[^/]*/} [string trim $line] {} }]]
+  close $file
+  if {![llength $::expected_syncs]} {
+    puts "check-reset-arcs: FAIL (the design lists no reset synchronizer)"
+    exit 1
+  }
+  set ::found_syncs {}
   compare
 }
