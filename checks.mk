@@ -4,6 +4,7 @@ RESET_ARCS_NETLIST ?= $(FLOW_DIR)/synth.v
 SCAN_DB ?= $(FLOW_DIR)/placed.odb
 SCAN_NETLIST ?= $(CHECKS_DIR)/scan/placed.v
 BENCH_FILES ?= tb/barrow_acq_tb.sv
+XFER_DIR ?= .
 
 .PHONY: checks check-xprop check-wake check-reset-arcs check-scan
 checks: check-xprop check-wake check-reset-arcs check-scan
@@ -87,8 +88,8 @@ checks: check-xfer
 check-xfer:
 	$(call need_simulator,check-xfer)
 	@mkdir -p $(CHECKS_DIR)/xfer
-	@printf '%s\n' rtl/acq_sync.sv rtl/acq_rst_sync.sv rtl/acq_xfer_tx.sv rtl/acq_xfer_rx.sv tests/xfer/xfer_tb.sv \
-	  > $(CHECKS_DIR)/xfer/files.f
+	@printf '%s\n' $(addprefix $(XFER_DIR)/,rtl/acq_sync.sv rtl/acq_rst_sync.sv rtl/acq_xfer_tx.sv rtl/acq_xfer_rx.sv \
+	  tests/xfer/xfer_tb.sv) > $(CHECKS_DIR)/xfer/files.f
 	@for seed in $(XFER_SEEDS); do \
 	  ( $(call SIM_RUN,$(CHECKS_DIR)/xfer/files.f,xfer_tb) +seed=$$seed +rounds=$(XFER_ROUNDS) \
 	    > $(CHECKS_DIR)/xfer/seed$$seed.log 2>&1; echo $$? > $(CHECKS_DIR)/xfer/seed$$seed.status ) & \

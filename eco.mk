@@ -1,92 +1,122 @@
-# RELEASE 1.2 ECO
-# Release 1.2 is release 1.1 with the patches under eco/ applied to a copy of its RTL, bench and model, and
-# a functional ECO on release 1.1's final database.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_DESIGN := eco/design.json
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*.v model/*.py)
-ECO_START := build/flow/final/barrow_acq.odb
-ECO_FINAL := $(ECO_DIR)/final/barrow_acq
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) DESIGN=$(ECO_DESIGN) CHECKS_DIR=$(ECO_DIR)/checks \
-  BENCH_FILES=$(ECO_SRC)/tb/barrow_acq_tb.sv SCAN_DB=$(ECO_FINAL).odb -o $(ECO_FINAL).odb -o $(ECO_FINAL).def
+# FUNCTIONAL ECOS
+# Each release after 1.1 is the release before it with its patches applied to a copy of release 1.1's RTL,
+# bench and model, and a functional ECO on the final database of the release before it.
+ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*.v model/*.py tests/xfer/*.sv)
 CELL_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-# The release's own steps run on the ECO's folder in a second make, which must not see these rules.
-ifneq ($(FLOW_DIR),$(ECO_DIR))
-.PHONY: eco-source eco-synth eco eco-final eco-frozen eco-signoff
-eco-source: $(ECO_SRC)/done
-eco-synth: $(ECO_DIR)/synth.v
-eco: $(ECO_FINAL).def
+# RELEASES
+# Target prefix, folder, design file, patches in order, start database, layout settings, cell prefix,
+# sign-off configuration and its committed [frozen] table.
+ECO_RELEASES := eco eco2
+eco_DIR := build/eco
+eco_DESIGN := eco/design.json
+eco_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+eco_START := build/flow/final/barrow_acq.odb
+eco_SETTINGS := eco/settings.tcl
+eco_PREFIX := eco1_
+eco_CONFIG := signoff/barrow_acq_eco.toml
+eco_FROZEN := signoff/barrow_acq_eco.frozen.toml
+
+eco2_DIR := build/eco2
+eco2_DESIGN := eco/status/design.json
+eco2_PATCHES := $(eco_PATCHES) $(wildcard eco/status/*.patch)
+eco2_START := build/eco/final/barrow_acq.odb
+eco2_SETTINGS := eco/status/settings.tcl
+eco2_PREFIX := eco2_
+eco2_CONFIG := signoff/barrow_acq_eco2.toml
+eco2_FROZEN := signoff/barrow_acq_eco2.frozen.toml
+
+# A release's own steps run on its folder in a second make, which must not see these rules.
+ifeq ($(filter $(FLOW_DIR),$(foreach release,$(ECO_RELEASES),$($(release)_DIR))),)
+
+define eco_rules
+$(1)_FINAL := $$($(1)_DIR)/final/barrow_acq
+$(1)_MAKE = $$(MAKE) --no-print-directory FLOW_DIR=$$($(1)_DIR) DESIGN=$$($(1)_DESIGN) \
+  CHECKS_DIR=$$($(1)_DIR)/checks BENCH_FILES=$$($(1)_DIR)/src/tb/barrow_acq_tb.sv XFER_DIR=$$($(1)_DIR)/src \
+  SCAN_DB=$$($(1)_FINAL).odb -o $$($(1)_FINAL).odb -o $$($(1)_FINAL).def
+
+.PHONY: $(1)-source $(1)-synth $(1) $(1)-final $(1)-frozen $(1)-signoff
+$(1)-source: $$($(1)_DIR)/src/done
+$(1)-synth: $$($(1)_DIR)/synth.v
+$(1): $$($(1)_FINAL).def
 
 # PATCHED COPY
-$(ECO_DIR)/source.sum: $(ECO_SOURCES) $(ECO_PATCHES) eco.mk FORCE
-	$(stamp)
+$$($(1)_DIR)/source.sum: $$(ECO_SOURCES) $$($(1)_PATCHES) eco.mk FORCE
+	$$(stamp)
 
-$(ECO_SRC)/done: $(ECO_DIR)/source.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
+$$($(1)_DIR)/src/done: $$($(1)_DIR)/source.sum
+	rm -rf $$($(1)_DIR)/src
+	mkdir -p $$($(1)_DIR)/src/tests
+	cp -r rtl tb model $$($(1)_DIR)/src/
+	cp -r tests/xfer $$($(1)_DIR)/src/tests/
+	for patch in $$($(1)_PATCHES); do patch -p1 -s -d $$($(1)_DIR)/src < $$$$patch || exit 1; done
+	touch $$@
 
 # SYNTHESIS
 # The patched RTL goes through the release's synthesis script and libraries.
-$(ECO_DIR)/synth.v: $(ECO_SRC)/done FORCE
-	@$(ECO_MAKE) synth
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/src/done FORCE
+	@$$($(1)_MAKE) synth
 
 # CONES
-# The release's final netlist against the patched synthesis: which registers change, and the logic they need.
-$(ECO_DIR)/start.sum: $(ECO_START) FORCE
-	$(stamp)
+# The start layout's netlist against the patched synthesis: which registers change, and the logic they need.
+$$($(1)_DIR)/start.sum: $$($(1)_START) FORCE
+	$$(stamp)
 
-$(ECO_DIR)/start.v: $(ECO_DIR)/start.sum
-	FLOW_DIR=$(ECO_DIR) DB=$(ECO_START) NETLIST=$@ $(PNR_RUN) $(ECO_DIR)/start_netlist.log flow/write_netlist.tcl > /dev/null
+$$($(1)_DIR)/start.v: $$($(1)_DIR)/start.sum
+	FLOW_DIR=$$($(1)_DIR) DB=$$($(1)_START) NETLIST=$$@ $$(PNR_RUN) $$($(1)_DIR)/start_netlist.log flow/write_netlist.tcl \
+	  > /dev/null
 
-$(ECO_DIR)/cones.sum: $(ECO_DIR)/start.v $(ECO_DIR)/synth.v scripts/eco_cones.py FORCE
-	$(stamp)
+$$($(1)_DIR)/cones.sum: $$($(1)_DIR)/start.v $$($(1)_DIR)/synth.v scripts/eco_cones.py FORCE
+	$$(stamp)
 
-$(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.sum
-	python3 scripts/eco_cones.py --lib $(CELL_SLOW_LIB) --layout $(ECO_DIR)/start.v --new $(ECO_DIR)/synth.v \
-	  --tcl $@ --report $(ECO_DIR)/cones.txt
+$$($(1)_DIR)/cones.tcl: $$($(1)_DIR)/cones.sum
+	python3 scripts/eco_cones.py --lib $$(CELL_SLOW_LIB) --layout $$($(1)_DIR)/start.v --new $$($(1)_DIR)/synth.v \
+	  --prefix $$($(1)_PREFIX) --tcl $$@ --report $$($(1)_DIR)/cones.txt
 
 # LAYOUT
-$(ECO_DIR)/layout.sum: $(ECO_START) $(ECO_DIR)/cones.tcl eco/layout.tcl flow/libraries.tcl flow/scan_chains.tcl \
-  $(CONSTRAINTS) FORCE
-	$(stamp)
+$$($(1)_DIR)/layout.sum: $$($(1)_START) $$($(1)_DIR)/cones.tcl eco/layout.tcl $$($(1)_SETTINGS) flow/libraries.tcl \
+  flow/scan_chains.tcl $$(CONSTRAINTS) FORCE
+	$$(stamp)
 
-$(ECO_FINAL).odb $(ECO_FINAL).def &: $(ECO_DIR)/layout.sum
-	@mkdir -p $(ECO_DIR)/final
-	FLOW_DIR=$(ECO_DIR) START_DB=$(ECO_START) $(PNR_RUN) $(ECO_DIR)/layout.log eco/layout.tcl > /dev/null \
-	  || (grep -E '^(eco|\[ERROR)' $(ECO_DIR)/layout.log | tail -20; exit 1)
+$$($(1)_FINAL).odb $$($(1)_FINAL).def &: $$($(1)_DIR)/layout.sum
+	@mkdir -p $$($(1)_DIR)/final
+	FLOW_DIR=$$($(1)_DIR) START_DB=$$($(1)_START) ECO_SETTINGS=$$($(1)_SETTINGS) \
+	  $$(PNR_RUN) $$($(1)_DIR)/layout.log eco/layout.tcl > /dev/null \
+	  || (grep -E '^(eco|\[ERROR)' $$($(1)_DIR)/layout.log | tail -20; exit 1)
 
-# The rest of release 1.2's build runs the release's own steps on the ECO's folder.
-eco-final: $(ECO_FINAL).def
-	@$(ECO_MAKE) final picture views
+# The rest of the build runs the release's own steps on the ECO's folder.
+$(1)-final: $$($(1)_FINAL).def
+	@$$($(1)_MAKE) final picture views
 
 # FROZEN LIST
 # The ECO stage writes the [frozen] table that its layout needs, and the committed one must equal it.
-eco-frozen: $(ECO_FINAL).def
-	@if cmp -s $(ECO_DIR)/frozen.toml signoff/barrow_acq_eco.frozen.toml; then \
-	  echo "eco-frozen: PASS (the committed [frozen] table is the ECO's)"; \
-	else diff $(ECO_DIR)/frozen.toml signoff/barrow_acq_eco.frozen.toml | head -20; \
-	  echo "eco-frozen: FAIL (the ECO removed or added other cells than the committed [frozen] table lists)"; exit 1; fi
+$(1)-frozen: $$($(1)_FINAL).def
+	@if cmp -s $$($(1)_DIR)/frozen.toml $$($(1)_FROZEN); then \
+	  echo "$(1)-frozen: PASS (the committed [frozen] table is the ECO's)"; \
+	else diff $$($(1)_DIR)/frozen.toml $$($(1)_FROZEN) | head -20; \
+	  echo "$(1)-frozen: FAIL (the ECO removed or added other cells than the committed [frozen] table lists)"; exit 1; fi
 
-# SIGN-OFF OF RELEASE 1.2
+# SIGN-OFF
 # The ECO's layout goes through every step that release 1.1's goes through: the hand-off views and reports,
 # the Liberty comparison, the whole sign-off with its record, the clock report, the floorplan check on the
 # final database, every own check on the patched RTL and the ECO's netlist, and the equivalence checker's
 # proof of the ECO's routed netlist against the patched RTL.
-eco-signoff: eco-final
+$(1)-signoff: $(1)-final
 	status=0; \
-	$(MAKE) --no-print-directory eco-frozen || status=1; \
-	$(ECO_MAKE) handoff-reports views-compare || status=1; \
-	signoff run signoff/barrow_acq_eco.toml -j $(NUM_THREADS) --record || status=1; \
-	$(ECO_MAKE) clock-report || status=1; \
-	DB=$(ECO_FINAL).odb FLOW_DIR=build/flow $(PNR_RUN) $(ECO_DIR)/check.log scripts/check_floorplan.tcl > /dev/null \
-	  || status=1; grep -E '^(MISS|check:)' $(ECO_DIR)/check.log || status=1; \
-	$(ECO_MAKE) checks || status=1; \
-	$(ECO_MAKE) equiv EQUIV_DB=$(ECO_FINAL).odb EQUIV_DIR=$(ECO_DIR)/equiv || status=1; \
-	exit $$status
+	$$(MAKE) --no-print-directory $(1)-frozen || status=1; \
+	$$($(1)_MAKE) handoff-reports views-compare || status=1; \
+	signoff run $$($(1)_CONFIG) -j $$(NUM_THREADS) --record || status=1; \
+	$$($(1)_MAKE) clock-report || status=1; \
+	DB=$$($(1)_FINAL).odb FLOW_DIR=build/flow $$(PNR_RUN) $$($(1)_DIR)/check.log scripts/check_floorplan.tcl > /dev/null \
+	  || status=1; grep -E '^(MISS|check:)' $$($(1)_DIR)/check.log || status=1; \
+	$$($(1)_MAKE) checks || status=1; \
+	$$($(1)_MAKE) equiv EQUIV_DB=$$($(1)_FINAL).odb EQUIV_DIR=$$($(1)_DIR)/equiv || status=1; \
+	exit $$$$status
+endef
+
+$(foreach release,$(ECO_RELEASES),$(eval $(call eco_rules,$(release))))
+
+# Release 1.3 starts from release 1.2's final database, which the release 1.2 rules build.
+$(eco2_START): $(eco_FINAL).def
 
 endif

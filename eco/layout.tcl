@@ -1,5 +1,6 @@
 source flow/libraries.tcl
 source flow/scan_chains.tcl
+source $::env(ECO_SETTINGS)
 read_fast_libraries
 read_db $::env(START_DB)
 set ::clock_tree_built 1
@@ -11,7 +12,6 @@ source $flow_dir/cones.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set prefix eco1_
 
 # START CELLS
 set start_places [dict create]
@@ -147,9 +147,25 @@ proc connect_pin {inst pin token} {
   $iterm connect [resolve $token $x $y]
 }
 
+# ROUTE OVERFLOW
+# Each incremental global route is held to the settings' allowance of gcell edges over capacity. The router
+# marks such edges in the database, so the markers of earlier routes are cleared at each session's start.
+proc start_routes {} {
+  set category [$::block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+  global_route -start_incremental
+}
+proc end_routes {} {
+  global_route -end_incremental
+  set category [$::block findMarkerCategory "Global route"]
+  set over [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  puts "eco: incremental global route left $over gcell edges over capacity, $::route_overflow_allowed allowed"
+  if {$over > $::route_overflow_allowed} { error "eco: incremental global route left $over gcell edges over capacity" }
+}
+
 # INCREMENTAL EDIT
 remove_fillers
-global_route -start_incremental
+start_routes
 
 # New cells of the cones, and the new registers as their scan twins
 set twins {dfrtp sdfrtp dfstp sdfstp dfxtp sdfxtp dfrtn sdfrtn}
@@ -417,7 +433,7 @@ foreach item $new_flops {
 foreach line $stitched { puts "eco: scan $line" }
 
 # ROUTES OF THE PATCH
-global_route -end_incremental
+end_routes
 detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64
 extract_scenes eco_patch
 report_stage eco_patch
@@ -447,7 +463,7 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-puts "eco: [llength $held_cells] cells and [llength $held_nets] nets of release 1.1 held from repair"
+puts "eco: [llength $held_cells] cells and [llength $held_nets] nets of the start layout held from repair"
 for {set round 1} {$round <= 3} {incr round} {
   set missed 0
   foreach {scene delay slack} [worst_slacks] { if {$slack < 0} { set missed 1 } }
@@ -456,14 +472,14 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$missed} break
   puts "eco: repair round $round"
   set standing [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]} }]
-  global_route -start_incremental
+  start_routes
   repair_design -slew_margin 30 -cap_margin 20
   repair_timing -setup
   repair_timing -hold -hold_margin 0.05
   foreach inst $standing { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
   detailed_placement
   foreach inst $standing { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
-  global_route -end_incremental
+  end_routes
   detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64
   extract_scenes eco_round
 }
@@ -524,15 +540,17 @@ report_design_area >> $flow_dir/eco_after.rpt
 # FROZEN EXCEPTIONS
 # The sign-off configuration's [frozen] table, for comparison with the committed one.
 set listing [open $flow_dir/frozen.toml w]
-puts $listing "# Written by the ECO stage (eco/layout.tcl) from release 1.1's final layout; make eco-frozen compares it."
+puts $listing "# Written by the ECO stage (eco/layout.tcl) from $start_name; make $frozen_target compares it."
 puts $listing {[frozen]}
-puts $listing {start = "build/flow/final/barrow_acq.def"}
+puts $listing "start = \"$start_def\""
 puts $listing {keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]}
 puts $listing "except = \["
 puts $listing "  # start cells of the changed registers' old cones that drove nothing once those registers took their new cones"
 foreach name [lsort $removed] { puts $listing "  \"[string map {\\ \\\\} $name]\"," }
-puts $listing "  # new registers of the threshold, each a new sink of its clock's tree"
-foreach item $new_flops { puts $listing "  \"[string map {\\ \\\\} [[lindex $item 0] getName]]\"," }
+if {[llength $new_flops]} {
+  puts $listing "  # $added_reason"
+  foreach item $new_flops { puts $listing "  \"[string map {\\ \\\\} [[lindex $item 0] getName]]\"," }
+}
 puts $listing "\]"
-puts $listing {reason = "release 1.2 adds the detection threshold: its new registers hang on the nearest leaves of their clocks, and the gates that only the replaced cones used are removed"}
+puts $listing "reason = \"$frozen_reason\""
 close $listing
