@@ -116,7 +116,5 @@ endef
 
 $(foreach release,$(ECO_RELEASES),$(eval $(call eco_rules,$(release))))
 
-# Release 1.3 starts from release 1.2's final database, which the release 1.2 rules build.
-$(eco2_START): $(eco_FINAL).def
 
 endif

@@ -160,6 +160,13 @@ proc end_routes {} {
   set category [$::block findMarkerCategory "Global route"]
   set over [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
   puts "eco: incremental global route left $over gcell edges over capacity, $::route_overflow_allowed allowed"
+  if {$over} {
+    foreach marker [$category getAllMarkers] {
+      set box [$marker getBBox]
+      puts [format "eco: over capacity at (%.1f, %.1f) to (%.1f, %.1f) um" [expr {[$box xMin] / 1000.0}] \
+        [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+  }
   if {$over > $::route_overflow_allowed} { error "eco: incremental global route left $over gcell edges over capacity" }
 }
 
@@ -327,7 +334,7 @@ puts "eco: [llength $added] cells added, [llength $removed] start cells removed"
 # clock pins to 150 ps at tt, which the release's tree kept at 0.21 ns at ss. Leaves chosen by distance alone
 # gave 155 to 172 ps at tt where one leaf took four to nine new registers.
 set leaf_added [dict create]
-proc choose_leaf {inst peers} {
+proc choose_leaf {inst peers {sinks 1}} {
   lassign [$inst getLocation] x y
   set ranked [lsort -real -index 0 [lmap peer $peers {
     lassign [$peer getLocation] px py
@@ -339,7 +346,7 @@ proc choose_leaf {inst peers} {
     set name [$leaf getName]
     if {[dict exists $leaves $leaf] || ![dict exists $::leaf_slews $name]} continue
     if {[dict get $::leaf_slews $name] > 0.18} continue
-    if {[dict exists $::leaf_added $name] && [dict get $::leaf_added $name] >= 2} continue
+    if {[dict exists $::leaf_added $name] && [dict get $::leaf_added $name] + $sinks > 2} continue
     if {[llength [$leaf getITerms]] - 1 >= 32} continue
     foreach iterm [$leaf getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -358,12 +365,32 @@ proc choose_leaf {inst peers} {
 # Each new register takes a leaf near its first place, and then moves beside that leaf's registers: the
 # slew that sign-off allows leaves no room for a long stub (a register 150 um from its leaf's buffer read
 # 149.5 ps at tt, and stubs of 100 to 300 um up to 165 ps).
-set flop_leaves [dict create]
+# The first stage of a new synchronizer goes with its second stage, on the same leaf and in front of it
+# in the chain, so that its output drives nothing else.
+set first_stages [dict create]
 foreach item $new_flops {
+  set inst [lindex $item 0]
+  if {![regexp {^(.*)\.stage1_q} [$inst getName] -> owner]} continue
+  foreach other $new_flops {
+    set second [lindex $other 0]
+    if {[regexp {^(.*)\.stage2_q} [$second getName] -> other_owner] && $other_owner eq $owner} {
+      dict set first_stages $inst $second
+    }
+  }
+}
+set flop_leaves [dict create]
+foreach item [concat [lmap item $new_flops { expr {[dict exists $first_stages [lindex $item 0]] ? [continue] : $item} }] \
+  [lmap item $new_flops { expr {[dict exists $first_stages [lindex $item 0]] ? $item : [continue]} }]] {
   lassign $item inst peers
-  set peer_insts [lmap name $peers { set peer [$block findInst $name]; expr {$peer eq "NULL" ? [continue] : $peer} }]
-  if {![llength $peer_insts]} { error "eco: no register shares the clock of [$inst getName]" }
-  set leaf [choose_leaf $inst $peer_insts]
+  if {[dict exists $first_stages $inst]} {
+    set leaf [dict get $flop_leaves [dict get $first_stages $inst]]
+    dict incr leaf_added [$leaf getName]
+  } else {
+    set peer_insts [lmap name $peers { set peer [$block findInst $name]; expr {$peer eq "NULL" ? [continue] : $peer} }]
+    if {![llength $peer_insts]} { error "eco: no register shares the clock of [$inst getName]" }
+    set pair [expr {[lsearch -exact [dict values $first_stages] $inst] >= 0 ? 2 : 1}]
+    set leaf [choose_leaf $inst $peer_insts $pair]
+  }
   dict set flop_leaves $inst $leaf
   set x 0
   set y 0
@@ -378,6 +405,52 @@ foreach item $new_flops {
   $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
 }
 
+# A tie cell of the cones serves only new registers' constant inputs, which have moved to their leaves, so
+# each of its loads takes a tie of its own beside it.
+foreach inst $added {
+  if {![regexp {__conb_} [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    foreach load [lrange $loads 1 end] {
+      set tie [odb::dbInst_create $block [$inst getMaster] "${prefix}tie_$tie_count"]
+      incr tie_count
+      set net [new_net "[$tie getName]_net"]
+      [$tie findITerm [[$iterm getMTerm] getName]] connect $net
+      $load disconnect
+      $load connect $net
+      $tie setLocation {*}[[$load getInst] getLocation]
+      $tie setPlacementStatus PLACED
+      lappend added $tie
+    }
+    if {[llength $loads]} { $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation] }
+  }
+}
+
+# GAP ARMS
+# The release held the inner part of each gap between macro columns, north and south of the centre, to a
+# low density, since the side pins of two macros and the mouths' routes need its tracks. The settings give
+# the arms' depth from the macro row's edge, and new cells are kept out of them while they are legalized.
+set arms {}
+if {$gap_arm_depth > 0} {
+  set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+  set columns [lsort -integer -unique [lmap box $macros { $box xMin }]]
+  set south_top [tcl::mathfunc::min {*}[lmap box $macros { $box yMax }]]
+  set north_bottom [tcl::mathfunc::max {*}[lmap box $macros { $box yMin }]]
+  set depth [expr {round($gap_arm_depth * [$block getDbUnitsPerMicron])}]
+  foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    set x0 [tcl::mathfunc::max {*}[lmap box $macros { expr {[$box xMin] == $left ? [$box xMax] : [continue]} }]]
+    foreach {y0 y1} [list [expr {$south_top - $depth}] $south_top $north_bottom [expr {$north_bottom + $depth}]] {
+      lappend arms [list $x0 $y0 $right $y1]
+    }
+  }
+}
+proc legalize {} {
+  set blockages [lmap box $::arms { odb::dbBlockage_create $::block {*}$box }]
+  detailed_placement
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+}
+
 # LEGAL PLACES
 # Start cells are locked, so that only the new cells move.
 set locked {}
@@ -387,7 +460,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+legalize
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # CLOCKS AND SCAN
@@ -410,15 +483,20 @@ proc nearest {inst candidates} {
   return $best
 }
 set stitched {}
-foreach item $new_flops {
+foreach item [concat [lmap item $new_flops { expr {[dict exists $first_stages [lindex $item 0]] ? [continue] : $item} }] \
+  [lmap item $new_flops { expr {[dict exists $first_stages [lindex $item 0]] ? $item : [continue]} }]] {
   lassign $item inst peers
   set leaf [dict get $flop_leaves $inst]
   [$inst findITerm CLK] connect $leaf
   set port [clock_port $leaf]
-  set domain_flops [lmap flop $scan_flops {
-    expr {[regexp {stage2_q} [$flop getName]] || [clock_port [[$flop findITerm CLK] getNet]] ne $port ? [continue] : $flop}
-  }]
-  set next [nearest $inst $domain_flops]
+  if {[dict exists $first_stages $inst]} {
+    set next [dict get $first_stages $inst]
+  } else {
+    set domain_flops [lmap flop $scan_flops {
+      expr {[regexp {stage2_q} [$flop getName]] || [clock_port [[$flop findITerm CLK] getNet]] ne $port ? [continue] : $flop}
+    }]
+    set next [nearest $inst $domain_flops]
+  }
   set link [[$next findITerm SCD] getNet]
   [$next findITerm SCD] disconnect
   [$inst findITerm SCD] connect $link
@@ -431,6 +509,17 @@ foreach item $new_flops {
     [$next getName] $port [$leaf getName] [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}] [dict get $leaf_slews [$leaf getName]]]
 }
 foreach line $stitched { puts "eco: scan $line" }
+
+# A synchronizer's first stage may drive its second stage alone, through D and the scan input.
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)\.stage1_q} [$inst getName] -> owner]} continue
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![string equal -length [string length $owner.stage2_q] $owner.stage2_q [[$iterm getInst] getName]]} {
+      error "eco: [$inst getName] drives [[$iterm getInst] getName] as well as its second stage"
+    }
+  }
+}
 
 # ROUTES OF THE PATCH
 end_routes
@@ -477,7 +566,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup
   repair_timing -hold -hold_margin 0.05
   foreach inst $standing { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
-  detailed_placement
+  legalize
   foreach inst $standing { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
   end_routes
   detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64

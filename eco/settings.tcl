@@ -9,3 +9,6 @@ set frozen_reason "release 1.2 adds the detection threshold: its new registers h
 # The first incremental route left one gcell edge over by one track, which detailed routing laid clean.
 # Release 1.2 was signed off so, and is rebuilt as it was.
 set route_overflow_allowed 1
+
+# Depth of the gap arms kept free of new cells, from the macro rows' inner edges: none.
+set gap_arm_depth 0
