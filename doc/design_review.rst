@@ -51,6 +51,13 @@ Rows AI1 to AI10 come from a review of release 1.2's detection threshold
 (the specification change and the ECO plan in the release 1.2 ECO plan),
 made before the RTL patch was written, and row AI11 from the bench written
 to cover them.
+Rows AJ1 to AJ6 come from a review of the first plan of release 1.3 (the
+snapshots after an APB reset), made before its RTL patch was written. That
+plan changed how a transfer's receiver arms itself; row AJ1 showed that the
+change opened a second way into an older fault, and the plan was revised.
+Rows AK1 to AK6 come from a second review, of the revised plan, made before
+its RTL patch was committed, and row AK7 from the bench written to cover
+them.
 
 .. list-table::
    :header-rows: 1
@@ -1113,8 +1120,129 @@ to cover them.
        had started before the reset, while the specification says the core
        sends its snapshots again as soon as the link is up.
      - moderate
-     - Left open in release 1.2, whose ECO carries only the threshold. The
-       specification's new text makes no claim on ``STATUS`` after
-       ``rst_apb_n``, and the bench judges that case by ``fe_gain`` and the
-       peak word.
+     - Left open in release 1.2, whose ECO carries only the threshold.
+       Mended in release 1.3: the core keeps a flag of ``rst_apb_n`` and
+       sends its status once after every APB reset (the release 1.3 ECO
+       plan).
+     - release 1.3's bench, runs ``resets``, ``apb_reset``, ``reset_min`` and
+       ``stopped_partner``
+   * - AJ1
+     - A stale echo. The status link's APB end has sampled a link rise in
+       its first synchronizer stage only, when the host stops ``clk_apb``;
+       ``rst_core_n`` then runs for 3 sleep periods, and ``clk_apb`` starts
+       again between the core's first and second edges after it. The core
+       reads the stale low echo as the answer to its dropped link, raises
+       it, opens on the old high and drops it again, and the link swings for
+       up to 175 us. A word is then taken twice, and the next one is
+       acknowledged without being taken. Shown in a simulation of one link
+       at 75 and 25 MHz, with release 1.1's transfer modules and with the
+       first plan's alike. The first plan's arming rule opened a second way
+       into it, through a one-cycle link pulse.
+     - moderate
+     - Present since release 1.1, and not mended in release 1.3. The
+       proposed mend clears the receiver's link and request synchronizers
+       and its acknowledge from the sender's link, and sets the sender's echo
+       synchronizer whenever it drops the link; it puts asynchronous clears
+       across every transfer pair, which is an architecture change for a
+       release of its own. The first plan's arming rule was dropped.
+     - none in the project; open item in the README
+   * - AJ2
+     - The core parks with a status word in flight: the demodulator takes
+       the peak word at once while ``slp_req`` is high, the word with the run
+       still busy is loaded, and the gate closes before the final word. The
+       APB domain takes the busy word, and ``STATUS`` reads a run in progress
+       through the whole sleep, against the specification's lag of a few
+       cycles.
+     - moderate
+     - Present since release 1.1. The park cannot wait for a link whose far
+       clock the host may stop, so the specification now says so under Sleep
+       and wake.
+     - none
+   * - AJ3
+     - A ``SLOPE`` word still on its way when ``rst_sleep_n`` is asserted is
+       sent again after the reset, or lost with the table, by the cycle; the
+       specification gave no outcome, and the plan's table said nothing is
+       sent again.
+     - minor
+     - The specification allows both outcomes, and the table says so.
+     - none
+   * - AJ4
+     - The bench plan covered only the status link, judged ``STATUS``
+       directly after the reset instead of within the bound, and left out
+       ``rst_core_n`` with ``clk_apb`` stopped and the core clock stopped at
+       the port.
+     - moderate
+     - The plan's test list now has those cases, judged within the bounds.
+     - release 1.3's bench, runs ``resets``, ``apb_reset``, ``reset_min`` and
+       ``stopped_partner``
+   * - AJ5
+     - With ``ID`` at version 2 a driver cannot tell whether the status is
+       sent again after an APB reset.
+     - minor
+     - ``ID`` reads version 3 in release 1.3.
+     - the bench's first access, in every run
+   * - AJ6
+     - The bound counted from the core clock's restart fails if the clock
+       stops again within it.
+     - minor
+     - The specification adds "as long as it keeps running".
+     - none needed
+   * - AK1
+     - ``clk_core`` stopped at the port through ``rst_sleep_n``: the FLL
+       never sees ``ready`` fall. Waiting for a reload answer that the reset
+       cleared, it waits until ``rst_core_n``, takes no pilot, and the core
+       cannot park; at rest, it leaves T_s at 0x80000 and invalid. Shown in
+       simulation of release 1.2's RTL and of the revised plan alike.
+     - moderate
+     - The FLL keeps a flag of ``rst_sleep_n`` on its own clock and counts
+       ``ready`` as low while it is, so it asks again or sends its trim again
+       after every sleep reset. The specification gives the rule and a bound.
+     - release 1.3's bench, run ``stopped_partner``
+   * - AK2
+     - The bench patch beside the revised plan still tested the first plan:
+       its transfer cases expected a link restart that the revised RTL does
+       not make, and its first access expected ``ID`` version 2.
+     - moderate
+     - The bench patch was rewritten for the revised plan.
+     - ``make eco2-signoff`` (the transfer check and the bench)
+   * - AK3
+     - The planted fault named in the configuration had no patch, and the
+       link-down term of ``fresh_q`` was redundant with the flag, so a fault
+       that removed only that term would survive.
+     - moderate
+     - The term was dropped; the faults remove the flag from ``fresh_q`` and
+       from the FLL's ``ready``.
+     - the sign-off's fault runs of ``signoff/barrow_acq_eco2.toml``
+   * - AK4
+     - The ECO stage stitched each new flop into a chain on its own, so a
+       new synchronizer's first stage could drive another flop's scan input.
+     - moderate
+     - A new synchronizer's stages share a leaf and stand together in the
+       chain, and the stage fails if any first stage drives more than its
+       second stage.
+     - the stage's own check, on eco-1 rebuilt and on eco-2
+   * - AK5
+     - The specification said the sender drops its link whenever it sees
+       ``arm`` or the echo low; it does so only while the link is open.
+     - minor
+     - Corrected under Clock-domain transfers.
+     - none needed
+   * - AK6
+     - The constraints' reasons for the bounds on ``rst_apb_n`` and
+       ``rst_sleep_n`` say which synchronizers they reach, which the flags
+       make false.
+     - minor
+     - The reasons now name the flags and why an APB period still bounds
+       them.
+     - sign-off timing of the flags' clears
+   * - AK7
+     - Found by the bench while covering AI11, in release 1.1's RTL: a write
+       in the first ``clk_apb`` cycle after ``rst_apb_n`` rises reaches an
+       APB domain still held by its reset synchronizer, has no effect, and is
+       answered without ``apb_pslverr``. The specification says that no port
+       accepts a transfer while the logic behind it is in reset, and gives no
+       answer for that cycle.
+     - moderate
+     - Left open in release 1.3, whose ECO carries only the resends. The
+       bench makes only reads in that cycle.
      - none; open item in the README

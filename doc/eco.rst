@@ -175,65 +175,77 @@ the interface specification (Resets, Clock-domain transfers).
 
    * - Link
      - Sender, receiver
-     - Receiver reset with the sender's clock running
-     - Receiver reset with the sender's clock stopped
+     - Receiver reset, sender's clock running
+     - Receiver reset, sender's clock stopped throughout
    * - command
      - APB, core
-     - ``CONFIG`` sent again (link restart)
-     - missed in release 1.2: the core arms at once and the APB end never
-       sees the reset, so ``CONFIG`` is not sent again
+     - ``CONFIG`` sent again: the link restarts, and the APB end's flag of
+       ``rst_core_n`` marks ``CONFIG`` stale
+     - ``CONFIG`` sent again: the flag is cleared asynchronously, and is
+       seen for two APB edges once ``clk_apb`` runs
    * - status
      - core, APB
-     - missed in release 1.2 (AI11): the link restarts but the word is sent
+     - missed (AI11): the link restarts if it was open, but the word is sent
        only when it changes
-     - missed in release 1.2, as for the command link
+     - missed: the APB end arms itself at once, and the core neither sees
+       the reset nor sends
    * - snapshot
      - sleep, APB
-     - ``TRIM`` and ``TEMP`` sent again (the launch register is marked stale
-       while the link is down)
+     - ``TRIM`` and ``TEMP`` sent again, since the launch register counts as
+       stale while the link is down
      - the sleep clock never stops
    * - slope
      - APB, sleep
-     - nothing to resend: ``rst_sleep_n`` clears the slopes
-     - as before
+     - a word in flight is sent again after the reset, or lost with the
+       table (now stated in the specification)
+     - the word in flight is sent once ``clk_apb`` runs
    * - trim
      - core, sleep
-     - the FLL sends its trim again when ``ready`` rises
-     - as before, once the core wakes
+     - the trim is sent again on the link restart and when ``ready`` rises
+     - parked: ``T_s`` stays invalid until the wake, when the FLL asks and
+       then sends its own T; clock stopped at the port: missed, the FLL
+       never sees ``ready`` fall, so it waits for ever for an answer that
+       the reset cleared, or leaves ``T_s`` invalid
    * - reload
      - sleep, core
      - the FLL asks again after ``rst_core_n``
      - the sleep clock never stops
 
-Two faults follow. The status sender marks its word for sending once after
-its own reset only. And a receiver arms itself on a low request alone, so a
-receiver reset while the sender's clock is stopped and its link idle arms at
-once, with its echo high: the sender finds the link as it left it and never
-restarts it. The core's clock is stopped whenever the core is parked, and
-the host may stop ``clk_apb`` at will.
+The status link misses the rule in both columns, and the trim link when the
+core clock is stopped at the port. The APB end already keeps a flag of the
+core's reset for the command link, and the core needs the same for the APB
+and the sleep resets.
 
 RTL change
 ----------
 
-``eco/status/rtl.patch`` changes three files. No register is added.
+``eco/status/rtl.patch`` changes four files, and no transfer module.
 
-* ``acq_xfer_rx``: ``armed_q`` is set only in a cycle where the synchronized
-  request and link are both low. A reset receiver therefore keeps ``arm``
-  low until the sender has dropped its link, whenever the sender's clock
-  runs again.
-* ``acq_xfer_tx``: the link is lost when ``arm`` is seen low in any state
-  with the link up, and, as before, when the echo is seen low with the link
-  open. Before this change a sender between raising and opening its link
-  waited for ``arm``, and with the new receiver the two would wait for each
-  other.
-* ``acq_seq``: ``fresh_q`` is set again whenever the status link is down,
-  so the first word on a restarted link is the current status, changed or
-  not. The sleep unit's snapshot sender already does this.
+* ``acq_seq``: a reset synchronizer (``u_apb_flag``) on the core clock,
+  cleared by ``rst_apb_n``, as ``u_apb.u_core_flag`` is for ``rst_core_n``.
+  Its clear acts while the core clock is stopped, and its output stays low
+  until two core edges after the reset ends. ``fresh_q`` is set while the
+  flag is low, so the first word on the link after any ``rst_apb_n`` is the
+  current status, changed or not. The flag covers the link's loss too, since
+  the APB end drops the link only in its reset.
+* ``acq_fll``: a reset synchronizer (``u_sleep_flag``) on the core clock,
+  cleared by ``rst_sleep_n``. While it is low the FLL counts ``ready`` as
+  low, so ``ready`` rises again for it after every sleep reset, and it
+  repeats its request or sends its trim again as the specification asks.
+* ``acq_apb``: ``ID`` reads version 3, so that software can tell whether
+  the status is sent again after an APB reset.
+* ``barrow_acq``: the two reset ports and ``test_mode`` to the sequencer and
+  the FLL.
 
-Registers whose next state changes: ``armed_q`` of the six receivers,
-``link_q``, ``open_q``, ``req_q`` and ``wait_q`` of the six senders, and
-``u_seq.fresh_q``. ``ID`` stays at version 2, since no register or field
-changes.
+New registers: the two stages of ``u_seq.u_apb_flag`` and of
+``u_fll.u_sleep_flag``, on the gated core clock. Registers whose next state
+changes: ``u_seq.fresh_q``, ``u_fll.ready_seen_q``, ``u_fll.ask_q``,
+``u_fll.current_q`` and ``u_apb.rdata_q[8]``. The new synchronizers join the
+reset crossing that the sign-off configuration already declares for the
+three reset ports. The functional and sleep constraints bound ``rst_apb_n``
+and ``rst_sleep_n`` by an APB period. That bound stays, because each flag
+only marks a word for sending and a late clear costs nothing, and the
+constraints' comments now say so.
 
 Layout ECO
 ----------
@@ -241,10 +253,20 @@ Layout ECO
 The release 1.2 stage (``eco/layout.tcl``) runs again, on eco-1's final
 database, with release 1.3's cones. Its per-release values (cell prefix,
 start database, the ``[frozen]`` table's wording) come from a settings file
-of each ECO, and eco-1 is rebuilt with it and compared, so that release 1.2
-stays identical. The incremental global route is gated at zero gcell edges
-over capacity. Release 1.2's own route left one edge over by one track, and
-its settings allow exactly that one, so that it rebuilds as signed off.
+of each ECO. eco-1 rebuilt with its settings gives the committed DEF and
+``[frozen]`` table byte for byte. A new synchronizer's two stages take one
+clock leaf and join the scan chain together, the first in front of the
+second, and the stage fails if any synchronizer's first stage drives more
+than its second stage. A tie cell of the cones gets a copy beside each of
+its loads once the new registers have moved to their leaves. Release 1.3's
+settings also keep new cells out of the gap arms, the inner 200 um of each
+gap between macro columns that the release's placement held to a low
+density, while they are legalized. Without that, five cells went into the
+west gap's north arm, and the first incremental route left 3 gcell edges
+over capacity at its mouth beside lane 0's macro (``runs/eco-2.rst``). The incremental global routes are gated at
+zero gcell edges over capacity. Release 1.2's own first route left one edge
+over by one track, and its settings allow exactly that one, so that it
+rebuilds as signed off.
 
 Sign-off
 --------
@@ -253,18 +275,21 @@ Sign-off
 file, names the patched copy, and holds a ``[frozen]`` table that starts
 from eco-1's final DEF, written by the stage. Its goals on cells added,
 cells moved and nets rerouted come from the cone sizes in the run record. It
-lists a ``[[fault]]`` that takes the ``fresh_q`` change back out, which the
-bench must catch. The transfer check (``check-xfer``) reads the patched
-copy's transfer modules, and its testbench gains a receiver reset with the
-sender's clock stopped.
+lists ``[[fault]]`` entries that take the fix back out, which the bench must
+catch, and one that unties a reset synchronizer in the hand-off netlist,
+which the reset-arc check must find.
 
 Tests
 -----
 
 The bench patch is written from the specification, apart from the RTL
-patch. It judges ``STATUS``, ``PEAK`` and ``METRIC_SUM`` directly after
-``rst_apb_n``: alone in mid-run, with the core parked, after a run has
-ended, at the minimum length in each cycle of a status transfer, together
-with ``rst_core_n`` and with ``rst_sleep_n``, and ``TRIM`` and ``TEMP``
-with the core clock stopped. It also runs resets with ``THRESHOLD`` nonzero,
-and an APB access in the first cycle after ``rst_apb_n`` ends.
+patch. It judges ``STATUS``, ``PEAK`` and ``METRIC_SUM`` within the
+specification's bound after ``rst_apb_n``: alone in mid-run, with the core
+parked, with the core clock stopped at the port, after a run has ended, at
+the minimum length in each cycle of a status transfer, together with
+``rst_core_n`` and with ``rst_sleep_n``, and ``TRIM`` and ``TEMP`` with the
+core clock stopped. It also runs ``rst_sleep_n`` with the core clock
+stopped at the port, once while the FLL waits for its answer and once at
+rest, resets with ``THRESHOLD`` nonzero, ``rst_core_n`` with ``clk_apb``
+stopped (``KI`` and ``KP`` after it runs again), an APB access in the first
+cycle after ``rst_apb_n`` ends, and ``ID`` version 3.

@@ -18,11 +18,10 @@ release 1.1: the detection threshold (``CONFIG.THRESHOLD``, the rule under
 it says "from release 1.2"; release 1.1 has none of it, reads ``ID``
 version 1 and ``CONFIG[31:24]`` as 0, and ignores writes to those bits.
 
-Release 1.3 changes no register and no port. After ``rst_apb_n`` every
-snapshot is sent again whether or not it has changed, and a transfer's
-receiver that has been reset arms itself only once the sender has restarted
-the link, so that a sender whose clock was stopped through the whole reset
-still sees it. The passages say "from release 1.3".
+Release 1.3 sends every snapshot to the APB domain again after ``rst_apb_n``,
+whether or not it has changed, and the FLL its trim to the sleep unit after
+``rst_sleep_n``, also when the core clock was stopped through the whole
+reset. It reads ``ID`` version 3. The passages say "from release 1.3".
 
 Ports
 -----
@@ -479,6 +478,11 @@ Sleep and wake
    marks it valid and otherwise sends its own T. It takes no pilot and sends
    no trim until the answer has arrived.
 
+A status word that is still on its way to the APB domain when the core
+parks is finished only after the wake, because the core clock is stopped.
+Until then ``STATUS``, ``PEAK`` and ``METRIC_SUM`` show the last word that
+the APB domain took, which may still read the run as busy.
+
 A ``START`` that arrives while the core is parked stays pending until the
 core wakes. A ``slp_req`` that rises and falls again while the core is still
 preparing to park completes a whole park and wake cycle.
@@ -501,9 +505,9 @@ are 32 bits wide at word addresses.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4241_02LL
-     - [7:0] ``LANES``, [15:8] version 2 (from release 1.2; 1 in
-       release 1.1), [31:16] 0x4241
+     - 0x4241_03LL
+     - [7:0] ``LANES``, [15:8] version 3 (from release 1.3; 2 in
+       release 1.2, 1 in release 1.1), [31:16] 0x4241
    * - 0x004
      - ``CONFIG``
      - RW
@@ -592,7 +596,10 @@ Where requests meet
   flight at that moment; it may then carry either value. This holds for every
   field that applies at a run start.
 * A ``SLOPE`` write reaches the table a few sleep cycles after the access.
-  A second write is held in wait states until the first has arrived.
+  A second write is held in wait states until the first has arrived. A
+  write whose word is still on its way when ``rst_sleep_n`` is asserted may
+  be lost with the table, or written into the cleared table after the reset;
+  either outcome is allowed.
 * A ``SLOPE`` write and a temperature step in the same sleep cycle: the step
   uses the old slope.
 * A pilot and a reload word in the same cycle: the FLL is waiting, so the
@@ -612,24 +619,16 @@ receiver's clock is stopped. The receiver takes a word while its synchronized
 request and link are high and its acknowledge is low.
 
 A receiver that leaves reset arms itself only once it has sampled the request
-low, and until then it takes no word. From release 1.3 it must sample the
-request and the link low in the same cycle. It reports this on a third level,
+low, and until then it takes no word. It reports this on a third level,
 ``arm``, beside the echo and the acknowledge. Its request and link
-synchronizers reset to 1, so that only a sampled low counts. The sender drops
-the link whenever it sees ``arm`` low, and once the link is open also
-whenever it sees the echo low. It raises the link again only once it has seen
-the echo low with ``arm`` high, and opens it only once the echo and ``arm``
-are high and the acknowledge is low. A request that was already high when the
-receiver's reset ended may belong to a word that the sender gives up, so
-taking it could credit its acknowledge to the sender's next word.
-
-Release 1.2 armed the receiver on a low request alone. A receiver reset while
-the sender's clock was stopped and its link idle then armed itself at once
-and kept its echo high, so the sender never saw the reset. From release 1.3
-``arm`` stays low until the sender has dropped the link, which it does at its
-first clock edges after the receiver's reset. Before the link is open the
-sender watches ``arm`` alone, because the echo is still low from the link's
-restart.
+synchronizers reset to 1, so that only a sampled low counts. While its link
+is open, the sender drops it whenever it sees ``arm`` or the echo low. It
+raises the link only once it has seen the echo low with ``arm`` high, and
+then opens it only once the echo and ``arm`` are high and the acknowledge is
+low; between the two it waits, with the link high. A request that was
+already high when the receiver's reset ended may belong to a word that the
+sender gives up, so taking it could credit its acknowledge to the sender's
+next word.
 
 This gives the following outcomes, which the testbench checks.
 
@@ -639,9 +638,9 @@ This gives the following outcomes, which the testbench checks.
   reset may still be taken once after the receiver's clock restarts. The
   sender then sends its next word, which is not lost.
 * If the receiver is reset, ``arm`` falls, the sender restarts the link and
-  sends the word in flight again. From release 1.3 this also holds when the
-  sender's clock is stopped through the whole reset: the sender restarts the
-  link at its first clock edges after it runs again.
+  sends the word in flight again. If the sender's clock is stopped through
+  the receiver's whole reset while its link is idle, the receiver arms itself
+  again at once, and the link goes on as it was when the clock runs again.
 
 The levels ``run``, ``ready`` (sleep to core) and ``parked`` (core to sleep)
 are synchronized continuously by their receivers. A domain that comes out of
@@ -702,6 +701,15 @@ high and wakes the core when it is low. While ``ready`` is low the clock
 controller keeps the gate as it is. When ``ready`` rises, the FLL sends its
 trim again, or repeats its request if it was waiting for an answer.
 
+From release 1.3 the FLL does this after every ``rst_sleep_n``, also when
+the core clock was stopped at the port through the whole reset and so never
+saw ``ready`` low. With both clocks then running, ``TRIM`` reads the FLL's
+T as valid, and ``dm_pilot_ready`` is free to rise, at most 40 ``clk_sleep``
+periods after the later of the reset's end and the core clock's restart.
+Release 1.2 missed the reset in that case: an FLL that was waiting for its
+answer waited until ``rst_core_n``, so the core took no pilot and could not
+park, and an FLL at rest left T_s invalid.
+
 After ``rst_apb_n`` the APB domain resends ``CONFIG`` to the core, so that the
 core's copy follows the register's reset value. From release 1.2 that
 includes ``THRESHOLD`` = 0. A run in progress keeps the threshold that its
@@ -718,18 +726,19 @@ their reset values until the core and the sleep unit have sent them again,
 which each does as soon as its link to the APB domain is up again.
 
 From release 1.3 the core and the sleep unit each send their current
-snapshot once their link is up again, whether or not it has changed since
-the last word sent. While both clocks run, ``STATUS``, ``PEAK`` and
-``METRIC_SUM`` show the core's current values again at most 24 ``clk_apb``
-periods plus 16 ``clk_core`` periods after ``rst_apb_n`` rises, and ``TRIM``
-and ``TEMP`` the sleep unit's at most 24 ``clk_apb`` periods plus 16
-``clk_sleep`` periods after it. The core's link can come up only while the
-core clock runs. While the core is parked, or its clock is stopped at the
-port, ``STATUS``, ``PEAK`` and ``METRIC_SUM`` read their reset values, and
-the core sends them within the same bound counted from the first core clock
-edge after the clock runs again. Release 1.2 sent the core's word only when
-it had changed, so ``STATUS`` could read no run busy through a whole run that
-began before the reset.
+snapshot after every ``rst_apb_n``, whether or not it has changed since the
+last word sent, and also when their clock was stopped through the whole
+reset. While both clocks run, ``STATUS``, ``PEAK`` and ``METRIC_SUM`` show
+the core's current values again at most 24 ``clk_apb`` periods plus 16
+``clk_core`` periods after ``rst_apb_n`` rises, and ``TRIM`` and ``TEMP``
+the sleep unit's at most 24 ``clk_apb`` periods plus 16 ``clk_sleep``
+periods after it. The core can send only while its clock runs. While the
+core is parked, or its clock is stopped at the port, ``STATUS``, ``PEAK`` and
+``METRIC_SUM`` read their reset values, and the core sends them within the
+same bound counted from the first core clock edge after the clock runs
+again, as long as it keeps running. Release 1.2 sent the core's word only
+when it had changed, so ``STATUS`` could read no run busy through a whole
+run that began before the reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``dm_peak_valid`` and ``dm_pilot_ready`` are low during ``rst_core_n``,
