@@ -1,7 +1,7 @@
 # SIGN-OFF
 # Rebuilds the level from its RTL to GDS, the picture, the hand-off views and reports, runs the whole
 # sign-off with its record, and then the project's own checks, and the same for release 1.2's ECO on that
-# layout. Every step after the build runs; the target fails if any did.
+# layout and release 1.3's ECO on release 1.2's. Every step after the build runs; the target fails if any did.
 .PHONY: signoff
 signoff:
 	env -u ROUTE_OVERFLOW_ALLOWED $(MAKE) final picture views
@@ -11,6 +11,7 @@ signoff:
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 # README PICTURE

@@ -42,6 +42,11 @@ step eco-source make eco-source
 step eco-model python3 build/eco/src/model/acq_model.py --selftest
 step eco-function signoff run signoff/barrow_acq_eco.toml -j "${NUM_THREADS:-8}" --out build/ci/eco --only lock,design,bench
 
+# RELEASE 1.3
+step eco2-source make eco2-source
+step eco2-model python3 build/eco2/src/model/acq_model.py --selftest
+step eco2-function signoff run signoff/barrow_acq_eco2.toml -j "${NUM_THREADS:-8}" --out build/ci/eco2 --only lock,design,bench
+
 # FLOW THROUGH PLACEMENT
 step flow make flow-ci
 step floorplan make check
