@@ -11,10 +11,48 @@ specification gives every port, register and reset rule, and the plan gives
 the floorplan and clocking.
 
 Release 1.2 is release 1.1 with the detection threshold, made as a
-functional ECO on release 1.1's routed layout. Its outline, pins, macros and
-supply grid are release 1.1's, and ``make signoff`` writes its views and
-reports into ``views_out`` of the ECO's build folder, ``build/eco``. The
-notes below are for release 1.2.
+functional ECO on release 1.1's routed layout. Release 1.3 mends what the
+host sees after an APB or a sleep reset, made as a functional ECO on
+release 1.2's layout. The outline, pins, macros and supply grid of both are
+release 1.1's, and ``make signoff`` writes each release's views and reports
+into ``views_out`` of its ECO's build folder, ``build/eco`` and
+``build/eco2``. The notes below are for release 1.3.
+
+After an APB or a sleep reset
+-----------------------------
+
+In release 1.2 the core sent ``STATUS``, ``PEAK`` and ``METRIC_SUM`` to the
+APB domain again after ``rst_apb_n`` only once the core's status changed. A
+host that reset its APB side during a run read an idle block with a zero
+peak until the run ended, and could write a second ``START`` that stayed
+pending. From release 1.3 (``ID`` version 3):
+
+* After every ``rst_apb_n`` the core sends its current status, changed or
+  not. With both clocks running, the three registers show the core's values
+  at most 24 ``clk_apb`` plus 16 ``clk_core`` periods after ``rst_apb_n``
+  rises. Until then they read their reset values, as before.
+* While the core is parked, or its clock is stopped at the port, they read
+  their reset values after an APB reset, and the core sends them within the
+  same bound once its clock runs again. Software that resets its APB side
+  while the block sleeps should not read ``STATUS`` as the end of a run
+  until the block has woken.
+* ``TRIM`` and ``TEMP`` come from the sleep unit, whose clock never stops,
+  and were already sent again in release 1.2.
+* After ``rst_sleep_n`` the FLL asks again for the sleep unit's trim, or
+  sends its own again, also when the core clock was stopped at the port
+  through the whole reset. In release 1.2 an FLL waiting for its answer
+  then waited until ``rst_core_n``, so ``dm_pilot_ready`` stayed low and the
+  core could not park.
+* The core's flags of ``rst_apb_n`` and ``rst_sleep_n`` are reset
+  synchronizers on the core clock. Their four flops are scan flops in the
+  core chains, and in test mode the flags follow the reset ports, as every
+  other synchronizer does.
+* Two cases are left as release 1.1 had them. A status word still on its way
+  when the core parks is finished after the wake, so ``STATUS`` may read a
+  run as busy through a sleep. A write in the first ``clk_apb`` cycle after
+  ``rst_apb_n`` rises has no effect and is answered without
+  ``apb_pslverr``, so software should wait a few APB cycles after the reset
+  before writing.
 
 Detection threshold
 -------------------
