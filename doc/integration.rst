@@ -63,7 +63,8 @@ word with bin 7 in ``dm_peak_data[23:21]``, which means that no cell was
 found. The rest of the word, the hand-off and the end of the run are as
 before, so the demodulator must still take the word, and it should read
 bin 7 as no cell and not as a frequency bin. With ``THRESHOLD`` at 0 the
-block behaves as release 1.1, apart from ``ID``, which reads version 2.
+block behaves as release 1.1, apart from ``ID``, which reads version 2 in
+release 1.2 and 3 from release 1.3.
 
 * ``apb_pwdata[31:24]`` and ``apb_pstrb[3]`` are read from release 1.2 on. A
   top that tied them off for release 1.1 must now drive them from the bus.
@@ -129,8 +130,8 @@ constraints put on cells and wires, which is the figure the targets are
 judged on, and nominal, without that derate. A top that applies its own
 derate should balance on the nominal figure.
 
-The figures below come from release 1.2's layout (run eco-1), measured with
-``make clock-report`` in the sign-off run signoff-18.
+The figures below come from release 1.3's layout (run eco-2), measured with
+``make clock-report`` in the sign-off run signoff-21.
 
 .. list-table::
    :header-rows: 1
@@ -144,13 +145,13 @@ The figures below come from release 1.2's layout (run eco-1), measured with
      - 1.936 / 1.844
      - 1.291 / 1.230
    * - ``clk_apb``
-     - 1.891 / 1.801
-     - 1.065 / 1.014
-     - 0.708 / 0.675
+     - 1.900 / 1.810
+     - 1.070 / 1.019
+     - 0.712 / 0.678
    * - ``clk_sleep``
      - 2.182 / 2.078
-     - 1.233 / 1.174
-     - 0.825 / 0.785
+     - 1.233 / 1.175
+     - 0.825 / 0.786
 
 ``clk_scan`` reaches the three domains through the test muxes and delay
 cells that match the core's arrival. It is timed in the ``shift`` mode only,
@@ -210,8 +211,8 @@ The constraints come in three modes, which the top merges into its own:
 
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 5 hold the core domain's flops, chain 6 the APB domain's and chain 7 the
-sleep domain's. In release 1.2 they hold 2,387, 2,387, 2,387, 2,393, 2,389,
-2,393, 272 and 368 flops, and the longest shift takes 2,393 cycles.
+sleep domain's. In release 1.3 they hold 2,387, 2,387, 2,387, 2,395, 2,389,
+2,395, 272 and 368 flops, and the longest shift takes 2,395 cycles.
 
 Views
 -----

@@ -27,3 +27,17 @@ barrow_acq_eco,setup_slack_ns,0.210091
 barrow_acq_eco,synth_cells,36056
 barrow_acq_eco,timed_endpoints,63466
 barrow_acq_eco,wire_length_um,1.95212e+06
+barrow_acq_eco2,bench_capture_cycles,5199
+barrow_acq_eco2,cell_area_um2,646122
+barrow_acq_eco2,core_area_um2,3.36235e+06
+barrow_acq_eco2,die_area_um2,3.45859e+06
+barrow_acq_eco2,excepted_endpoints,522
+barrow_acq_eco2,exceptions,39
+barrow_acq_eco2,hold_slack_ns,0.100156
+barrow_acq_eco2,max_delays_ns,53.333
+barrow_acq_eco2,period_ns,13.333
+barrow_acq_eco2,power_mw,80.8063
+barrow_acq_eco2,setup_slack_ns,0.210406
+barrow_acq_eco2,synth_cells,36308
+barrow_acq_eco2,timed_endpoints,63490
+barrow_acq_eco2,wire_length_um,1.95587e+06

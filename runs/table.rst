@@ -30,7 +30,11 @@ figures. Row eco-1 is release 1.2, the functional ECO of the detection
 threshold on final-11 (``runs/eco-1.rst``), built by ``make signoff`` in a
 fresh clone of defa10c, whose whole sign-off is ``runs/signoff-18.rst``;
 its overflow is that of the ECO's incremental global route, and its slack
-is the ECO's own extraction (sign-off read +0.210 and +0.100).
+is the ECO's own extraction (sign-off read +0.210 and +0.100). Row eco-2 is
+release 1.3, the functional ECO of the resends on eco-1
+(``runs/eco-2.rst``), built by ``make signoff`` in a fresh clone of 5cbaab1,
+whose whole sign-off is ``runs/signoff-21.rst``, with overflow and slack
+read as for eco-1.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +304,11 @@ is the ECO's own extraction (sign-off read +0.210 and +0.100).
      - 1
      - 0
      - 2,939,083
+   * - eco-2
+     - final DEF and GDS
+     - 0.06
+     - 0.00
+     - 0.11
+     - 0
+     - 0
+     - 2,939,340
