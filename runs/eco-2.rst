@@ -228,6 +228,18 @@ hand-off check had found 4 synchronizers, 763 pins and 76 others, where the
 check on its synthesized netlist found 5, 829 and 10 (the two stages of
 ``u_clkctl.u_apb_rst`` on different branches of the repaired reset net).
 
+``signoff run signoff/barrow_acq_eco2.toml -j 8 --release`` then ran from the
+checkout of the records commit e0e7828, on that clone's layout
+(signoff-22). ``lock`` compared the locked files and ``record`` the
+committed figures:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 226 s
+   PASS  faults       3 of 3 items passed, 107 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS barrow_acq_eco2: 32 passed; not applicable: rebuilt, levels
+
 
 Not checked, or open
 --------------------

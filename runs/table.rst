@@ -33,8 +33,9 @@ its overflow is that of the ECO's incremental global route, and its slack
 is the ECO's own extraction (sign-off read +0.210 and +0.100). Row eco-2 is
 release 1.3, the functional ECO of the resends on eco-1
 (``runs/eco-2.rst``), built by ``make signoff`` in a fresh clone of 5cbaab1,
-whose whole sign-off is ``runs/signoff-21.rst``, with overflow and slack
-read as for eco-1.
+whose whole sign-off is ``runs/signoff-21.rst`` (the release bars,
+signoff-22, in ``runs/eco-2.rst``), with overflow and slack read as for
+eco-1.
 
 .. list-table::
    :header-rows: 1

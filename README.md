@@ -46,8 +46,11 @@ from signoff-21 and its clock report unless a row names another source;
 release 1.2's are in `runs/eco-1.rst` and release 1.1's in
 `runs/signoff-16.rst`.
 
-Release 1.3 is signed off on `make signoff`. The release bars run on that
-layout from the checkout of the records commit that follows it.
+Release 1.3 is signed off on `make signoff`. The release bars then passed
+on that layout from the records commit e0e7828 (signoff-22): `SIGNOFF PASS
+barrow_acq_eco2: 32 passed; not applicable: rebuilt, levels`. `.ci/run`
+passed 18 of 18 steps in about 13 minutes in a fresh clone of e0e7828 with
+an empty HOME.
 
 | Target | Release 1.3 | Source | State |
 | --- | --- | --- | --- |
