@@ -18,6 +18,37 @@ proc clear_root {pin} {
   return [get_full_name $net]
 }
 
+# SYNCHRONIZER STAGE
+# A flop whose output, through buffers, feeds the data input of exactly one other flop and nothing else but
+# scan inputs: the first stage of a two-flop synchronizer.
+proc first_stage {inst sequential} {
+  set q [get_pins -quiet -of_objects $inst -filter "lib_pin_name == Q"]
+  if {[llength $q] != 1} { return 0 }
+  set front [list [get_nets -of_objects $q]]
+  set data 0
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[llength [get_ports -quiet -of_objects $net]]} { return 0 }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set ref [get_property $cell ref_name]
+        if {[regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_\d+$} $ref]} {
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } elseif {[get_property $load lib_pin_name] eq "SCD"} {
+          continue
+        } elseif {[dict exists $sequential $ref] && [get_property $load lib_pin_name] eq "D"} {
+          incr data
+        } else {
+          return 0
+        }
+      }
+    }
+    set front $next
+  }
+  return [expr {$data == 1}]
+}
+
 # SESSION
 # Each mode is timed in a session of its own, once as written and once with its timing exceptions
 # dropped. OpenSTA keeps only the first of several modes read into one session.
@@ -74,8 +105,11 @@ proc session {mode variant} {
   }
 
   # RESET ARCS
-  # Forward from each synchronizer output through combinational cells, the test bypass mux among them.
+  # Forward from each synchronizer output through combinational cells, the test bypass mux among them. Any
+  # other load of a flop, and any output port, takes the asserted reset as data, which is allowed only into
+  # the first stage of a synchronizer, since the assertion belongs to no clock.
   set reached {}
+  set data_uses {}
   dict for {sync q} $outputs {
     set front [list [get_nets -of_objects $q]]
     set seen {}
@@ -84,6 +118,9 @@ proc session {mode variant} {
       foreach net $front {
         if {[dict exists $seen [get_full_name $net]]} continue
         dict set seen [get_full_name $net] 1
+        foreach port [get_ports -quiet -of_objects $net] {
+          if {[get_property $port direction] eq "output"} { dict set data_uses [get_full_name $port] $sync }
+        }
         foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
           set name [get_full_name $load]
           if {[dict exists $async_pins $name]} {
@@ -91,7 +128,13 @@ proc session {mode variant} {
             continue
           }
           set inst [get_cells -of_objects $load]
-          if {[dict exists $sequential [get_property $inst ref_name]]} continue
+          if {[dict exists $sequential [get_property $inst ref_name]]} {
+            set pin [get_property $load lib_pin_name]
+            if {$pin ni {SCD CLK} && !($pin eq "D" && [first_stage $inst $sequential])} {
+              dict set data_uses $name $sync
+            }
+            continue
+          }
           foreach out [get_pins -quiet -of_objects $inst -filter "direction == output"] {
             set out_net [get_nets -quiet -of_objects $out]
             if {[llength $out_net]} { lappend next $out_net }
@@ -122,6 +165,9 @@ proc session {mode variant} {
   puts "SYNCHRONIZERS [llength [dict keys $outputs]] [expr {[dict size $async_pins] - [dict size $reached]}]"
   foreach sync [dict keys $outputs] {
     puts "SYNC [regsub {\.[^.]*$} [regsub {\$.*$} $sync {}] {}]"
+  }
+  dict for {name sync} $data_uses {
+    puts "DATA $name [regsub {\.[^.]*$} [regsub {\$.*$} $sync {}] {}]"
   }
   foreach pin $pins {
     set name [get_full_name $pin]
@@ -155,6 +201,8 @@ proc run_sessions {mode} {
         lassign $line - ::synchronizers ::others
       } elseif {[string match "SYNC *" $line]} {
         dict set ::found_syncs $mode $variant [lindex $line 1] 1
+      } elseif {[string match "DATA *" $line]} {
+        dict set ::data_uses [lindex $line 1] [lindex $line 2]
       } elseif {[regexp {^(Error|Warning)} $line]} {
         puts "  $mode $variant: $line"
       }
@@ -219,6 +267,7 @@ proc compare {} {
     }
     if {$mode eq [lindex $modes 0]} {
       puts "$::synchronizers reset synchronizers, [dict size $real] asynchronous pins behind them and $::others others"
+      puts "[dict size $::data_uses] loads that take a reset synchronizer's output as data"
     }
     puts [format "%-6s %5d reset pins: %5d timed, %5d with the clock off, %3d without a check, %3d excepted" \
       $mode [dict size $real] $timed $stopped $missing $excepted]
@@ -226,6 +275,17 @@ proc compare {} {
     if {$stopped} { dict append summary $mode " and $stopped with the clock off" }
   }
   foreach line $failures { puts "  $line" }
+  set shown 0
+  set by_sync {}
+  dict for {name sync} $::data_uses {
+    dict incr by_sync $sync
+    if {[incr shown] <= 20} { puts "  data: $name (from $sync)" }
+  }
+  dict for {sync count} $by_sync { puts "  $count data loads behind $sync" }
+  if {[dict size $::data_uses]} {
+    puts "check-reset-arcs: FAIL ([dict size $::data_uses] loads take a reset synchronizer's output as data without a synchronizer of their own)"
+    exit 1
+  }
   if {$failed} {
     puts "check-reset-arcs: FAIL ($failed reset arcs without a clean recovery and removal check)"
     exit 1
@@ -253,5 +313,6 @@ if {[info exists ::env(RESET_ARCS_SESSION)]} {
     exit 1
   }
   set ::found_syncs {}
+  set ::data_uses {}
   compare
 }
