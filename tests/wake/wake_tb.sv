@@ -60,40 +60,125 @@ module wake_tb;
     if (core_edges % SLEEP_CYCLES == SLEEP_CYCLES / 2) clk_sleep <= #(sleep_offset) 1'b0;
   end
 
-  // MEASUREMENT
-  // Core cycles are counted as rising edges of clk_core after the rise of run at the clock controller, up
-  // to and including the first gated edge at the intake's input register.
-  bit      measuring = 1'b0;
-  int      wakes = 0;
-  int      edges;
-  realtime run_rise;
-  realtime first_edge;
+  // EXPECTED RESULTS
+  // The file holds a header, then for each variant and seed the CONFIG, the seed, and PEAK (tag 0) with
+  // METRIC_SUM for every edge that may carry the first sample. tests/wake/wake_cases.py writes it.
+  logic [31:0] expected [0:4095];
+  int lanes;
+  int seeds;
+  int first_edge;
+  int last_edge;
+
+  function automatic int case_base(int variant, int seed_index);
+    return 4 + (variant * seeds + seed_index) * (2 + 2 * (last_edge - first_edge + 1));
+  endfunction
+
+  // FRONT-END STREAM
+  // Edge 1 is the first clk_core edge after run rises at the clock controller. The port carries a hash of
+  // the seed and the edge number from edge 1 on, and 0 before it. Values change at the falling edge, and
+  // at the rise of run itself when that comes after the falling edge.
+  int unsigned seed;
+  bit          armed = 1'b0;
+  bit          streaming = 1'b0;
+  int          edge_count;
+  realtime     run_rise;
+
+  function automatic logic [23:0] stream_word(int unsigned seed, int unsigned index);
+    logic [31:0] x;
+    x = index * 32'h9E3779B1 + seed * 32'h85EBCA77;
+    x ^= x >> 16;
+    x *= 32'h7FEB352D;
+    x ^= x >> 15;
+    x *= 32'h846CA68B;
+    x ^= x >> 16;
+    return x[23:0];
+  endfunction
 
   always @(posedge dut.u_clkctl.run) begin
-    if (!measuring) begin
-      measuring = 1'b1;
-      edges = 0;
+    if (armed) begin
+      armed = 1'b0;
+      streaming = 1'b1;
+      edge_count = 0;
       run_rise = $realtime;
+      if (!clk_core) {fe_q, fe_i} = stream_word(seed, 1);
     end
   end
 
   always @(posedge clk_core) begin
-    if (measuring) edges++;
+    if (streaming) edge_count++;
   end
 
-  always @(posedge dut.u_intake.clk) begin
-    if (measuring && fe_valid) begin
-      measuring = 1'b0;
-      first_edge = $realtime;
-      wakes++;
+  always @(negedge clk_core) begin
+    if (streaming) {fe_q, fe_i} = stream_word(seed, edge_count + 1);
+    else {fe_q, fe_i} = '0;
+  end
+
+  // PEAK PORT
+  bit          peak_seen = 1'b0;
+  logic [31:0] peak_port;
+
+  always @(posedge clk_core) begin
+    if (streaming && dm_peak_valid === 1'b1 && dm_peak_ready) begin
+      peak_seen = 1'b1;
+      peak_port = dm_peak_data;
+      streaming = 1'b0;
     end
   end
 
+  // APB
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG     = 12'h004;
+  localparam logic [11:0] ADDR_COMMAND    = 12'h008;
+  localparam logic [11:0] ADDR_STATUS     = 12'h00C;
+  localparam logic [11:0] ADDR_PEAK       = 12'h010;
+  localparam logic [11:0] ADDR_METRIC_SUM = 12'h014;
+
+  // $error sets the exit status without stopping, so the verdict can still be the last line.
+  task automatic verdict_fail(input string reason);
+    $error("wake latency");
+    $display("check-wake: FAIL (%s)", reason);
+    $finish;
+  endtask
+
+  // Privileged, secure data accesses, so that COMMAND takes the write.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waits = 0;
+    @(negedge clk_apb);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : '0;
+    apb_pstrb = write ? 4'hF : 4'h0;
+    apb_pprot = 3'b001;
+    @(negedge clk_apb);
+    apb_penable = 1'b1;
+    do begin
+      @(posedge clk_apb);
+      waits++;
+    end while (apb_pready !== 1'b1 && waits < 1000);
+    rdata = apb_prdata;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+      verdict_fail($sformatf("APB %s of %03h ended with pready %b pslverr %b", write ? "write" : "read",
+                             address, apb_pready, apb_pslverr));
+    @(negedge clk_apb);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] unused;
+    apb_access(1'b1, address, wdata, unused);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+    apb_access(1'b0, address, '0, rdata);
+  endtask
+
   // SLEEP AND WAKE
   localparam int PHASES = 10;
-
-  int worst = 0;
-  int failed = 0;
 
   task automatic wait_ack(input logic level, input string step);
     fork
@@ -101,63 +186,142 @@ module wake_tb;
       #2ms;
     join_any
     disable fork;
-    if (slp_ack !== level) begin
-      $display("check-wake: FAIL (slp_ack never went %b %s)", level, step);
-      $fatal(1, "sleep handshake");
-    end
+    if (slp_ack !== level) verdict_fail($sformatf("slp_ack never went %b %s", level, step));
+  endtask
+
+  function automatic string figure(int cycles);
+    return cycles < 0 ? "none" : $sformatf("%0d", cycles);
+  endfunction
+
+  task automatic wait_peak();
+    fork
+      wait (peak_seen);
+      #3ms;
+    join_any
+    disable fork;
+    if (!peak_seen) verdict_fail("no peak word after the wake");
   endtask
 
   initial begin
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] peak_register;
+    logic [31:0] metric_sum;
+    string expect_file;
+    string figures;
+    int runs;
+    int wakes;
+    int late;
+    int undecided;
+    int worst[2];
+
+    if (!$value$plusargs("expect=%s", expect_file)) expect_file = "tests/cases/wake/expect.hex";
+    $readmemh(expect_file, expected);
+    if ($isunknown({expected[0], expected[1], expected[2], expected[3]}))
+      verdict_fail($sformatf("no header in %s", expect_file));
+    {lanes, seeds, first_edge, last_edge} = {expected[0], expected[1], expected[2], expected[3]};
+    if (seeds < 1 || first_edge < 1 || last_edge < first_edge || case_base(2, 0) > $size(expected))
+      verdict_fail($sformatf("the header of %s gives no usable range", expect_file));
+
+    {runs, wakes, late, undecided} = '0;
+    worst = '{-1, -1};
+
     #1ns;
     {rst_core_n, rst_apb_n, rst_sleep_n} = '0;
     #100us;
     {rst_core_n, rst_apb_n, rst_sleep_n} = '1;
     #200us;
 
+    apb_read(ADDR_ID, data);
+    if (data[7:0] !== 8'(lanes)) verdict_fail($sformatf("ID reads LANES %0d, the expected results are for %0d",
+                                                   data[7:0], lanes));
+
     for (int phase = 0; phase < PHASES; phase++) begin
       // eight even phases, then 1 ps after and before an edge
       realtime offset;
-      int done_before;
       if (phase < 8) offset = CORE_PERIOD * (phase + 0.5) / 8;
       else if (phase == 8) offset = 1ps;
       else offset = CORE_PERIOD - 1ps;
 
-      slp_req = 1'b1;
-      wait_ack(1'b1, "after the sleep request");
-      @(negedge clk_sleep);
-      sleep_offset = offset;
-      done_before = wakes;
-      slp_req = 1'b0;
-      wait (wakes > done_before);
-      #1ns;
-      if (dut.u_intake.fe_valid_q !== 1'b1) begin
-        $display("phase %0d: the intake did not take fe_valid at its first edge", phase);
-        failed++;
+      for (int variant = 0; variant < 2; variant++) begin
+        int base;
+        int first;
+        logic [31:0] config_value;
+
+        base = case_base(variant, phase % seeds);
+        config_value = expected[base];
+        seed = expected[base + 1];
+
+        // park with a pending start
+        if (variant == 0) apb_write(ADDR_CONFIG, config_value);
+        slp_req = 1'b1;
+        wait_ack(1'b1, "after the sleep request");
+        if (variant == 1) apb_write(ADDR_CONFIG, config_value);
+        apb_write(ADDR_COMMAND, 32'h1);
+        apb_read(ADDR_COMMAND, data);
+        if (data[0] !== 1'b1) verdict_fail("COMMAND reads no start pending while parked");
+
+        // wake at the phase under test
+        repeat (2) @(negedge clk_sleep);
+        sleep_offset = offset;
+        peak_seen = 1'b0;
+        armed = 1'b1;
+        slp_req = 1'b0;
+        wait_peak();
+        runs++;
+        wakes++;
+
+        // result registers
+        status = '0;
+        for (int reads = 0; reads < 200; reads++) begin
+          apb_read(ADDR_STATUS, status);
+          if (status[1:0] === 2'b00 && status[6:4] === runs[2:0]) break;
+        end
+        if (status[1:0] !== 2'b00 || status[6:4] !== runs[2:0])
+          verdict_fail($sformatf("STATUS reads %08h after the run", status));
+        apb_read(ADDR_PEAK, peak_register);
+        apb_read(ADDR_METRIC_SUM, metric_sum);
+        if (peak_register !== peak_port)
+          verdict_fail($sformatf("PEAK reads %08h, the port gave %08h", peak_register, peak_port));
+
+        // first sample
+        first = 0;
+        for (int index = 0; index <= last_edge - first_edge; index++) begin
+          if (expected[base + 2 + 2 * index] === {3'b000, peak_port[28:0]}
+              && expected[base + 3 + 2 * index] === metric_sum) first = first_edge + index;
+        end
+
+        if (first == 0) begin
+          undecided++;
+          $display("phase %6.2f%% variant %s seed %0d: PEAK %08h METRIC_SUM %0d match no first sample at edges %0d to %0d",
+                   100.0 * offset / CORE_PERIOD, variant ? "b" : "a", seed, peak_port, metric_sum,
+                   first_edge, last_edge);
+        end else begin
+          $display("phase %6.2f%% variant %s seed %0d: run rose at %.3f us, first sample at edge %0d, %0d core cycles",
+                   100.0 * offset / CORE_PERIOD, variant ? "b" : "a", seed, run_rise / 1us, first, first - 1);
+          if (first - 1 > worst[variant]) worst[variant] = first - 1;
+          if (first - 1 > LIMIT) late++;
+        end
+        wait_ack(1'b0, "after the wake");
       end
-      $display("phase %4.1f%%: run rose at %.3f us, first sample %0d core cycles later (%.2f periods)",
-               100.0 * offset / CORE_PERIOD, run_rise / 1us, edges,
-               (first_edge - run_rise) / CORE_PERIOD);
-      if (edges > worst) worst = edges;
-      if (edges > LIMIT) failed++;
-      wait_ack(1'b0, "after the wake");
-      #100us;
     end
 
-    if (failed == 0) begin
-      $display("check-wake: PASS (at most %0d core cycles from run to the first sample over %0d phases, limit %0d)",
-               worst, PHASES, LIMIT);
+    if (worst[0] < 0 && worst[1] < 0) figures = "no first sample found";
+    else figures = $sformatf("worst %0d core cycles from run to the first sample", worst[worst[1] > worst[0]]);
+    figures = $sformatf("%s, limit %0d, START only %s, CONFIG and START %s", figures, LIMIT, figure(worst[0]),
+                        figure(worst[1]));
+    if (late == 0 && undecided == 0) begin
+      $display("check-wake: PASS (%s, %0d wakes)", figures, wakes);
     end else begin
-      $display("check-wake: FAIL (%0d of %0d wakes late or without a sample, worst %0d core cycles, limit %0d)",
-               failed, PHASES, worst, LIMIT);
       $error("wake latency");
+      $display("check-wake: FAIL (%s, %0d late and %0d undecided of %0d wakes)", figures, late, undecided, wakes);
     end
     $finish;
   end
 
   initial begin
     #50ms;
-    $display("check-wake: FAIL (watchdog)");
-    $fatal(1, "watchdog");
+    verdict_fail("watchdog");
   end
 
 endmodule
