@@ -12,16 +12,7 @@ This document gives everything that is seen at the ports and the registers,
 to the bit. The reference model implements the arithmetic sections exactly,
 and the testbench checks against it.
 
-This is the specification of release 1.2. Release 1.2 adds one feature to
-release 1.1: the detection threshold (``CONFIG.THRESHOLD``, the rule under
-`Detection threshold`_, and ``ID`` version 2). Every passage that belongs to
-it says "from release 1.2"; release 1.1 has none of it, reads ``ID``
-version 1 and ``CONFIG[31:24]`` as 0, and ignores writes to those bits.
-
-Release 1.3 sends every snapshot to the APB domain again after ``rst_apb_n``,
-whether or not it has changed, and the FLL its trim to the sleep unit after
-``rst_sleep_n``, also when the core clock was stopped through the whole
-reset. It reads ``ID`` version 3. The passages say "from release 1.3".
+This is the specification of release 1.4, which reads ``ID`` version 4.
 
 Ports
 -----
@@ -257,7 +248,8 @@ stored in capture macro w mod 3 at address w div 3.
 Gain control
 ~~~~~~~~~~~~
 
-``fe_gain`` takes ``CONFIG.GAIN`` when a run starts. During capture k the
+``fe_gain`` is 40 after ``rst_core_n``, takes ``CONFIG.GAIN`` when a run
+starts and keeps its value between runs. During capture k the
 intake keeps the largest of ``|I[j]|`` and ``|Q[j]|`` over the capture (``|-128|`` is
 128). After the capture's last sample, and with ``CONFIG.AGC`` set, the gain
 steps down by one if that peak is 96 or more and the gain is above 0, or up by
@@ -385,11 +377,12 @@ also sums every metric of that pass into ``METRIC_SUM``. The result word is
    * - [31:29]
      - run tag, the number of earlier completed runs modulo 8
 
-From release 1.2 the bin field can also say that no cell was found (see
+The bin field can also say that no cell was found (see
 `Detection threshold`_).
 
 It is offered on ``dm_peak_data`` with ``dm_peak_valid`` until the demodulator
-takes it, and copied into the ``PEAK`` register. The run ends, and the tag
+takes it. ``PEAK`` and ``METRIC_SUM`` take the word and the sum when the word
+is offered. The run ends, and the tag
 increases, when the word is taken. ``FIGURE capture_cycles`` counts core
 cycles from the last front-end sample of the final capture to
 ``dm_peak_valid``, at most 5,999.
@@ -397,7 +390,7 @@ cycles from the last front-end sample of the final capture to
 Detection threshold
 ~~~~~~~~~~~~~~~~~~~
 
-From release 1.2. A run uses the ``THRESHOLD`` value T (``CONFIG[31:24]``)
+A run uses the ``THRESHOLD`` value T (``CONFIG[31:24]``)
 that its ``START`` word carried (see `Where requests meet`_). At the end of
 the run, if the best metric m is below 4 x T, the result word's bin field
 [23:21] is 7, which means that no cell was found. At m = 4 x T exactly, and
@@ -411,9 +404,8 @@ and the run ends, and the tag increases, when it is taken.
 
    bin field = (m < 4 x T) ? 7 : b           (m: bits [9:0], 0 to 1023; 4 x T: 0 to 1020)
 
-With T = 0 no metric is below the bound, and apart from ``ID`` the block
-behaves exactly as release 1.1. Bin 7 is never a frequency bin, since bins
-run from 0 to ``LANES`` - 1.
+With T = 0 no metric is below the bound. Bin 7 is never a frequency bin, since
+bins run from 0 to ``LANES`` - 1.
 
 Frequency-locked loop
 ---------------------
@@ -438,7 +430,8 @@ reset.
 The oscillator trim ``slp_trim`` is the sleep unit's copy of T. The FLL sends
 T to the sleep unit whenever it differs from the value last sent and the link
 is free, so intermediate values may be skipped, and the final value always
-arrives.
+arrives. While the core is awake, ``slp_trim`` shows a value that T held
+within the last 30 ``clk_sleep`` periods, in order.
 
 Sleep unit and temperature correction
 -------------------------------------
@@ -447,8 +440,10 @@ The sleep unit holds the trim T_s, a valid flag, the temperature reference
 t_ref and a table of 16 signed 12-bit slopes, which reset to 0. ``slp_trim``
 is T_s. T_s resets to 0x80000 and is invalid until a trim arrives from the FLL.
 
-While ``slp_ack`` is high and the core is parked, the unit steps t_ref by one
-code per sleep cycle toward ``slp_temp`` as registered in the previous cycle:
+The unit steps at each sleep edge that samples ``slp_req`` high after it has
+raised ``slp_ack``, until it samples ``slp_req`` low. A core reset meanwhile
+does not stop the steps. A step moves t_ref by one code toward ``slp_temp``
+as registered in the previous cycle:
 
 .. code-block:: text
 
@@ -466,13 +461,25 @@ Sleep and wake
 #. The core finishes any run in progress, including the hand-off of its peak
    word, stops taking pilots, and sends its final trim.
 #. The clock controller closes the core clock gate and raises ``parked``.
-#. The sleep unit loads t_ref from ``slp_temp``, raises ``slp_ack`` and starts
-   the temperature steps.
+   ``parked`` is low during ``rst_core_n`` and until the controller has
+   sampled ``run`` low after it, because a gate closed by that reset alone
+   opens again while ``run`` is high.
+#. The sleep unit loads t_ref from ``slp_temp`` as registered in the previous
+   cycle, raises ``slp_ack`` and starts the temperature steps.
 #. ``slp_req`` falls. The sleep unit stops stepping and raises ``run``.
-#. The clock controller opens the gate. The first front-end sample is
-   accepted at most 6 core cycles after ``run`` reaches the controller's
-   synchronizer (two synchronizer stages, the gate enable, the first gated
-   edge).
+#. The clock controller opens the gate. Edge 1 is the first core clock edge
+   after ``run`` rises, at which ``run`` enters the controller's
+   synchronizer. The synchronizer's output is high after edge 2, the gate
+   enable after edge 3, and edge 4 is the first gated edge. A ``START`` that
+   waited through the park is taken at edge 4, the run starts at edge 5, and
+   its first sample (t = 0) is the port's value at edge 6, 5 core cycles
+   after edge 1. The target allows 6. This holds when the ``START`` word
+   reached the core before the wake, which it does within the bound under
+   `Where requests meet`_ while both clocks run, also behind a ``CONFIG``
+   word, because the command link runs on the core clock ahead of the gate.
+   Words written while ``clk_core`` is stopped at the port reach the core
+   only once it runs again, and a ``START`` behind a ``CONFIG`` word then
+   misses the target.
 #. ``parked`` falls, and the sleep unit drops ``slp_ack``.
 #. The FLL asks the sleep unit for its trim. It loads T_s if the sleep unit
    marks it valid and otherwise sends its own T. It takes no pilot and sends
@@ -483,16 +490,20 @@ parks is finished only after the wake, because the core clock is stopped.
 Until then ``STATUS``, ``PEAK`` and ``METRIC_SUM`` show the last word that
 the APB domain took, which may still read the run as busy.
 
-A ``START`` that arrives while the core is parked stays pending until the
-core wakes. A ``slp_req`` that rises and falls again while the core is still
-preparing to park completes a whole park and wake cycle.
+A ``START`` that arrives while the core is parked stays pending until the core
+wakes. ``CONFIG`` words are taken while it is parked. A ``slp_req`` that rises
+and falls again while the core is still preparing to park completes a whole
+park and wake cycle.
 
 Registers
 ---------
 
-The APB slave has no wait states, except a ``SLOPE`` write while the previous
-one has not yet reached the sleep unit, which is held until it has. Accesses
-are 32 bits wide at word addresses.
+Accesses are 32 bits wide at word addresses. The APB slave has no wait
+states, with two exceptions. An access whose setup phase falls while the APB
+domain is in reset (``rst_apb_n`` low, and up to the second ``clk_apb`` edge
+after it rises) waits with ``apb_pready`` low, and is answered from the
+third edge on as any other. A second ``SLOPE`` write is held until the sleep
+unit has taken the first, which enters the table at its next sleep edge.
 
 .. list-table::
    :header-rows: 1
@@ -505,9 +516,8 @@ are 32 bits wide at word addresses.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4241_03LL
-     - [7:0] ``LANES``, [15:8] version 3 (from release 1.3; 2 in
-       release 1.2, 1 in release 1.1), [31:16] 0x4241
+     - 0x4241_04LL
+     - [7:0] ``LANES``, [15:8] version 4, [31:16] 0x4241
    * - 0x004
      - ``CONFIG``
      - RW
@@ -515,7 +525,7 @@ are 32 bits wide at word addresses.
      - [4:0] ``CAPTURES`` (N - 1, reset 1), [7:5] ``SHIFT`` (reset 4),
        [8] ``AGC`` (reset 0), [14:9] ``GAIN`` (reset 40),
        [19:16] ``KI`` (reset 4), [23:20] ``KP`` (reset 2),
-       [31:24] ``THRESHOLD`` (reset 0, from release 1.2); other bits
+       [31:24] ``THRESHOLD`` (reset 0); other bits
        read 0
    * - 0x008
      - ``COMMAND``
@@ -527,7 +537,10 @@ are 32 bits wide at word addresses.
      - RO
      - 0, with [3:2] set while a partner is in reset
      - [0] start pending, [1] run busy, [2] core in reset, [3] sleep in
-       reset, [6:4] run tag, [11:7] current capture k, [12] trim valid
+       reset, [6:4] run tag, [11:7] capture k of the run, held after it
+       ends (0 after ``rst_core_n``), [12] trim valid. [0] falls when the
+       core takes the ``START`` and [1] follows within the snapshot lag, so
+       both may read 0 in between. The tag [6:4] changes when a run ends.
    * - 0x010
      - ``PEAK``
      - RO
@@ -556,12 +569,13 @@ are 32 bits wide at word addresses.
 
 ``CONFIG`` honours the byte strobes: ``apb_pstrb[0]`` writes ``CAPTURES``
 and ``SHIFT``, ``apb_pstrb[1]`` ``AGC`` and ``GAIN``, ``apb_pstrb[2]`` ``KI``
-and ``KP``, and, from release 1.2, ``apb_pstrb[3]`` ``THRESHOLD``. A field
+and ``KP``, and ``apb_pstrb[3]`` ``THRESHOLD``. A field
 whose strobe is low keeps its value. Every other write takes the whole word.
 The ``STATUS``, ``PEAK``, ``METRIC_SUM``, ``TRIM`` and ``TEMP`` values are
 snapshots that the core and the sleep unit send to the APB domain whenever
-they change, and after a reset as `Resets`_ gives. They lag the source by a
-few cycles of the slower clock.
+they change, and after a reset as `Resets`_ gives. While both clocks run,
+they lag the source by at most 24 ``clk_apb`` periods plus 16 periods of the
+source's clock.
 
 An access ends with ``apb_pslverr`` high, and has no effect, in these cases:
 
@@ -570,36 +584,50 @@ An access ends with ``apb_pslverr`` high, and has no effect, in these cases:
 * a write with ``apb_pprot[0]`` = 0 (unprivileged), or a write to
   ``COMMAND`` or ``SLOPE`` with ``apb_pprot[1]`` = 1 (non-secure);
 * a write to a read-only register, or a read of ``SLOPE``;
-* ``START`` while a start is pending, or while the core domain is in reset;
-* ``SLOPE`` written, or ``TRIM`` or ``TEMP`` read, while the sleep domain is
-  in reset. A ``SLOPE`` write held in wait states ends so as soon as that
-  reset is asserted.
+* ``START`` while a start is pending, or while ``STATUS[2]`` (core in reset)
+  is set;
+* ``SLOPE`` written, or ``TRIM`` or ``TEMP`` read, while ``STATUS[3]`` (sleep
+  in reset) is set. A ``SLOPE`` write held in wait states ends so as soon as
+  the bit is set.
+
+The APB domain samples each partner's reset through a flag on ``clk_apb``
+and a second synchronizer. While ``clk_apb`` runs, ``STATUS[2]`` is set from
+the second ``clk_apb`` edge after ``rst_core_n`` falls to the fourth edge
+after it rises, and ``STATUS[3]`` follows ``rst_sleep_n`` in the same way. A
+reset that falls and rises while ``clk_apb`` is stopped sets the bit from the
+second to the fourth edge after the clock runs again. An access fails for a
+partner in reset when the bit is set in the cycle of its setup phase or of
+its access phase, and its answer and its effect always agree.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-* ``CONFIG`` and ``START`` travel to the core in one word, in the order
-  written. A ``START`` word carries the ``CONFIG`` value at the moment it is
-  sent. A ``CONFIG`` write that finds the link busy is sent after the word in
-  flight, and only its newest value is sent.
+* ``CONFIG`` and ``START`` travel to the core on one link. A ``CONFIG``
+  write that finds the link busy is sent after the word in flight, and only
+  its newest value is sent. A ``START`` goes in a word that carries the
+  ``CONFIG`` value that the core already holds, so a ``CONFIG`` written since
+  the last word goes first, in a word of its own. At most one such word goes
+  ahead of a pending ``START``, and the ``START`` word after it carries the
+  newest value. A ``START`` therefore never overtakes a ``CONFIG`` written
+  before it, and a ``CONFIG`` written while a ``START`` is pending may reach
+  the core first.
 * The core takes a ``START`` word only when it is idle and not preparing to
   park, so a start stays pending while a run is in progress or the core is
   asleep. ``CONFIG`` words are taken at any time. ``KI`` and ``KP`` apply to
-  the next pilot, and the other fields at the next run start.
-* From release 1.2, ``THRESHOLD`` travels in the same word as the other
-  ``CONFIG`` fields, and like ``SHIFT`` and ``CAPTURES`` a run uses the value
-  that its ``START`` word carried. A ``CONFIG`` write during a run, with any
-  strobes, changes neither the running run's threshold nor its result word.
-  It applies to every run whose ``START`` is written after it. A ``START``
-  that was written before it and is still pending was loaded when it was
-  written, and carries the old value, unless another ``CONFIG`` word was in
-  flight at that moment; it may then carry either value. This holds for every
-  field that applies at a run start.
-* A ``SLOPE`` write reaches the table a few sleep cycles after the access.
-  A second write is held in wait states until the first has arrived. A
-  write whose word is still on its way when ``rst_sleep_n`` is asserted may
-  be lost with the table, or written into the cleared table after the reset;
-  either outcome is allowed.
+  the next pilot, and the other fields at the next run start. With the core
+  idle, awake and ``ready`` high, a pending ``START`` is taken within 48
+  ``clk_apb`` plus 32 ``clk_core`` periods.
+* ``THRESHOLD`` travels in the same word as the other ``CONFIG`` fields, and
+  like ``SHIFT`` and ``CAPTURES`` a run uses the value that its ``START``
+  word carried, which is the register's value when that word is sent. A
+  ``CONFIG`` write during a run, with any strobes, changes neither the
+  running run's threshold nor its result word. It applies to every run whose
+  ``START`` is written after it. A ``START`` that was written before it and
+  is still pending may carry either value. This holds for every field that
+  applies at a run start.
+* A ``SLOPE`` write whose word is still on its way when ``rst_sleep_n`` is
+  asserted may be lost with the table, or written into the cleared table
+  after the reset. Either outcome is allowed.
 * A ``SLOPE`` write and a temperature step in the same sleep cycle: the step
   uses the old slope.
 * A pilot and a reload word in the same cycle: the FLL is waiting, so the
@@ -615,7 +643,13 @@ reset the sender drops ``link``, waits until the receiver's echo of it is low,
 raises ``link`` again, and starts a transfer only when the echo is high and
 the acknowledge is low. Both synchronizers of the echo and the acknowledge in
 the sender reset to 1, so the sender waits for a real low even when the
-receiver's clock is stopped. The receiver takes a word while its synchronized
+receiver's clock is stopped. The receiver's link synchronizer is set to 1 by
+its own reset and also by the sender's, through a flag of the sender's reset
+port on the receiver's clock. An echo low therefore always reports a link
+sampled low after the sender's reset, even when the receiver's clock stopped
+with the sender's earlier link in its stages. The links into the sleep unit
+need no such flag, since its clock never stops and a core or APB reset lasts
+three of its cycles. The receiver takes a word while its synchronized
 request and link are high and its acknowledge is low.
 
 A receiver that leaves reset arms itself only once it has sampled the request
@@ -638,13 +672,15 @@ This gives the following outcomes, which the testbench checks.
   reset may still be taken once after the receiver's clock restarts. The
   sender then sends its next word, which is not lost.
 * If the receiver is reset, ``arm`` falls, the sender restarts the link and
-  sends the word in flight again. If the sender's clock is stopped through
+  loads a new word with its current values. If the sender's clock is stopped through
   the receiver's whole reset while its link is idle, the receiver arms itself
   again at once, and the link goes on as it was when the clock runs again.
 
 The levels ``run``, ``ready`` (sleep to core) and ``parked`` (core to sleep)
 are synchronized continuously by their receivers. A domain that comes out of
-reset follows the other side's current level.
+reset follows the other side's current level. The clock controller raises
+``parked`` only once it has sampled ``run`` low after its reset (step 3 of
+`Sleep and wake`_).
 
 Resets
 ------
@@ -664,13 +700,12 @@ valid bit) are not.
      - Does not touch
    * - ``rst_core_n``
      - 3 ``clk_sleep`` periods
-     - the run, the run tag, the exponent, the run's threshold (from
-       release 1.2), the FLL's T and e_prev, the peak port, the clock gate
+     - the run, the run tag, the exponent, the run's threshold, the FLL's T and e_prev, the peak port, the clock gate
        (closed), the core ends of every transfer
      - ``CONFIG``, pending start, T_s, slopes, ``slp_ack``
    * - ``rst_apb_n``
      - 3 ``clk_sleep`` periods
-     - ``CONFIG`` (with ``THRESHOLD`` from release 1.2), pending start,
+     - ``CONFIG`` (with ``THRESHOLD``), pending start,
        snapshots, the APB ends of every transfer
      - every core and sleep register
    * - ``rst_sleep_n``
@@ -687,11 +722,10 @@ for the sleep unit's trim as after a wake, and takes no pilot until the
 answer arrives. The core sends its status word once, so ``STATUS``, ``PEAK``
 and ``METRIC_SUM`` then show the core's reset state (no run, tag 0, peak and
 sum 0). The APB domain sends ``CONFIG`` again, so the core's copy of KI and
-KP follows the register. From release 1.2 a run cut off by the reset hands
-off no word, and the next run uses the ``THRESHOLD`` that its ``START`` word
-carries, which is the register's value when that word is sent, whatever the
-reset did to a ``CONFIG`` word in flight. A reset while the core is parked leaves
-``slp_ack`` high.
+KP follows the register. A run cut off by the reset hands off no word. A
+``START`` still pending is sent again with the ``CONFIG`` and ``THRESHOLD``
+of that moment, whatever the reset did to a word in flight. A reset while
+the core is parked leaves ``slp_ack`` high, and the temperature steps go on.
 
 After ``rst_sleep_n`` the sleep unit holds ``ready`` low until its
 synchronizer of ``parked`` has refilled (three sleep cycles), and then
@@ -701,18 +735,16 @@ high and wakes the core when it is low. While ``ready`` is low the clock
 controller keeps the gate as it is. When ``ready`` rises, the FLL sends its
 trim again, or repeats its request if it was waiting for an answer.
 
-From release 1.3 the FLL does this after every ``rst_sleep_n``, also when
-the core clock was stopped at the port through the whole reset and so never
-saw ``ready`` low. With both clocks then running, ``TRIM`` reads the FLL's
-T as valid, and ``dm_pilot_ready`` is free to rise, at most 40 ``clk_sleep``
-periods after the later of the reset's end and the core clock's restart.
-Release 1.2 missed the reset in that case: an FLL that was waiting for its
-answer waited until ``rst_core_n``, so the core took no pilot and could not
-park, and an FLL at rest left T_s invalid.
+The FLL does this after every ``rst_sleep_n``, also when the core clock was
+stopped at the port through the whole reset and so never saw ``ready`` low.
+With the core awake and both clock ports running, ``TRIM`` reads the FLL's T
+as valid, and ``dm_pilot_ready`` is free to rise, at most 40 ``clk_sleep``
+periods after the latest of the reset's end, the core clock's restart and
+the wake.
 
 After ``rst_apb_n`` the APB domain resends ``CONFIG`` to the core, so that the
-core's copy follows the register's reset value. From release 1.2 that
-includes ``THRESHOLD`` = 0. A run in progress keeps the threshold that its
+core's copy follows the register's reset value. That includes
+``THRESHOLD`` = 0. A run in progress keeps the threshold that its
 ``START`` word carried and ends with it. The next run uses what its own
 ``START`` word carries, which is 0 unless ``CONFIG[31:24]`` has been written
 since the reset. The exception is a ``START`` word that was in flight when
@@ -725,7 +757,7 @@ value. The snapshot registers read
 their reset values until the core and the sleep unit have sent them again,
 which each does as soon as its link to the APB domain is up again.
 
-From release 1.3 the core and the sleep unit each send their current
+The core and the sleep unit each send their current
 snapshot after every ``rst_apb_n``, whether or not it has changed since the
 last word sent, and also when their clock was stopped through the whole
 reset. While both clocks run, ``STATUS``, ``PEAK`` and ``METRIC_SUM`` show
@@ -736,20 +768,20 @@ periods after it. The core can send only while its clock runs. While the
 core is parked, or its clock is stopped at the port, ``STATUS``, ``PEAK`` and
 ``METRIC_SUM`` read their reset values, and the core sends them within the
 same bound counted from the first core clock edge after the clock runs
-again, as long as it keeps running. Release 1.2 sent the core's word only
-when it had changed, so ``STATUS`` could read no run busy through a whole
-run that began before the reset.
+again, as long as it keeps running.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``dm_peak_valid`` and ``dm_pilot_ready`` are low during ``rst_core_n``,
-``fe_valid`` is ignored, ``slp_ack`` is low during ``rst_sleep_n``, and the APB
-answers the cases above with ``apb_pslverr``.
+``fe_valid`` is ignored, ``slp_ack`` is low during ``rst_sleep_n``, the APB
+holds an access during ``rst_apb_n`` in wait states as `Registers`_ gives,
+and it answers the cases above with ``apb_pslverr``.
 
 Test mode
 ---------
 
 With ``test_mode`` high every domain runs on ``clk_scan``, every reset
 synchronizer passes its port directly, and the reset ports are timed on
-``clk_scan``. ``scan_en`` opens every clock gate and shifts the eight chains
-from ``scan_in`` to ``scan_out``. Each chain holds flops of one functional
+``clk_scan``. ``STATUS[3:2]`` then follow the reset ports two ``clk_scan``
+edges late, through their second synchronizers. ``scan_en`` opens every clock
+gate and shifts the eight chains from ``scan_in`` to ``scan_out``. Each chain holds flops of one functional
 domain only.
