@@ -1,6 +1,7 @@
-# FUNCTIONAL ECOS
+# LATER RELEASES
 # Each release after 1.1 is the release before it with its patches applied to a copy of release 1.1's RTL,
-# bench and model, and a functional ECO on the final database of the release before it.
+# bench and model. Releases 1.2 and 1.3 are functional ECOs on the final database of the release before
+# them. Release 1.4 is a new run of the whole flow on its copy, and the ECO stages are kept for the record.
 ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*.v model/*.py tests/xfer/*.sv)
 CELL_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
@@ -26,19 +27,24 @@ eco2_PREFIX := eco2_
 eco2_CONFIG := signoff/barrow_acq_eco2.toml
 eco2_FROZEN := signoff/barrow_acq_eco2.frozen.toml
 
+# Folder, design file, patches in order and sign-off configuration of a new run.
+RUN_RELEASES := rel14
+rel14_DIR := build/rel14
+rel14_DESIGN := eco/resets/design.json
+rel14_PATCHES := $(eco2_PATCHES) $(wildcard eco/resets/*.patch)
+rel14_CONFIG := signoff/barrow_acq_rel14.toml
+
 # A release's own steps run on its folder in a second make, which must not see these rules.
-ifeq ($(filter $(FLOW_DIR),$(foreach release,$(ECO_RELEASES),$($(release)_DIR))),)
+ifeq ($(filter $(FLOW_DIR),$(foreach release,$(ECO_RELEASES) $(RUN_RELEASES),$($(release)_DIR))),)
 
-define eco_rules
+define copy_rules
 $(1)_FINAL := $$($(1)_DIR)/final/barrow_acq
-$(1)_MAKE = $$(MAKE) --no-print-directory FLOW_DIR=$$($(1)_DIR) DESIGN=$$($(1)_DESIGN) \
-  CHECKS_DIR=$$($(1)_DIR)/checks BENCH_FILES=$$($(1)_DIR)/src/tb/barrow_acq_tb.sv XFER_DIR=$$($(1)_DIR)/src \
-  SCAN_DB=$$($(1)_FINAL).odb -o $$($(1)_FINAL).odb -o $$($(1)_FINAL).def
+$(1)_RUN = $$(MAKE) --no-print-directory FLOW_DIR=$$($(1)_DIR) DESIGN=$$($(1)_DESIGN) \
+  CHECKS_DIR=$$($(1)_DIR)/checks BENCH_FILES=$$($(1)_DIR)/src/tb/barrow_acq_tb.sv XFER_DIR=$$($(1)_DIR)/src
 
-.PHONY: $(1)-source $(1)-synth $(1) $(1)-final $(1)-frozen $(1)-signoff
+.PHONY: $(1)-source $(1)-synth
 $(1)-source: $$($(1)_DIR)/src/done
 $(1)-synth: $$($(1)_DIR)/synth.v
-$(1): $$($(1)_FINAL).def
 
 # PATCHED COPY
 $$($(1)_DIR)/source.sum: $$(ECO_SOURCES) $$($(1)_PATCHES) eco.mk FORCE
@@ -55,7 +61,14 @@ $$($(1)_DIR)/src/done: $$($(1)_DIR)/source.sum
 # SYNTHESIS
 # The patched RTL goes through the release's synthesis script and libraries.
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/src/done FORCE
-	@$$($(1)_MAKE) synth
+	@$$($(1)_RUN) synth
+endef
+
+define eco_rules
+$(1)_MAKE = $$($(1)_RUN) SCAN_DB=$$($(1)_FINAL).odb -o $$($(1)_FINAL).odb -o $$($(1)_FINAL).def
+
+.PHONY: $(1) $(1)-final $(1)-frozen $(1)-signoff
+$(1): $$($(1)_FINAL).def
 
 # CONES
 # The start layout's netlist against the patched synthesis: which registers change, and the logic they need.
@@ -114,7 +127,36 @@ $(1)-signoff: $(1)-final
 	exit $$$$status
 endef
 
+define run_rules
+.PHONY: $(1) $(1)-signoff
+
+# Any other target of the flow or the checks on the release's folder, as in make rel14-check-wake.
+$(1)-%: $$($(1)_DIR)/src/done FORCE
+	@$$($(1)_RUN) $$*
+
+# WHOLE FLOW
+# Every stage of the flow, from synthesis to the hand-off views, on the patched copy in its own folder.
+$(1): $$($(1)_DIR)/src/done FORCE
+	@$$($(1)_RUN) final picture views
+
+# SIGN-OFF
+# The same steps as release 1.1's sign-off, with the floorplan check on the placed design, and the
+# equivalence checker's proof of the routed netlist against the patched RTL.
+$(1)-signoff:
+	env -u ROUTE_OVERFLOW_ALLOWED $$(MAKE) --no-print-directory $(1)
+	status=0; \
+	$$($(1)_RUN) handoff-reports views-compare || status=1; \
+	signoff run $$($(1)_CONFIG) -j $$(NUM_THREADS) --record || status=1; \
+	$$($(1)_RUN) clock-report || status=1; \
+	$$($(1)_RUN) check || status=1; \
+	$$($(1)_RUN) checks || status=1; \
+	$$($(1)_RUN) equiv EQUIV_DB=$$($(1)_FINAL).odb EQUIV_DIR=$$($(1)_DIR)/equiv || status=1; \
+	exit $$$$status
+endef
+
+$(foreach release,$(ECO_RELEASES) $(RUN_RELEASES),$(eval $(call copy_rules,$(release))))
 $(foreach release,$(ECO_RELEASES),$(eval $(call eco_rules,$(release))))
+$(foreach release,$(RUN_RELEASES),$(eval $(call run_rules,$(release))))
 
 
 endif

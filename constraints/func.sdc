@@ -58,14 +58,15 @@ source $constraints/sleep_ports.tcl
 set_max_delay -ignore_clock_latency 13.333 -from [get_ports rst_core_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_apb_n reaches the APB reset synchronizer and, from release 1.3, the core's flag of it, bounded by an
-# APB period: the flag only marks the status word for sending, so a late clear costs nothing
+# rst_apb_n reaches the APB reset synchronizer and the core's two flags of it, bounded by an APB period: the
+# flags mark the status word for sending and set the command link's synchronizer, and the reset lasts three
+# sleep cycles, so a late clear costs nothing
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_apb_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_apb_n]
-# rst_sleep_n reaches the sleep reset synchronizer, the APB domain's flag for it and, from release 1.3, the
-# core's flag of it, bounded by an APB period since the sleep period says nothing about the wire and the
-# core's flag only marks the trim for sending
+# rst_sleep_n reaches the sleep reset synchronizer, the APB domain's flag for it and the core's flag of it,
+# bounded by an APB period since the sleep period says nothing about the wire, and the flags only mark words
+# for sending and set link synchronizers
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_sleep_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_sleep_n]

@@ -25,8 +25,8 @@ set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
 
 # RESETS
 # The tester drives the resets on clk_scan, so recovery and removal through the bypass are timed. Like the
-# functional ports below they get a quarter of the period, since a reset reaches apb_pslverr through the
-# bypass and the partner flag in the same cycle.
+# functional ports below they get a quarter of the period, since through the bypass a reset also reaches the
+# data inputs of the second synchronizers behind the partner flags.
 set resets [get_ports {rst_core_n rst_apb_n rst_sleep_n}]
 set_input_delay {*}$outside -min 0.0 $resets
 set_input_delay {*}$outside -max 10.0 $resets

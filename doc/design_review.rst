@@ -57,7 +57,8 @@ plan changed how a transfer's receiver arms itself; row AJ1 showed that the
 change opened a second way into an older fault, and the plan was revised.
 Rows AK1 to AK6 come from a second review, of the revised plan, made before
 its RTL patch was committed, and row AK7 from the bench written to cover
-them.
+them. Rows AL1 to AL5 come from a review of release 1.4 (the release 1.4
+plan and the specification), made before its first layout run.
 
 .. list-table::
    :header-rows: 1
@@ -1139,13 +1140,12 @@ them.
        first plan's alike. The first plan's arming rule opened a second way
        into it, through a one-cycle link pulse.
      - moderate
-     - Present since release 1.1, and not mended in release 1.3. The
-       proposed mend clears the receiver's link and request synchronizers
-       and its acknowledge from the sender's link, and sets the sender's echo
-       synchronizer whenever it drops the link; it puts asynchronous clears
-       across every transfer pair, which is an architecture change for a
-       release of its own. The first plan's arming rule was dropped.
-     - none in the project; open item in the README
+     - Present since release 1.1, not mended in release 1.3, whose first
+       plan's arming rule was dropped. Mended in release 1.4: a reset of the
+       sender sets the receiver's link synchronizer through a flag of the
+       sender's reset port on the receiver's clock, so a stale echo cannot
+       answer the sender's new link (the release 1.4 plan).
+     - release 1.4's bench and transfer-pair check
    * - AJ2
      - The core parks with a status word in flight: the demodulator takes
        the peak word at once while ``slp_req`` is high, the word with the run
@@ -1243,6 +1243,57 @@ them.
        accepts a transfer while the logic behind it is in reset, and gives no
        answer for that cycle.
      - moderate
-     - Left open in release 1.3, whose ECO carries only the resends. The
-       bench makes only reads in that cycle.
+     - Left open in release 1.3. Mended in release 1.4: ``ready_q`` resets to
+       0, so an access during the reset waits and is answered from the third
+       edge after ``rst_apb_n`` rises.
+     - release 1.4's bench, run ``apb_reset``
+   * - AL1
+     - ``run`` high and ``clk_core`` stopped within two core edges after
+       ``rst_core_n`` ends, then ``slp_req`` rises: ``slp_ack`` rises on the
+       gate that the reset closed, and when the clock runs again the
+       controller's stale run sample opens the gate, so the core runs with
+       ``slp_ack`` high. Shown in simulation of the first release 1.4 plan,
+       which took ``parked`` only from a sample a sleep cycle after ``run``
+       fell.
+     - moderate
+     - ``parked`` is a register, high only while the gate is closed and the
+       run synchronizer, which resets to 1, has sampled ``run`` low. The
+       sleep unit's timed rule was dropped, and its temperature step no
+       longer looks at ``parked``.
+     - release 1.4's bench
+   * - AL2
+     - A changed ``CONFIG`` and a ``START`` written while the core is parked
+       and ``clk_core`` is stopped at the port: the ``CONFIG`` word needs a
+       whole handshake after the clock runs, so the first sample came at
+       core edge 26 after the wake. Shown in simulation.
+     - moderate
+     - Not mended. No mend can take a word through a link whose receiving
+       clock is stopped. The specification states the condition under
+       Sleep and wake, and the README lists it.
      - none; open item in the README
+   * - AL3
+     - A host that writes ``CONFIG`` faster than one link round trip holds a
+       pending ``START`` back for as long as it writes (40 us in
+       simulation), and a ``CONFIG`` written after a ``START`` may reach the
+       core first.
+     - minor
+     - At most one ``CONFIG`` word goes ahead of a pending ``START``. The
+       specification states the order.
+     - release 1.4's bench
+   * - AL4
+     - The first plan came without a bench patch, so the release 1.3 bench
+       failed on ``ID`` and the changed reset rules, and the transfer-pair
+       check left the new sender flag unconnected.
+     - moderate
+     - The release 1.4 bench patch and transfer-pair check were written from
+       the specification. The specification gives the test-mode lag of
+       ``STATUS[3:2]``.
+     - release 1.4's bench and transfer-pair check
+   * - AL5
+     - The constraints' reasons for the reset bounds say that the flags only
+       mark words for sending, and the shift mode's cites a same-cycle path
+       from a reset to ``apb_pslverr`` that the second synchronizers remove.
+     - minor
+     - The reasons were rewritten. The bounds stay, since every reset lasts
+       three sleep periods.
+     - sign-off timing of the resets

@@ -293,3 +293,100 @@ stopped at the port, once while the FLL waits for its answer and once at
 rest, resets with ``THRESHOLD`` nonzero, ``rst_core_n`` with ``clk_apb``
 stopped (``KI`` and ``KP`` after it runs again), an APB access in the first
 cycle after ``rst_apb_n`` ends, and ``ID`` version 3.
+
+Release 1.4 plan
+================
+
+Release 1.4 mends six defects of release 1.3 at resets, sleep, wake and the
+command link. Its RTL, bench and model are release 1.3's with the patches
+under ``eco/resets/`` applied after release 1.3's, to a copy under
+``build/rel14/src``. ``rtl/`` and the earlier patches stay as they are.
+
+Why a new run
+-------------
+
+The wake mend moves the command receiver in the sequencer, 49 registers,
+from the sleep-gated core clock to the ungated root, and the APB mend turns
+``ready_q`` from a set flop into a cleared one. The ECO stage of releases
+1.2 and 1.3 pairs registers by name and next state and hangs only new
+registers on clock leaves, so it can move no register between the gated and
+the ungated trees, and the root's tree would have to be built again around
+the receiver. Release 1.4 is therefore a new run of the whole flow on its
+copy, in ``build/rel14``. The ECO stage, its settings and the ``[frozen]``
+tables of releases 1.2 and 1.3 stay in the tree and in ``eco.mk``, outside
+``make signoff`` and CI.
+
+RTL change
+----------
+
+``eco/resets/rtl.patch`` changes seven files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect of release 1.3
+     - Cause
+     - Mend
+   * - A ``START`` that waited through a park took its first sample 7 core
+       cycles after the wake, or up to 30 with a ``CONFIG`` beside it
+     - the command receiver ran on the gated clock, so it began to take the
+       word only after the gate opened, and a ``CONFIG`` word ahead of the
+       ``START`` needed a whole handshake after the wake
+     - ``acq_seq``: the receiver and the core's copy of ``KI`` and ``KP``
+       run on the ungated root. ``CONFIG`` words arrive during the park, and
+       a pending ``START`` is taken at the first gated edge
+   * - ``slp_ack`` rose while the core ran a run after ``rst_core_n``
+     - ``parked`` was the gate's closed state, which the reset sets before
+       the controller has seen ``run``
+     - ``acq_clkctl``: ``parked`` is a register, high only while the gate is
+       closed and the controller's run synchronizer, which now resets to 1,
+       has sampled ``run`` low. ``acq_sleep`` steps the temperature in its
+       asleep state without looking at ``parked``, so a core reset during a
+       sleep does not stop the steps
+   * - The status link's stale echo: with locked clocks ``STATUS`` never
+       showed the core again after two core resets (row AJ1)
+     - after its own reset a sender took an echo that the stopped receiver
+       had sampled before the reset as the answer to its new link
+     - ``acq_xfer_rx``: the link synchronizer is set by the sender domain's
+       reset flag on the receiver's clock too. The status, snapshot, command
+       and reload receivers take it. The two receivers of the sleep unit,
+       whose clock never stops, tie it high
+   * - An APB access in the first two ``clk_apb`` cycles after
+       ``rst_apb_n`` was answered while the domain was in reset (row AK7)
+     - ``ready_q`` reset to 1
+     - ``acq_apb``: ``ready_q`` resets to 0, so the access waits and is
+       answered from the third edge
+   * - A partner's reset assertion reached ``apb_pslverr`` and the write
+       enable unsynchronized
+     - the partner flags, set asynchronously, were used as data
+     - ``acq_apb``, ``acq_seq``, ``acq_fll``: each flag passes a second
+       two-flop synchronizer before any data use. The links take the raw
+       flags as resets
+   * - ``CONFIG``, ``CONFIG``, ``START`` during a run: the second
+       ``CONFIG`` reached the core only after the run
+     - the queued ``CONFIG`` travelled inside the ``START`` word, which the
+       core takes only when idle
+     - ``acq_apb``: a ``START`` word is sent only when the core holds the
+       current ``CONFIG``, or after one ``CONFIG`` word has gone ahead of it
+
+``ID`` reads version 4. New registers: the receiver's flag of ``rst_apb_n``
+on the root (``u_seq.u_apb_link_flag``), the second synchronizers of the
+four data uses of partner flags, ``u_clkctl.parked_q``, and
+``u_apb.request_seen_q`` and ``u_apb.config_ahead_q``.
+
+Checks
+------
+
+* The bench patch (``eco/resets/bench.patch``) is written from the
+  specification, apart from the RTL patch, and covers each defect above but
+  the fifth, and the transfer-pair check covers the stale echo at locked and
+  nearly locked clock ratios.
+* The wake check (``tests/wake``) parks the block, writes ``START`` with and
+  without a ``CONFIG`` beside it, wakes it and finds the run's first sample
+  from ``PEAK`` and ``METRIC_SUM`` against a table that the reference model
+  computes for every possible first sample.
+* The reset-arc check fails where a reset synchronizer's output reaches a
+  flop's data input, other than a synchronizer's first stage, or an output
+  port. On release 1.3's netlist it reports 59 such loads behind the APB
+  domain's two flags, the core's flag of ``rst_apb_n`` and the FLL's flag of
+  ``rst_sleep_n``.

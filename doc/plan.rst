@@ -193,7 +193,9 @@ Clocks and resets
 Each domain root passes an ``acq_clkmux`` that selects ``clk_scan`` when
 ``test_mode`` is 1. The core root then passes the sleep gate, owned by the
 park machine in ``acq_clkctl``, which runs on the ungated root together with
-the core reset synchronizer. The lanes gate their history with their own
+the core reset synchronizer and the sequencer's command receiver. The
+receiver takes ``CONFIG`` words while the core is parked, so that a pending
+``START`` is taken at the first gated edge after a wake. The lanes gate their history with their own
 ``acq_icg``. Every gate's test enable is ``scan_en``. No clock is divided, and
 slower rates use enables.
 
@@ -576,7 +578,8 @@ matched filter's window gate fold the sleep gate's enable into their own
 (``entry_use && clk_open``, ``advance && clk_open``) and take the ungated
 root, so that no register passes two gates. Each gate's tree starts at the
 pin mouth and runs to its registers. The clock controller's park machine,
-synchronizers and reset synchronizer stay where the placer puts them, on the
+synchronizers and reset synchronizer, and the sequencer's command receiver
+with its flag of ``rst_apb_n``, stay where the placer puts them, on the
 mux's net; the tree builder delays them, and the shallower branches, to the
 deepest gated branch, with zero to three buffers between the mux and a gate.
 Those buffers are sized from the builder's own wire model and overshoot, so

@@ -33,33 +33,25 @@ model_cases() {
 }
 
 # MODEL AND BENCH
+# Release 1.4 is release 1.1's RTL, bench and model with the patches under eco/ applied to a copy.
 step model model_cases
-step function signoff run signoff/barrow_acq.toml -j "${NUM_THREADS:-8}" --out build/ci/function --only lock,design,bench,coverage,mutants
-
-# RELEASE 1.2
-# The patched copy of the RTL, model and bench, and its bench under the ECO's configuration
-step eco-source make eco-source
-step eco-model python3 build/eco/src/model/acq_model.py --selftest
-step eco-function signoff run signoff/barrow_acq_eco.toml -j "${NUM_THREADS:-8}" --out build/ci/eco --only lock,design,bench
-
-# RELEASE 1.3
-step eco2-source make eco2-source
-step eco2-model python3 build/eco2/src/model/acq_model.py --selftest
-step eco2-function signoff run signoff/barrow_acq_eco2.toml -j "${NUM_THREADS:-8}" --out build/ci/eco2 --only lock,design,bench
+step source make rel14-source
+step release-model python3 build/rel14/src/model/acq_model.py --selftest
+step function signoff run signoff/barrow_acq_rel14.toml -j "${NUM_THREADS:-8}" --out build/ci/function --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH PLACEMENT
-step flow make flow-ci
-step floorplan make check
-step equiv make equiv
-step early signoff run signoff/barrow_acq.toml -j "${NUM_THREADS:-8}" --out build/ci/early --early build/flow/placed.def
+step flow make rel14-flow-ci
+step floorplan make rel14-check
+step equiv make rel14-equiv EQUIV_DIR=build/rel14/equiv
+step early signoff run signoff/barrow_acq_rel14.toml -j "${NUM_THREADS:-8}" --out build/ci/early --early build/rel14/placed.def
 
 # OWN CHECKS
-step xprop make check-xprop
-step wake make check-wake
-step reset-arcs make check-reset-arcs
-step scan make check-scan
-step xfer make check-xfer
-step history make check-history-clock
+step xprop make rel14-check-xprop
+step wake make rel14-check-wake
+step reset-arcs make rel14-check-reset-arcs
+step scan make rel14-check-scan
+step xfer make rel14-check-xfer
+step history make rel14-check-history-clock
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
