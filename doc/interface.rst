@@ -248,8 +248,8 @@ stored in capture macro w mod 3 at address w div 3.
 Gain control
 ~~~~~~~~~~~~
 
-``fe_gain`` is 40 after ``rst_core_n``, takes ``CONFIG.GAIN`` when a run
-starts and keeps its value between runs. During capture k the
+``fe_gain`` is 40 after ``rst_core_n``, takes ``CONFIG.GAIN`` at the edge that
+registers sample t = 0 of a run and keeps its value between runs. During capture k the
 intake keeps the largest of ``|I[j]|`` and ``|Q[j]|`` over the capture (``|-128|`` is
 128). After the capture's last sample, and with ``CONFIG.AGC`` set, the gain
 steps down by one if that peak is 96 or more and the gain is above 0, or up by
@@ -501,8 +501,8 @@ Registers
 Accesses are 32 bits wide at word addresses. The APB slave has no wait
 states, with two exceptions. An access whose setup phase falls while the APB
 domain is in reset (``rst_apb_n`` low, and up to the second ``clk_apb`` edge
-after it rises) waits with ``apb_pready`` low, and is answered from the
-third edge on as any other. A second ``SLOPE`` write is held until the sleep
+after it rises) waits with ``apb_pready`` low. It is decided at the third
+edge as any other access and ends at the fourth at the earliest. A second ``SLOPE`` write is held until the sleep
 unit has taken the first, which enters the table at its next sleep edge.
 
 .. list-table::
@@ -539,8 +539,8 @@ unit has taken the first, which enters the table at its next sleep edge.
      - [0] start pending, [1] run busy, [2] core in reset, [3] sleep in
        reset, [6:4] run tag, [11:7] capture k of the run, held after it
        ends (0 after ``rst_core_n``), [12] trim valid. [0] falls when the
-       core takes the ``START`` and [1] follows within the snapshot lag, so
-       both may read 0 in between. The tag [6:4] changes when a run ends.
+       core's acknowledge of the ``START`` word arrives and [1] follows
+       within the snapshot lag, so both may read 0 in between. The tag [6:4] changes when a run ends.
    * - 0x010
      - ``PEAK``
      - RO
@@ -587,8 +587,8 @@ An access ends with ``apb_pslverr`` high, and has no effect, in these cases:
 * ``START`` while a start is pending, or while ``STATUS[2]`` (core in reset)
   is set;
 * ``SLOPE`` written, or ``TRIM`` or ``TEMP`` read, while ``STATUS[3]`` (sleep
-  in reset) is set. A ``SLOPE`` write held in wait states ends so as soon as
-  the bit is set.
+  in reset) is set. A ``SLOPE`` write held in wait states ends so at the
+  second ``clk_apb`` edge after the bit is set.
 
 The APB domain samples each partner's reset through a flag on ``clk_apb``
 and a second synchronizer. While ``clk_apb`` runs, ``STATUS[2]`` is set from
@@ -620,6 +620,7 @@ Where requests meet
 * ``THRESHOLD`` travels in the same word as the other ``CONFIG`` fields, and
   like ``SHIFT`` and ``CAPTURES`` a run uses the value that its ``START``
   word carried, which is the register's value when that word is sent. A
+  write that changes only ``THRESHOLD`` sends no word of its own. A
   ``CONFIG`` write during a run, with any strobes, changes neither the
   running run's threshold nor its result word. It applies to every run whose
   ``START`` is written after it. A ``START`` that was written before it and

@@ -18,6 +18,14 @@ what = "unread_input"
 names = ["apb_pwdata[15]"]
 reason = "the reserved bit of CONFIG, which the APB carries and the register ignores"
 
+# CROSSINGS
+# In release 1.4 the parked level comes from a register of its own, which the common list does not name.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkctl.parked_q"]
+reason = "the parked level, which the sleep unit follows through a two-flop synchronizer"
+
 # MACROS
 
 [[macro]]
@@ -103,3 +111,35 @@ name = "flag_as_data"
 build = "make rel14-source && patch -p1 -s -d build/rel14/src < tests/faults/flag_as_data.patch"
 command = "make rel14-check-reset-arcs"
 says = "check-reset-arcs: FAIL"
+
+# The release 1.4 mends taken back out one at a time, which the bench must catch.
+
+[[fault]]
+name = "wake_start_gated"
+build = "patch -p1 -s -d build/rel14/src < tests/faults/wake_start_gated.patch"
+fails = "bench"
+
+[[fault]]
+name = "parked_in_reset"
+build = "patch -p1 -s -d build/rel14/src < tests/faults/parked_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "link_flag_ignored"
+build = "patch -p1 -s -d build/rel14/src < tests/faults/link_flag_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "apb_ready_in_reset"
+build = "patch -p1 -s -d build/rel14/src < tests/faults/apb_ready_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "partner_flag_unsynced"
+build = "patch -p1 -s -d build/rel14/src < tests/faults/partner_flag_unsynced.patch"
+fails = "bench"
+
+[[fault]]
+name = "config_in_start_word"
+build = "patch -p1 -s -d build/rel14/src < tests/faults/config_in_start_word.patch"
+fails = "bench"
