@@ -107,8 +107,8 @@ reason = "request, link, acknowledge, arm and echo levels of the transfer pairs,
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkctl.closed_q", "u_sleep.run_q", "u_sleep.ready_q"]
-reason = "the parked, run and ready levels, which each receiver follows through a two-flop synchronizer"
+from = ["u_sleep.run_q", "u_sleep.ready_q"]
+reason = "the run and ready levels, which the core follows through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"

@@ -17,6 +17,14 @@ what = "unread_input"
 names = ["apb_pwdata[15]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
 reason = "reserved bits of CONFIG, which the APB carries and the register ignores"
 
+# CROSSINGS
+# Up to release 1.3 the parked level is the clock gate's closed state.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkctl.closed_q"]
+reason = "the parked level, which the sleep unit follows through a two-flop synchronizer"
+
 # MACROS
 
 [[macro]]

@@ -18,6 +18,14 @@ what = "unread_input"
 names = ["apb_pwdata[15]"]
 reason = "the reserved bit of CONFIG, which the APB carries and the register ignores"
 
+# CROSSINGS
+# Up to release 1.3 the parked level is the clock gate's closed state.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkctl.closed_q"]
+reason = "the parked level, which the sleep unit follows through a two-flop synchronizer"
+
 # MACROS
 
 [[macro]]
