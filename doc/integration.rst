@@ -10,49 +10,49 @@ and clock-stop reports under ``views_out/reports``. The interface
 specification gives every port, register and reset rule, and the plan gives
 the floorplan and clocking.
 
-Release 1.2 is release 1.1 with the detection threshold, made as a
-functional ECO on release 1.1's routed layout. Release 1.3 mends what the
-host sees after an APB or a sleep reset, made as a functional ECO on
-release 1.2's layout. The outline, pins, macros and supply grid of both are
-release 1.1's, and ``make signoff`` writes each release's views and reports
-into ``views_out`` of its ECO's build folder, ``build/eco`` and
-``build/eco2``. The notes below are for release 1.3.
+Release 1.4 is release 1.3 with six defects at resets, sleep, wake and the
+command link mended, laid out by a new run of the whole flow (run final-12)
+on the same floorplan, pins and supply grid. ``make signoff`` writes its views
+and reports into ``build/rel14/views_out``. Releases 1.2 and 1.3 were
+functional ECOs on release 1.1's layout; their views are rebuilt at the commit
+that the README names. The notes below are for release 1.4 (``ID`` version 4).
 
-After an APB or a sleep reset
------------------------------
+Resets, sleep and wake
+----------------------
 
-In release 1.2 the core sent ``STATUS``, ``PEAK`` and ``METRIC_SUM`` to the
-APB domain again after ``rst_apb_n`` only once the core's status changed. A
-host that reset its APB side during a run read an idle block with a zero
-peak until the run ended, and could write a second ``START`` that stayed
-pending. From release 1.3 (``ID`` version 3):
-
-* After every ``rst_apb_n`` the core sends its current status, changed or
-  not. With both clocks running, the three registers show the core's values
-  at most 24 ``clk_apb`` plus 16 ``clk_core`` periods after ``rst_apb_n``
-  rises. Until then they read their reset values, as before.
-* While the core is parked, or its clock is stopped at the port, they read
-  their reset values after an APB reset, and the core sends them within the
-  same bound once its clock runs again. Software that resets its APB side
-  while the block sleeps should not read ``STATUS`` as the end of a run
-  until the block has woken.
-* ``TRIM`` and ``TEMP`` come from the sleep unit, whose clock never stops,
-  and were already sent again in release 1.2.
-* After ``rst_sleep_n`` the FLL asks again for the sleep unit's trim, or
-  sends its own again, also when the core clock was stopped at the port
-  through the whole reset. In release 1.2 an FLL waiting for its answer
-  then waited until ``rst_core_n``, so ``dm_pilot_ready`` stayed low and the
-  core could not park.
-* The core's flags of ``rst_apb_n`` and ``rst_sleep_n`` are reset
-  synchronizers on the core clock. Their four flops are scan flops in the
-  core chains, and in test mode the flags follow the reset ports, as every
-  other synchronizer does.
-* Two cases are left as release 1.1 had them. A status word still on its way
-  when the core parks is finished after the wake, so ``STATUS`` may read a
-  run as busy through a sleep. A write in the first ``clk_apb`` cycle after
-  ``rst_apb_n`` rises has no effect and is answered without
-  ``apb_pslverr``, so software should wait a few APB cycles after the reset
-  before writing.
+* A ``START`` written while the block is parked is taken at the first gated
+  core edge after the wake, also behind a ``CONFIG`` written while parked,
+  since the command link now runs on the core clock ahead of the sleep gate.
+  The run's first sample is the front end's value at the sixth core edge
+  after ``run`` reaches the clock controller. This needs ``clk_core`` running
+  at the port while the words are written. Words written while the source
+  has stopped it reach the core only after it runs again, and a ``START``
+  behind a ``CONFIG`` then starts later.
+* ``slp_ack`` rises only once the clock controller has seen ``run`` low after
+  its own reset, so a park asked during ``rst_core_n`` completes after the
+  reset ends and needs ``clk_core`` running then. A core reset during a sleep
+  leaves ``slp_ack`` high and the temperature steps going.
+* An APB access set up while the APB domain is in reset, up to the second
+  ``clk_apb`` edge after ``rst_apb_n`` rises, waits with ``apb_pready`` low
+  and is then answered as any other, at the fourth edge at the earliest.
+  Software need not wait after the reset before its first access.
+* ``STATUS[2]`` and ``STATUS[3]`` follow a partner's reset two ``clk_apb``
+  edges late, through a second synchronizer, and clear four edges after it
+  ends. A ``START`` written in the first two cycles of ``rst_core_n`` is
+  therefore accepted, stays pending and is sent after the reset; one written
+  in the first four cycles after it is refused.
+* A ``CONFIG`` written while a ``START`` waits is sent to the core in a word
+  of its own, once, so ``KI`` and ``KP`` apply to the next pilot also during
+  a run.
+* After a reset of one end of a transfer with the other end's clock stopped,
+  the link restarts cleanly when that clock runs again. In release 1.3 a
+  stale echo could keep the status link swinging, with ``STATUS`` stale for
+  as long as the clocks stayed locked.
+* A status word still on its way when the core parks is finished only after
+  the wake, so ``STATUS`` may read a run as busy through a sleep.
+* The new flops are scan flops in the chains of their own domain. In test
+  mode every flag follows its reset port, and ``STATUS[3:2]`` follow two
+  ``clk_scan`` edges later.
 
 Detection threshold
 -------------------
@@ -62,17 +62,14 @@ to 0. A run whose best metric m is below 4 x ``THRESHOLD`` hands off its peak
 word with bin 7 in ``dm_peak_data[23:21]``, which means that no cell was
 found. The rest of the word, the hand-off and the end of the run are as
 before, so the demodulator must still take the word, and it should read
-bin 7 as no cell and not as a frequency bin. With ``THRESHOLD`` at 0 the
-block behaves as release 1.1, apart from ``ID``, which reads version 2 in
-release 1.2 and 3 from release 1.3.
+bin 7 as no cell and not as a frequency bin. With ``THRESHOLD`` at 0 no run
+reports bin 7.
 
-* ``apb_pwdata[31:24]`` and ``apb_pstrb[3]`` are read from release 1.2 on. A
-  top that tied them off for release 1.1 must now drive them from the bus.
+* ``apb_pwdata[31:24]`` and ``apb_pstrb[3]`` are read, so the top must drive
+  them from the bus.
 * A run uses the ``THRESHOLD`` that its ``START`` word carried. Software
-  should write ``CONFIG`` before ``START``; a ``CONFIG`` write during a run
+  should write ``CONFIG`` before ``START``. A ``CONFIG`` write during a run
   applies from the next ``START`` written after it.
-* The 32 new registers are scan flops in chains of their own domain: 16 in
-  chain 6 (APB) and 16 in the core chains.
 
 Supplies
 --------
