@@ -47,17 +47,34 @@ set target_utilization 0.45
 set core_area [expr {$macro_area + $cell_area / $target_utilization}]
 set site_width 0.46
 set row_height 2.72
-set rows [expr {int(sqrt($core_area / 1.5) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
 set pin_ring 12.4
 set core_x [expr {$site_width * ceil($pin_ring / $site_width)}]
 set core_y [expr {$row_height * ceil($pin_ring / $row_height)}]
+proc outline {area} {
+  set rows [expr {int(sqrt($area / 1.5) / $::row_height)}]
+  set core_height [expr {$rows * $::row_height}]
+  set sites [expr {int($area / $core_height / $::site_width)}]
+  set core_width [expr {$sites * $::site_width}]
+  set die_width [expr {$core_width + 2 * $::core_x}]
+  set die_height [expr {$::core_y + $core_height + $::pin_ring}]
+  return [list $core_width $core_height $die_width $die_height]
+}
+# The die stays within the specification's limit. Where the formula's core would take it past, the core
+# shrinks in steps of 100 um2 until the die fits, and starting utilization rises above the target by less
+# than one row step.
+set limits [open signoff/barrow_acq.limits.toml]
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} [read $limits] -> die_limit]} { error "the limits give no die area" }
+close $limits
+set fitted_area $core_area
+lassign [outline $fitted_area] core_width core_height die_width die_height
+while {$die_width * $die_height > $die_limit} {
+  set fitted_area [expr {$fitted_area - 100.0}]
+  lassign [outline $fitted_area] core_width core_height die_width die_height
+}
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
 set core_right [expr {$core_x + $core_width}]
 set core_top [expr {$core_y + $core_height}]
-set die_width [expr {$core_right + $core_x}]
-set die_height [expr {$core_top + $pin_ring}]
 set halo 5.0
 
 initialize_floorplan -site unithd -die_area [list 0 0 $die_width $die_height] \
@@ -115,7 +132,7 @@ foreach {inst x y orientation} $ring {
 }
 
 puts "floorplan: standard cells [format %.0f $cell_area] um2, macros $macro_count x [format %.0f [expr {$macro_width * $macro_height}]] um2"
-puts "floorplan: core area [format %.0f $macro_area] + [format %.0f $cell_area] / $target_utilization = [format %.0f $core_area] um2"
+puts "floorplan: core area [format %.0f $macro_area] + [format %.0f $cell_area] / $target_utilization = [format %.0f $core_area] um2, [format %.0f $fitted_area] um2 within the die limit"
 puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um ($rows rows, $sites sites), ratio [format %.3f [expr {$core_width / $core_height}]]"
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, [format %.0f [expr {$die_width * $die_height}]] um2"
 puts "floorplan: starting utilization [format %.2f [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]] %"
