@@ -58,7 +58,7 @@ says = "check-reset-arcs: FAIL"
 
 [[fault]]
 name = "scan_enable_cut"
-build = "make rel14-build/rel14/checks/scan/placed.v && python3 tests/faults/cut_scan_enable.py build/rel14/checks/scan/placed.v build/rel14/checks/scan/placed.v"
+build = "make FLOW_DIR=build/rel14 DESIGN=eco/resets/design.json CHECKS_DIR=build/rel14/checks build/rel14/checks/scan/placed.v && python3 tests/faults/cut_scan_enable.py build/rel14/checks/scan/placed.v build/rel14/checks/scan/placed.v"
 command = "make rel14-check-scan"
 says = "check-scan: FAIL"
 needs = ["$flow/placed.odb"]
