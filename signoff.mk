@@ -11,7 +11,8 @@ signoff:
 # A small picture of release 1.4's final layout for the README, committed with the run that made it.
 .PHONY: doc-picture
 doc-picture: build/rel14/final/barrow_acq.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen WIDTH=600 DEF=build/rel14/final/barrow_acq.def PNG=doc/layout.png openroad -exit \
+	QT_QPA_PLATFORM=offscreen WIDTH=600 FLOW_DIR=build/rel14 DEF=build/rel14/final/barrow_acq.def PNG=doc/layout.png \
+	  openroad -exit \
 	  -no_splash -threads $(NUM_THREADS) flow/picture.tcl > build/rel14/doc_picture.log 2>&1 \
 	  || (tail -20 build/rel14/doc_picture.log; exit 1)
 include eco.mk
