@@ -80,9 +80,9 @@ core, which are the block's supply pins. Signals use met1 to met4 only, so the
 top can route met5 over the block's edge but no signal layer across it.
 
 The static drop inside the block is held to 2% of the supply, with 4 mW for
-each active SRAM. The sign-off run signoff-5 on the release layout measured
-0.157% (2.83 mV) with the grid fed at the ends of its met5 stripes, so the
-block uses about a thirteenth of its budget. In a hierarchy the drops of the levels add, so the chip's budget for
+each active SRAM. The sign-off run signoff-25 on release 1.4's layout
+measured 0.166% (2.99 mV) with the grid fed at the ends of its met5 stripes,
+so the block uses about a twelfth of its budget. In a hierarchy the drops of the levels add, so the chip's budget for
 this block must leave room for the drop from the pads to the block's pins.
 
 Clocks and resets
@@ -127,8 +127,8 @@ constraints put on cells and wires, which is the figure the targets are
 judged on, and nominal, without that derate. A top that applies its own
 derate should balance on the nominal figure.
 
-The figures below come from release 1.3's layout (run eco-2), measured with
-``make clock-report`` in the sign-off run signoff-21.
+The figures below come from release 1.4's layout (run final-12), measured
+with ``make rel14-clock-report`` in the sign-off run signoff-25.
 
 .. list-table::
    :header-rows: 1
@@ -138,17 +138,17 @@ The figures below come from release 1.3's layout (run eco-2), measured with
      - tt_025C_1v80, derated / nominal (ns)
      - ff_n40C_1v95, derated / nominal (ns)
    * - ``clk_core``
-     - 3.453 / 3.289
-     - 1.936 / 1.844
-     - 1.291 / 1.230
+     - 3.408 / 3.246
+     - 1.910 / 1.819
+     - 1.270 / 1.209
    * - ``clk_apb``
-     - 1.900 / 1.810
-     - 1.070 / 1.019
-     - 0.712 / 0.678
+     - 2.038 / 1.941
+     - 1.147 / 1.092
+     - 0.762 / 0.726
    * - ``clk_sleep``
-     - 2.182 / 2.078
-     - 1.233 / 1.175
-     - 0.825 / 0.786
+     - 2.131 / 2.030
+     - 1.210 / 1.153
+     - 0.809 / 0.771
 
 ``clk_scan`` reaches the three domains through the test muxes and delay
 cells that match the core's arrival. It is timed in the ``shift`` mode only,
@@ -208,8 +208,8 @@ The constraints come in three modes, which the top merges into its own:
 
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 5 hold the core domain's flops, chain 6 the APB domain's and chain 7 the
-sleep domain's. In release 1.3 they hold 2,387, 2,387, 2,387, 2,395, 2,389,
-2,395, 272 and 368 flops, and the longest shift takes 2,395 cycles.
+sleep domain's. In release 1.4 they hold 2,392, 2,392, 2,392, 2,392, 2,392,
+2,387, 278 and 368 flops, and the longest shift takes 2,392 cycles.
 
 Views
 -----
@@ -243,7 +243,8 @@ clock-to-output.
    * - netlist
      - ``barrow_acq.v``
      - ``write_verilog`` in the slow session
-     - the reset-arc check reads it (829 asynchronous pins)
+     - the reset-arc check reads it (852 asynchronous pins behind 8
+       synchronizers in release 1.4)
      - equivalence with the RTL on this file. It holds the tap and fill
        cells, which have no timing view.
    * - timing models

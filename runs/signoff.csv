@@ -41,3 +41,17 @@ barrow_acq_eco2,setup_slack_ns,0.210406
 barrow_acq_eco2,synth_cells,36308
 barrow_acq_eco2,timed_endpoints,63490
 barrow_acq_eco2,wire_length_um,1.95587e+06
+barrow_acq_rel14,bench_capture_cycles,5199
+barrow_acq_rel14,cell_area_um2,646177
+barrow_acq_rel14,core_area_um2,3.36373e+06
+barrow_acq_rel14,die_area_um2,3.45999e+06
+barrow_acq_rel14,excepted_endpoints,526
+barrow_acq_rel14,exceptions,39
+barrow_acq_rel14,hold_slack_ns,0.100085
+barrow_acq_rel14,max_delays_ns,53.333
+barrow_acq_rel14,period_ns,13.333
+barrow_acq_rel14,power_mw,80.8265
+barrow_acq_rel14,setup_slack_ns,0.209239
+barrow_acq_rel14,synth_cells,36439
+barrow_acq_rel14,timed_endpoints,63558
+barrow_acq_rel14,wire_length_um,1.93155e+06

@@ -35,7 +35,10 @@ release 1.3, the functional ECO of the resends on eco-1
 (``runs/eco-2.rst``), built by ``make signoff`` in a fresh clone of 5cbaab1,
 whose whole sign-off is ``runs/signoff-21.rst`` (the release bars,
 signoff-22, in ``runs/eco-2.rst``), with overflow and slack read as for
-eco-1.
+eco-1. Row final-12 is release 1.4, a new run of the whole flow on its
+patched copy (``runs/final-12.rst``), built by ``make signoff`` in a fresh
+clone of 17e6156, whose whole sign-off is ``runs/signoff-24.rst``; its
+trials at other seeds and on the first floorplan have no rows.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +316,11 @@ eco-1.
      - 0
      - 0
      - 2,939,340
+   * - final-12
+     - final DEF and GDS
+     - 0.05
+     - 0.00
+     - 0.12
+     - 0
+     - 0
+     - 2,939,395
