@@ -390,3 +390,23 @@ Checks
   port. On release 1.3's netlist it reports 59 such loads behind the APB
   domain's two flags, the core's flag of ``rst_apb_n`` and the FLL's flag of
   ``rst_sleep_n``.
+
+Layout
+------
+
+The flow runs unchanged but for one rule of the floorplan: where the
+formula's core at 45% starting utilization would take the die past the
+specification's limit, the core shrinks until the die fits. Release 1.4's
+netlist needs that (3,459,993 µm² and 45.18%), and release 1.1's floorplan
+comes out as before. The placer's seed stays 1, the flow's own
+(``runs/final-12.rst``).
+
+Sign-off
+--------
+
+``signoff/barrow_acq_rel14.toml`` includes the same limits and the common
+file, names the patched copy and its build folder, lists the parked level's
+crossing, and plants seventeen faults in the copy: those of the own checks,
+the two of release 1.3, ``flag_as_data`` for the reset-arc check, and one
+for each release 1.4 mend that the bench covers. ``make signoff`` runs it
+(``runs/signoff-25.rst``).
