@@ -92,3 +92,16 @@ machine after it, release 1.4's bench took 40.35 s and release 1.3's 40.09 s
 (``signoff run --only bench`` of each configuration), against the 40 s that
 review row R11 set and the 33.9 s that signoff-21 measured for release 1.3.
 The sign-off only notes the figure.
+
+The release bars (signoff-26) then ran on the same layout in the same clone,
+from the records commit 9496c36, with ``signoff run
+signoff/barrow_acq_rel14.toml -j 8 --release``:
+
+.. code-block:: text
+
+   PASS  faults       17 of 17 items passed, 204 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS barrow_acq_rel14: 31 passed; not applicable: frozen, rebuilt, levels
+
+``.ci/run`` passed 14 of 14 steps in about 18 minutes in a fresh clone of
+9496c36 with an empty HOME (``ci: 14 passed, 0 failed``).

@@ -48,10 +48,11 @@ The figures below come from signoff-25 unless a row names another source;
 release 1.3's are in `runs/signoff-21.rst`, and the earlier runs of release
 1.4 in `runs/final-12.rst`, `runs/signoff-23.rst` and `runs/signoff-24.rst`.
 
-Release 1.4 is signed off on `make signoff`. `.ci/run` passed 14 of 14
-steps in about 17 minutes in a fresh clone of 17e6156 with an empty HOME;
-the later commits change a fault's build, the picture's make rule and
-records only.
+Release 1.4 is signed off on `make signoff`. The release bars then passed
+on that layout from the records commit 9496c36 (signoff-26): `SIGNOFF PASS
+barrow_acq_rel14: 31 passed; not applicable: frozen, rebuilt, levels`.
+`.ci/run` passed 14 of 14 steps in about 18 minutes in a fresh clone of
+9496c36 with an empty HOME.
 
 | Target | Release 1.4 | Source | State |
 | --- | --- | --- | --- |
@@ -159,7 +160,7 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (about 17 minutes) |
+| `make ci` | the test command that CI runs (about 18 minutes) |
 | `make rel14-source` | release 1.4's patched copy of the RTL, bench and model in `build/rel14/src` |
 | `make rel14` | the whole flow on that copy: synthesis to GDS, the picture and the hand-off views, in `build/rel14` |
 | `make rel14-TARGET` | any other target on release 1.4's folder, such as `make rel14-check-wake` or `make rel14-handoff-reports` |
