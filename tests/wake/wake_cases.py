@@ -11,8 +11,10 @@ OUTPUT = os.path.join(REPO, "tests", "cases", "wake", "expect.hex")
 
 # CASES
 # The bench reads these from the data file, and computes the stream itself (stream_word in wake_tb.sv).
-# Variant b writes its CONFIG while parked, so it must differ from variant a's.
-CONFIGS = {"a": dict(captures=0, shift=2, gain=22), "b": dict(captures=0, shift=3, gain=30)}
+# Variants b and c write their CONFIG while parked, c with clk_core stopped at the port. Every variant has its
+# own SHIFT, so that a run on a stale CONFIG matches no row.
+CONFIGS = {"a": dict(captures=0, shift=2, gain=22), "b": dict(captures=0, shift=3, gain=30),
+           "c": dict(captures=0, shift=1, gain=46, ki=6)}
 SEEDS = (1, 2, 3)
 FIRST_EDGE = 1
 LAST_EDGE = 48
@@ -80,8 +82,9 @@ def main():
              "// LANES, seeds per variant, first and last edge",
              f"{lanes:08x} {len(SEEDS):08x} {FIRST_EDGE:08x} {LAST_EDGE:08x}"]
     problems = []
-    if CONFIGS["a"] == CONFIGS["b"]:
-        problems.append("variants a and b share one CONFIG")
+    shifts = [fields["shift"] for fields in CONFIGS.values()]
+    if len(set(shifts)) != len(shifts):
+        problems.append("two variants share one SHIFT")
     for variant, fields in CONFIGS.items():
         config = model.config_pack(**fields)
         for seed in SEEDS:

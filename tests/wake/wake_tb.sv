@@ -44,20 +44,32 @@ module wake_tb;
   // CLOCKS
   // The sleep period is held to 2,289 core periods (30.52 us, 0.02% from 32.768 kHz), so every sleep edge
   // keeps one phase against the core clock, and the bench moves that phase between wakes.
+  // clk_sleep counts a free-running reference, which clk_core follows only while core_running is set, so the
+  // sleep clock and the wake keep running when clk_core is stopped at the port.
   localparam realtime CORE_PERIOD = 13.334ns;  // half period in whole picoseconds
   localparam int SLEEP_CYCLES = 2289;
   localparam int LIMIT = 6;
 
-  realtime sleep_offset = 0.5ns;
-  int unsigned core_edges = 0;
+  realtime     sleep_offset = 0.5ns;
+  logic        core_reference = 1'b0;
+  bit          core_running = 1'b1;
+  int unsigned reference_edges = 0;
+  realtime     sleep_fall_edge;  // reference edge that launched the last sleep fall
 
-  always #(CORE_PERIOD / 2) clk_core = !clk_core;
+  always #(CORE_PERIOD / 2) begin
+    core_reference = !core_reference;
+    if (core_running) clk_core = core_reference;
+  end
+
   always #20ns clk_apb = !clk_apb;
 
-  always @(posedge clk_core) begin
-    core_edges <= core_edges + 1;
-    if (core_edges % SLEEP_CYCLES == 0) clk_sleep <= #(sleep_offset) 1'b1;
-    if (core_edges % SLEEP_CYCLES == SLEEP_CYCLES / 2) clk_sleep <= #(sleep_offset) 1'b0;
+  always @(posedge core_reference) begin
+    reference_edges <= reference_edges + 1;
+    if (reference_edges % SLEEP_CYCLES == 0) clk_sleep <= #(sleep_offset) 1'b1;
+    if (reference_edges % SLEEP_CYCLES == SLEEP_CYCLES / 2) begin
+      clk_sleep <= #(sleep_offset) 1'b0;
+      sleep_fall_edge = $realtime;
+    end
   end
 
   // EXPECTED RESULTS
@@ -69,14 +81,15 @@ module wake_tb;
   int first_edge;
   int last_edge;
 
-  function automatic int case_base(int variant, int seed_index);
-    return 4 + (variant * seeds + seed_index) * (2 + 2 * (last_edge - first_edge + 1));
+  function automatic int case_base(int rows, int seed_index);
+    return 4 + (rows * seeds + seed_index) * (2 + 2 * (last_edge - first_edge + 1));
   endfunction
 
   // FRONT-END STREAM
-  // Edge 1 is the first clk_core edge after run rises at the clock controller. The port carries a hash of
-  // the seed and the edge number from edge 1 on, and 0 before it. Values change at the falling edge, and
-  // at the rise of run itself when that comes after the falling edge.
+  // Edge 1 is the first clk_core edge with run high at the clock controller, which is the first edge after
+  // the restart when clk_core was stopped as run rose. The port carries a hash of the seed and the edge
+  // number from edge 1 on, and 0 before it. Values change at the falling edge, and at the rise of run itself
+  // when clk_core is low then.
   int unsigned seed;
   bit          armed = 1'b0;
   bit          streaming = 1'b0;
@@ -179,6 +192,26 @@ module wake_tb;
 
   // SLEEP AND WAKE
   localparam int PHASES = 10;
+  localparam int VARIANTS = 4;
+  localparam int ROW_SETS = 3;
+
+  // Variants a and b keep clk_core running through the park, c and d stop it. b and c write CONFIG while
+  // parked. d reuses the rows of a, whose CONFIG it also writes ahead of the park.
+  localparam string LABELS [VARIANTS] = '{"START only", "CONFIG and START",
+                                          "CONFIG and START with clk_core stopped",
+                                          "START alone with clk_core stopped"};
+  localparam int    ROWS [VARIANTS] = '{0, 1, 2, 0};
+  localparam bit    STOPPED [VARIANTS] = '{0, 0, 1, 1};
+  localparam bit    PARKED_CONFIG [VARIANTS] = '{0, 1, 1, 0};
+
+  // Restart window by phase pair, in core periods from the rise of run: from this value to one period later.
+  localparam real RESTART_FROM [PHASES / 2] = '{1.0, -2.0, -3.0, -4.0, 1.0};
+
+  int runs = 0;
+  int wakes = 0;
+  int late = 0;
+  int undecided = 0;
+  int worst [VARIANTS] = '{default: -1};
 
   task automatic wait_ack(input logic level, input string step);
     fork
@@ -202,29 +235,147 @@ module wake_tb;
     if (!peak_seen) verdict_fail("no peak word after the wake");
   endtask
 
-  initial begin
+  // CLOCK STOP
+  // The port clock stops just after an edge and holds that level. It is let follow the reference again one
+  // half period ahead of the restart edge, while both sit at the held level, so it restarts with whole half
+  // periods and never makes a short pulse.
+  realtime core_toggle = 0;
+
+  always @(clk_core) begin
+    if ($realtime - core_toggle < CORE_PERIOD / 2 - 1ps) verdict_fail("clk_core made a short pulse");
+    core_toggle = $realtime;
+  end
+
+  task automatic stop_core(input logic level);
+    if (level) @(posedge clk_core);
+    else @(negedge clk_core);
+    core_running = 1'b0;
+  endtask
+
+  task automatic restart_core(input logic level, input realtime earliest, output realtime restart);
+    if (earliest - CORE_PERIOD / 2 <= $realtime) verdict_fail("the clk_core restart is due before the wake starts");
+    #(earliest - CORE_PERIOD / 2 - $realtime);
+    if (level) @(posedge core_reference);
+    else @(negedge core_reference);
+    core_running = 1'b1;
+    @(clk_core);
+    restart = $realtime;
+  endtask
+
+  // ONE WAKE
+  task automatic wake(input int phase, input int variant);
+    realtime     offset;
+    int          base;
+    int          first;
+    logic        held;
+    real         window;
+    realtime     run_due;
+    realtime     restart;
+    real         delay;
+    string       schedule;
+    logic [31:0] config_value;
     logic [31:0] data;
     logic [31:0] status;
     logic [31:0] peak_register;
     logic [31:0] metric_sum;
+
+    // eight even phases, then 1 ps after and before an edge
+    if (phase < 8) offset = CORE_PERIOD * (phase + 0.5) / 8;
+    else if (phase == 8) offset = 1ps;
+    else offset = CORE_PERIOD - 1ps;
+
+    // stop level and restart window
+    held = phase % 2;
+    window = RESTART_FROM[phase / 2];
+
+    base = case_base(ROWS[variant], phase % seeds);
+    config_value = expected[base];
+    seed = expected[base + 1];
+
+    // park with a pending start
+    if (!PARKED_CONFIG[variant]) apb_write(ADDR_CONFIG, config_value);
+    slp_req = 1'b1;
+    wait_ack(1'b1, "after the sleep request");
+    if (STOPPED[variant]) stop_core(held);
+    if (PARKED_CONFIG[variant]) apb_write(ADDR_CONFIG, config_value);
+    apb_write(ADDR_COMMAND, 32'h1);
+    apb_read(ADDR_COMMAND, data);
+    if (data[0] !== 1'b1) verdict_fail("COMMAND reads no start pending while parked");
+
+    // wake at the phase under test
+    // The rise of run is due at the next sleep rise, 1,145 reference periods after the edge that launched the
+    // sleep fall, and a restart ahead of it must be scheduled from that time.
+    repeat (2) @(negedge clk_sleep);
+    sleep_offset = offset;
+    peak_seen = 1'b0;
+    armed = 1'b1;
+    slp_req = 1'b0;
+    run_due = sleep_fall_edge + (SLEEP_CYCLES - SLEEP_CYCLES / 2) * CORE_PERIOD + offset;
+    if (STOPPED[variant]) restart_core(held, run_due + window * CORE_PERIOD, restart);
+    wait_peak();
+    runs++;
+    wakes++;
+
+    // restart against the actual rise of run
+    schedule = "";
+    if (STOPPED[variant]) begin
+      delay = (restart - run_rise) / CORE_PERIOD;
+      if (delay <= window || delay > window + 1.0)
+        verdict_fail($sformatf("clk_core restarted %.3f core periods from the rise of run, outside %.0f to %.0f",
+                               delay, window, window + 1.0));
+      schedule = $sformatf(" clk_core held %s, restarted %.2f core periods %s run,", held ? "high" : "low",
+                           delay < 0 ? -delay : delay, delay < 0 ? "before" : "after");
+    end
+
+    // result registers
+    status = '0;
+    for (int reads = 0; reads < 200; reads++) begin
+      apb_read(ADDR_STATUS, status);
+      if (status[1:0] === 2'b00 && status[6:4] === runs[2:0]) break;
+    end
+    if (status[1:0] !== 2'b00 || status[6:4] !== runs[2:0])
+      verdict_fail($sformatf("STATUS reads %08h after the run", status));
+    apb_read(ADDR_PEAK, peak_register);
+    apb_read(ADDR_METRIC_SUM, metric_sum);
+    if (peak_register !== peak_port)
+      verdict_fail($sformatf("PEAK reads %08h, the port gave %08h", peak_register, peak_port));
+
+    // first sample
+    first = 0;
+    for (int index = 0; index <= last_edge - first_edge; index++) begin
+      if (expected[base + 2 + 2 * index] === {3'b000, peak_port[28:0]}
+          && expected[base + 3 + 2 * index] === metric_sum) first = first_edge + index;
+    end
+
+    if (first == 0) begin
+      undecided++;
+      $display("phase %6.2f%% variant %c seed %0d:%s PEAK %08h METRIC_SUM %0d match no first sample at edges %0d to %0d",
+               100.0 * offset / CORE_PERIOD, "a" + variant, seed, schedule, peak_port, metric_sum,
+               first_edge, last_edge);
+    end else begin
+      $display("phase %6.2f%% variant %c seed %0d:%s run rose at %.3f us, first sample at edge %0d, %0d core cycles",
+               100.0 * offset / CORE_PERIOD, "a" + variant, seed, schedule, run_rise / 1us, first, first - 1);
+      if (first - 1 > worst[variant]) worst[variant] = first - 1;
+      if (first - 1 > LIMIT) late++;
+    end
+    wait_ack(1'b0, "after the wake");
+  endtask
+
+  initial begin
+    logic [31:0] data;
     string expect_file;
     string figures;
-    int runs;
-    int wakes;
-    int late;
-    int undecided;
-    int worst[2];
+    int worst_all;
 
     if (!$value$plusargs("expect=%s", expect_file)) expect_file = "tests/cases/wake/expect.hex";
     $readmemh(expect_file, expected);
     if ($isunknown({expected[0], expected[1], expected[2], expected[3]}))
       verdict_fail($sformatf("no header in %s", expect_file));
     {lanes, seeds, first_edge, last_edge} = {expected[0], expected[1], expected[2], expected[3]};
-    if (seeds < 1 || first_edge < 1 || last_edge < first_edge || case_base(2, 0) > $size(expected))
+    if (seeds < 1 || first_edge < 1 || last_edge < first_edge || case_base(ROW_SETS, 0) > $size(expected))
       verdict_fail($sformatf("the header of %s gives no usable range", expect_file));
-
-    {runs, wakes, late, undecided} = '0;
-    worst = '{-1, -1};
+    if ($isunknown(expected[case_base(ROW_SETS, 0) - 1]))
+      verdict_fail($sformatf("%s holds no rows for variant c", expect_file));
 
     #1ns;
     {rst_core_n, rst_apb_n, rst_sleep_n} = '0;
@@ -236,80 +387,22 @@ module wake_tb;
     if (data[7:0] !== 8'(lanes)) verdict_fail($sformatf("ID reads LANES %0d, the expected results are for %0d",
                                                    data[7:0], lanes));
 
+    // running clk_core first, so that those wakes keep their times
     for (int phase = 0; phase < PHASES; phase++) begin
-      // eight even phases, then 1 ps after and before an edge
-      realtime offset;
-      if (phase < 8) offset = CORE_PERIOD * (phase + 0.5) / 8;
-      else if (phase == 8) offset = 1ps;
-      else offset = CORE_PERIOD - 1ps;
-
-      for (int variant = 0; variant < 2; variant++) begin
-        int base;
-        int first;
-        logic [31:0] config_value;
-
-        base = case_base(variant, phase % seeds);
-        config_value = expected[base];
-        seed = expected[base + 1];
-
-        // park with a pending start
-        if (variant == 0) apb_write(ADDR_CONFIG, config_value);
-        slp_req = 1'b1;
-        wait_ack(1'b1, "after the sleep request");
-        if (variant == 1) apb_write(ADDR_CONFIG, config_value);
-        apb_write(ADDR_COMMAND, 32'h1);
-        apb_read(ADDR_COMMAND, data);
-        if (data[0] !== 1'b1) verdict_fail("COMMAND reads no start pending while parked");
-
-        // wake at the phase under test
-        repeat (2) @(negedge clk_sleep);
-        sleep_offset = offset;
-        peak_seen = 1'b0;
-        armed = 1'b1;
-        slp_req = 1'b0;
-        wait_peak();
-        runs++;
-        wakes++;
-
-        // result registers
-        status = '0;
-        for (int reads = 0; reads < 200; reads++) begin
-          apb_read(ADDR_STATUS, status);
-          if (status[1:0] === 2'b00 && status[6:4] === runs[2:0]) break;
-        end
-        if (status[1:0] !== 2'b00 || status[6:4] !== runs[2:0])
-          verdict_fail($sformatf("STATUS reads %08h after the run", status));
-        apb_read(ADDR_PEAK, peak_register);
-        apb_read(ADDR_METRIC_SUM, metric_sum);
-        if (peak_register !== peak_port)
-          verdict_fail($sformatf("PEAK reads %08h, the port gave %08h", peak_register, peak_port));
-
-        // first sample
-        first = 0;
-        for (int index = 0; index <= last_edge - first_edge; index++) begin
-          if (expected[base + 2 + 2 * index] === {3'b000, peak_port[28:0]}
-              && expected[base + 3 + 2 * index] === metric_sum) first = first_edge + index;
-        end
-
-        if (first == 0) begin
-          undecided++;
-          $display("phase %6.2f%% variant %s seed %0d: PEAK %08h METRIC_SUM %0d match no first sample at edges %0d to %0d",
-                   100.0 * offset / CORE_PERIOD, variant ? "b" : "a", seed, peak_port, metric_sum,
-                   first_edge, last_edge);
-        end else begin
-          $display("phase %6.2f%% variant %s seed %0d: run rose at %.3f us, first sample at edge %0d, %0d core cycles",
-                   100.0 * offset / CORE_PERIOD, variant ? "b" : "a", seed, run_rise / 1us, first, first - 1);
-          if (first - 1 > worst[variant]) worst[variant] = first - 1;
-          if (first - 1 > LIMIT) late++;
-        end
-        wait_ack(1'b0, "after the wake");
-      end
+      wake(phase, 0);
+      wake(phase, 1);
+    end
+    for (int phase = 0; phase < PHASES; phase++) begin
+      wake(phase, 2);
+      wake(phase, 3);
     end
 
-    if (worst[0] < 0 && worst[1] < 0) figures = "no first sample found";
-    else figures = $sformatf("worst %0d core cycles from run to the first sample", worst[worst[1] > worst[0]]);
-    figures = $sformatf("%s, limit %0d, START only %s, CONFIG and START %s", figures, LIMIT, figure(worst[0]),
-                        figure(worst[1]));
+    worst_all = -1;
+    foreach (worst[variant]) if (worst[variant] > worst_all) worst_all = worst[variant];
+    if (worst_all < 0) figures = "no first sample found";
+    else figures = $sformatf("worst %0d core cycles from run to the first sample", worst_all);
+    figures = $sformatf("%s, limit %0d", figures, LIMIT);
+    foreach (worst[variant]) figures = $sformatf("%s, %s %s", figures, LABELS[variant], figure(worst[variant]));
     if (late == 0 && undecided == 0) begin
       $display("check-wake: PASS (%s, %0d wakes)", figures, wakes);
     end else begin
