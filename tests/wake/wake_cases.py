@@ -11,10 +11,14 @@ OUTPUT = os.path.join(REPO, "tests", "cases", "wake", "expect.hex")
 
 # CASES
 # The bench reads these from the data file, and computes the stream itself (stream_word in wake_tb.sv).
-# Variants b and c write their CONFIG while parked, c with clk_core stopped at the port. Every variant has its
-# own SHIFT, so that a run on a stale CONFIG matches no row.
+# Variants b and c write their CONFIG while parked, c with clk_core stopped at the port. Variants e, f and g
+# stop it too: e writes its CONFIG ahead of an earlier START or while parked, f after an APB reset and g ahead
+# of a core reset. Every variant has its own SHIFT and CAPTURES, which the reset value has not either, so that
+# a run on a stale or reset CONFIG matches no row. SHIFT 4 and above leave too little metric for one capture,
+# so f and g take two.
 CONFIGS = {"a": dict(captures=0, shift=2, gain=22), "b": dict(captures=0, shift=3, gain=30),
-           "c": dict(captures=0, shift=1, gain=46, ki=6)}
+           "c": dict(captures=0, shift=1, gain=46, ki=6), "e": dict(captures=0, shift=0, gain=18),
+           "f": dict(captures=1, shift=1, gain=38, ki=7, kp=3), "g": dict(captures=1, shift=2, gain=54)}
 SEEDS = (1, 2, 3)
 FIRST_EDGE = 1
 LAST_EDGE = 48
@@ -56,7 +60,8 @@ def port_samples(seed, first, count):
 
 
 def results(model, lanes, config, seed, edges):
-    length = model.CAPTURE_SAMPLES * model.DECIMATION
+    captures = model.config_unpack(config)["captures"] + 1
+    length = (model.CAPTURE_PERIOD * (captures - 1) + model.CAPTURE_SAMPLES) * model.DECIMATION
     table = {}
     for edge in edges:
         fe_i, fe_q = port_samples(seed, edge, length)
@@ -82,9 +87,12 @@ def main():
              "// LANES, seeds per variant, first and last edge",
              f"{lanes:08x} {len(SEEDS):08x} {FIRST_EDGE:08x} {LAST_EDGE:08x}"]
     problems = []
-    shifts = [fields["shift"] for fields in CONFIGS.values()]
-    if len(set(shifts)) != len(shifts):
-        problems.append("two variants share one SHIFT")
+    reset = model.config_unpack(model.CONFIG_RESET)
+    pairs = [(fields["shift"], fields["captures"]) for fields in CONFIGS.values()]
+    if len(set(pairs)) != len(pairs):
+        problems.append("two variants share one SHIFT and CAPTURES")
+    if (reset["shift"], reset["captures"]) in pairs:
+        problems.append("a variant has the SHIFT and CAPTURES of the reset value")
     for variant, fields in CONFIGS.items():
         config = model.config_pack(**fields)
         for seed in SEEDS:

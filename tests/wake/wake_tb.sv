@@ -48,6 +48,7 @@ module wake_tb;
   // sleep clock and the wake keep running when clk_core is stopped at the port.
   localparam realtime CORE_PERIOD = 13.334ns;  // half period in whole picoseconds
   localparam int SLEEP_CYCLES = 2289;
+  localparam realtime SLEEP_PERIOD = SLEEP_CYCLES * CORE_PERIOD;
   localparam int LIMIT = 6;
 
   realtime     sleep_offset = 0.5ns;
@@ -61,7 +62,14 @@ module wake_tb;
     if (core_running) clk_core = core_reference;
   end
 
-  always #20ns clk_apb = !clk_apb;
+  // clk_apb follows its own reference in the same way, so it can be held low and restarted with whole phases.
+  logic apb_reference = 1'b0;
+  bit   apb_running = 1'b1;
+
+  always #20ns begin
+    apb_reference = !apb_reference;
+    if (apb_running) clk_apb = apb_reference;
+  end
 
   always @(posedge core_reference) begin
     reference_edges <= reference_edges + 1;
@@ -129,6 +137,11 @@ module wake_tb;
   // PEAK PORT
   bit          peak_seen = 1'b0;
   logic [31:0] peak_port;
+  int          peak_words = 0;  // every word taken, woken or not
+
+  always @(posedge clk_core) begin
+    if (dm_peak_valid === 1'b1 && dm_peak_ready) peak_words++;
+  end
 
   always @(posedge clk_core) begin
     if (streaming && dm_peak_valid === 1'b1 && dm_peak_ready) begin
@@ -145,6 +158,7 @@ module wake_tb;
   localparam logic [11:0] ADDR_STATUS     = 12'h00C;
   localparam logic [11:0] ADDR_PEAK       = 12'h010;
   localparam logic [11:0] ADDR_METRIC_SUM = 12'h014;
+  localparam logic [31:0] CONFIG_RESET    = 32'h0024_5081;
 
   // $error sets the exit status without stopping, so the verdict can still be the last line.
   task automatic verdict_fail(input string reason);
@@ -192,26 +206,35 @@ module wake_tb;
 
   // SLEEP AND WAKE
   localparam int PHASES = 10;
-  localparam int VARIANTS = 4;
-  localparam int ROW_SETS = 3;
+  localparam int VARIANTS = 7;
+  localparam int ROW_SETS = 6;
 
-  // Variants a and b keep clk_core running through the park, c and d stop it. b and c write CONFIG while
-  // parked. d reuses the rows of a, whose CONFIG it also writes ahead of the park.
+  // Variants a and b keep clk_core running through the park, the others stop it. b, c, f and g write CONFIG
+  // while parked. d reuses the rows of a, whose CONFIG it also writes ahead of the park. e parks with an
+  // earlier START's handshake still open, f resets the APB domain in the park and g the core.
   localparam string LABELS [VARIANTS] = '{"START only", "CONFIG and START",
                                           "CONFIG and START with clk_core stopped",
-                                          "START alone with clk_core stopped"};
-  localparam int    ROWS [VARIANTS] = '{0, 1, 2, 0};
-  localparam bit    STOPPED [VARIANTS] = '{0, 0, 1, 1};
-  localparam bit    PARKED_CONFIG [VARIANTS] = '{0, 1, 1, 0};
+                                          "START alone with clk_core stopped",
+                                          "START behind an open handshake", "rst_apb_n in the park",
+                                          "rst_core_n in the park"};
+  localparam int    ROWS [VARIANTS] = '{0, 1, 2, 0, 3, 4, 5};
+  localparam bit    STOPPED [VARIANTS] = '{0, 0, 1, 1, 1, 1, 1};
+  localparam bit    PARKED_CONFIG [VARIANTS] = '{0, 1, 1, 0, 0, 1, 1};
+  localparam int    OPEN_HANDSHAKE = 4;
+  localparam int    APB_RESET = 5;
+  localparam int    CORE_RESET = 6;
 
   // Restart window by phase pair, in core periods from the rise of run: from this value to one period later.
   localparam real RESTART_FROM [PHASES / 2] = '{1.0, -2.0, -3.0, -4.0, 1.0};
 
   int runs = 0;
+  int tag = 0;  // runs since the last core reset
   int wakes = 0;
   int late = 0;
   int undecided = 0;
+  int repeated = 0;
   int worst [VARIANTS] = '{default: -1};
+  string last_wake = "the reset";
 
   task automatic wait_ack(input logic level, input string step);
     fork
@@ -233,6 +256,20 @@ module wake_tb;
     join_any
     disable fork;
     if (!peak_seen) verdict_fail("no peak word after the wake");
+  endtask
+
+  // PARK
+  // Every run that the bench started has handed off its peak word once the core is parked, so a repeated
+  // run shows up here, at the latest at the park after the wake that caused it.
+  task automatic park();
+    slp_req = 1'b1;
+    wait_ack(1'b1, "after the sleep request");
+    if (peak_words != runs) begin
+      repeated++;
+      $display("%s: %0d peak words for %0d runs at the next park", last_wake, peak_words, runs);
+      tag += peak_words - runs;
+      runs = peak_words;
+    end
   endtask
 
   // CLOCK STOP
@@ -262,10 +299,68 @@ module wake_tb;
     restart = $realtime;
   endtask
 
+  // APB CLOCK STOP
+  task automatic stop_apb();
+    @(negedge clk_apb);
+    apb_running = 1'b0;
+  endtask
+
+  task automatic restart_apb();
+    @(negedge apb_reference);
+    apb_running = 1'b1;
+  endtask
+
+  // OPEN HANDSHAKE
+  // START #1 is written with clk_core running, and clk_apb stops one period after the access, once the word
+  // has left but before the acknowledge can come back. The run ends and the core parks with the handshake
+  // still open on the APB side, which closes only when clk_apb runs again with clk_core stopped.
+  task automatic open_handshake(input logic [31:0] config_value, input logic held, input string label);
+    logic        request;
+    logic [31:0] data;
+    int          words;
+    bit          pending;
+
+    // A design that sends CONFIG on the command link must have finished that word first, so that the
+    // START is the word in flight when the clock stops.
+    apb_write(ADDR_CONFIG, config_value);
+    repeat (25) @(posedge clk_apb);
+
+    request = dut.cmd_req;
+    words = peak_words;
+    apb_write(ADDR_COMMAND, 32'h1);
+    stop_apb();
+    if (dut.cmd_req === request) verdict_fail("START #1 had not left when clk_apb stopped");
+
+    // run of START #1
+    fork
+      wait (peak_words != words);
+      #3ms;
+    join_any
+    disable fork;
+    if (peak_words == words) verdict_fail("no peak word from START #1 with clk_apb stopped");
+    runs++;
+    tag++;
+    last_wake = $sformatf("%s START #1", label);
+
+    park();
+    stop_core(held);
+    restart_apb();
+
+    // START #1 done on the APB side
+    pending = 1'b1;
+    for (int reads = 0; reads < 20 && pending; reads++) begin
+      apb_read(ADDR_COMMAND, data);
+      pending = data[0];
+    end
+    if (pending) verdict_fail("COMMAND still reads START #1 pending after clk_apb restarted");
+  endtask
+
   // ONE WAKE
   task automatic wake(input int phase, input int variant);
     realtime     offset;
     int          base;
+    bit          changed;
+    string       label;
     int          first;
     logic        held;
     real         window;
@@ -291,14 +386,40 @@ module wake_tb;
     base = case_base(ROWS[variant], phase % seeds);
     config_value = expected[base];
     seed = expected[base + 1];
+    label = $sformatf("phase %6.2f%% variant %c seed %0d", 100.0 * offset / CORE_PERIOD, "a" + variant, seed);
 
     // park with a pending start
-    if (!PARKED_CONFIG[variant]) apb_write(ADDR_CONFIG, config_value);
-    slp_req = 1'b1;
-    wait_ack(1'b1, "after the sleep request");
-    if (STOPPED[variant]) stop_core(held);
+    // In half the wakes of e, START #1 runs on the CONFIG of a and START #2 follows a write of its own.
+    if (variant == OPEN_HANDSHAKE) begin
+      changed = phase >= PHASES / 2;
+      open_handshake(changed ? expected[case_base(ROWS[0], phase % seeds)] : config_value, held, label);
+      if (changed) apb_write(ADDR_CONFIG, config_value);
+    end else begin
+      if (!PARKED_CONFIG[variant]) apb_write(ADDR_CONFIG, config_value);
+      park();
+      if (STOPPED[variant]) stop_core(held);
+    end
+
+    // The APB reset clears CONFIG, so the full value is written after it.
+    if (variant == APB_RESET) begin
+      rst_apb_n = 1'b0;
+      #(3 * SLEEP_PERIOD);
+      rst_apb_n = 1'b1;
+      apb_read(ADDR_CONFIG, data);
+      if (data !== CONFIG_RESET) verdict_fail($sformatf("CONFIG reads %08h after rst_apb_n", data));
+    end
+
     if (PARKED_CONFIG[variant]) apb_write(ADDR_CONFIG, config_value);
     apb_write(ADDR_COMMAND, 32'h1);
+
+    // The core reset comes after the START, since a START is refused while STATUS[2] is set.
+    if (variant == CORE_RESET) begin
+      rst_core_n = 1'b0;
+      #(3 * SLEEP_PERIOD);
+      rst_core_n = 1'b1;
+      tag = 0;
+    end
+
     apb_read(ADDR_COMMAND, data);
     if (data[0] !== 1'b1) verdict_fail("COMMAND reads no start pending while parked");
 
@@ -314,7 +435,9 @@ module wake_tb;
     if (STOPPED[variant]) restart_core(held, run_due + window * CORE_PERIOD, restart);
     wait_peak();
     runs++;
+    tag++;
     wakes++;
+    last_wake = label;
 
     // restart against the actual rise of run
     schedule = "";
@@ -331,9 +454,9 @@ module wake_tb;
     status = '0;
     for (int reads = 0; reads < 200; reads++) begin
       apb_read(ADDR_STATUS, status);
-      if (status[1:0] === 2'b00 && status[6:4] === runs[2:0]) break;
+      if (status[1:0] === 2'b00 && status[6:4] === tag[2:0]) break;
     end
-    if (status[1:0] !== 2'b00 || status[6:4] !== runs[2:0])
+    if (status[1:0] !== 2'b00 || status[6:4] !== tag[2:0])
       verdict_fail($sformatf("STATUS reads %08h after the run", status));
     apb_read(ADDR_PEAK, peak_register);
     apb_read(ADDR_METRIC_SUM, metric_sum);
@@ -349,12 +472,11 @@ module wake_tb;
 
     if (first == 0) begin
       undecided++;
-      $display("phase %6.2f%% variant %c seed %0d:%s PEAK %08h METRIC_SUM %0d match no first sample at edges %0d to %0d",
-               100.0 * offset / CORE_PERIOD, "a" + variant, seed, schedule, peak_port, metric_sum,
-               first_edge, last_edge);
+      $display("%s:%s PEAK %08h METRIC_SUM %0d match no first sample at edges %0d to %0d", label, schedule,
+               peak_port, metric_sum, first_edge, last_edge);
     end else begin
-      $display("phase %6.2f%% variant %c seed %0d:%s run rose at %.3f us, first sample at edge %0d, %0d core cycles",
-               100.0 * offset / CORE_PERIOD, "a" + variant, seed, schedule, run_rise / 1us, first, first - 1);
+      $display("%s:%s run rose at %.3f us, first sample at edge %0d, %0d core cycles", label, schedule,
+               run_rise / 1us, first, first - 1);
       if (first - 1 > worst[variant]) worst[variant] = first - 1;
       if (first - 1 > LIMIT) late++;
     end
@@ -375,7 +497,7 @@ module wake_tb;
     if (seeds < 1 || first_edge < 1 || last_edge < first_edge || case_base(ROW_SETS, 0) > $size(expected))
       verdict_fail($sformatf("the header of %s gives no usable range", expect_file));
     if ($isunknown(expected[case_base(ROW_SETS, 0) - 1]))
-      verdict_fail($sformatf("%s holds no rows for variant c", expect_file));
+      verdict_fail($sformatf("%s holds no rows for variant g", expect_file));
 
     #1ns;
     {rst_core_n, rst_apb_n, rst_sleep_n} = '0;
@@ -396,6 +518,14 @@ module wake_tb;
       wake(phase, 2);
       wake(phase, 3);
     end
+    for (int phase = 0; phase < PHASES; phase++) begin
+      wake(phase, OPEN_HANDSHAKE);
+      wake(phase, APB_RESET);
+      wake(phase, CORE_RESET);
+    end
+
+    // a last park, so that a run repeated by the last wake is counted too
+    park();
 
     worst_all = -1;
     foreach (worst[variant]) if (worst[variant] > worst_all) worst_all = worst[variant];
@@ -403,17 +533,18 @@ module wake_tb;
     else figures = $sformatf("worst %0d core cycles from run to the first sample", worst_all);
     figures = $sformatf("%s, limit %0d", figures, LIMIT);
     foreach (worst[variant]) figures = $sformatf("%s, %s %s", figures, LABELS[variant], figure(worst[variant]));
-    if (late == 0 && undecided == 0) begin
+    if (late == 0 && undecided == 0 && repeated == 0) begin
       $display("check-wake: PASS (%s, %0d wakes)", figures, wakes);
     end else begin
       $error("wake latency");
-      $display("check-wake: FAIL (%s, %0d late and %0d undecided of %0d wakes)", figures, late, undecided, wakes);
+      $display("check-wake: FAIL (%s, %0d late, %0d undecided and %0d with a repeated run of %0d wakes)",
+               figures, late, undecided, repeated, wakes);
     end
     $finish;
   end
 
   initial begin
-    #50ms;
+    #100ms;
     verdict_fail("watchdog");
   end
 
