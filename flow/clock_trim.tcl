@@ -12,6 +12,11 @@
 # insertion and spares a stage of skew.
 set trim_tolerance 0.02
 
+# No gate keeps a buffer that puts its latest sink past the ceiling, whatever the bound. The estimate here
+# carries the sign-off derate, and on the routed layouts of releases 1.4 and 1.5 a tree's latest sink came
+# out 0.10 to 0.33 ns later than it, against the insertion target of 3.5 ns.
+set trim_ceiling 3.17
+
 # Late arrival of the rising clock edge at a pin in a scene, or "" where none arrives.
 proc trim_arrival {clock scene pin} {
   sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
@@ -147,7 +152,7 @@ proc trim_root_padding {clock scene mux_name} {
     lassign $plan gate chain arrivals depth latest
     set keep 0
     for {set level 0} {$level < [llength $chain]} {incr level} {
-      if {[lindex $arrivals $level] + $depth <= $bound + $::trim_tolerance} { set keep $level }
+      if {[lindex $arrivals $level] + $depth <= min($bound + $::trim_tolerance, $::trim_ceiling)} { set keep $level }
     }
     set last [expr {[llength $chain] - 1}]
     lappend lines [format "  %-45s depth %.3f  latest %.3f -> %.3f  buffers %d -> %d" [$gate getName] $depth $latest \
