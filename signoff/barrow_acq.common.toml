@@ -72,8 +72,6 @@ output_pct = [0.0, 50.0]
 [[crossing]]
 scheme = "synchroniser"
 from = [
-  "u_apb.u_command.link_q",
-  "u_apb.u_command.req_q",
   "u_apb.u_slope.link_q",
   "u_apb.u_slope.req_q",
   "u_apb.u_snapshot.ack_q",
@@ -87,9 +85,6 @@ from = [
   "u_fll.u_reload.u_link_sync.stage2_q",
   "u_fll.u_trim.link_q",
   "u_fll.u_trim.req_q",
-  "u_seq.u_command.ack_q",
-  "u_seq.u_command.armed_q",
-  "u_seq.u_command.u_link_sync.stage2_q",
   "u_seq.u_status.link_q",
   "u_seq.u_status.req_q",
   "u_sleep.u_reload.link_q",
@@ -109,16 +104,6 @@ reason = "request, link, acknowledge, arm and echo levels of the transfer pairs,
 scheme = "synchroniser"
 from = ["u_sleep.run_q", "u_sleep.ready_q"]
 reason = "the run and ready levels, which the core follows through two-flop synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.u_command.data_q"]
-to = [
-  "u_seq.u_command.data_q",
-  "u_seq.u_command.ack_q",
-  "u_seq.u_command.valid_q",
-]
-reason = "command word, held while its request is up; the core reads its start bit only while the synchronized request and link are high"
 
 [[crossing]]
 scheme = "qualified"

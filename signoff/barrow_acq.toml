@@ -25,6 +25,29 @@ scheme = "synchroniser"
 from = ["u_clkctl.closed_q"]
 reason = "the parked level, which the sleep unit follows through a two-flop synchronizer"
 
+# COMMAND LINK
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_apb.u_command.link_q",
+  "u_apb.u_command.req_q",
+  "u_seq.u_command.ack_q",
+  "u_seq.u_command.armed_q",
+  "u_seq.u_command.u_link_sync.stage2_q",
+]
+reason = "request, link, acknowledge, arm and echo levels of the command link, each taken by a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_command.data_q"]
+to = [
+  "u_seq.u_command.data_q",
+  "u_seq.u_command.ack_q",
+  "u_seq.u_command.valid_q",
+]
+reason = "command word, held while its request is up; the core reads its start bit only while the synchronized request and link are high"
+
 # MACROS
 
 [[macro]]
