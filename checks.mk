@@ -106,6 +106,34 @@ check-xfer:
 	if [ $$failed -eq 0 ]; then echo "check-xfer: PASS (seeds $(XFER_SEEDS), $(XFER_ROUNDS) random rounds each)"; \
 	else echo "check-xfer: FAIL"; exit 1; fi
 
+# TOGGLE PAIR
+# The two-phase pair of the command link, in the releases whose copy holds it, over the same seeds.
+TOGGLE_FILES := $(addprefix $(XFER_DIR)/,rtl/acq_sync.sv rtl/acq_rst_sync.sv rtl/acq_toggle_tx.sv \
+  rtl/acq_toggle_rx.sv tests/xfer/toggle_tb.sv)
+.PHONY: check-toggle
+ifneq ($(wildcard $(XFER_DIR)/rtl/acq_toggle_tx.sv),)
+checks: check-toggle
+endif
+check-toggle:
+	$(call need_simulator,check-toggle)
+	@mkdir -p $(CHECKS_DIR)/toggle
+	@printf '%s\n' $(TOGGLE_FILES) > $(CHECKS_DIR)/toggle/files.f
+	@for seed in $(XFER_SEEDS); do \
+	  ( $(call SIM_RUN,$(CHECKS_DIR)/toggle/files.f,toggle_tb) +seed=$$seed +rounds=$(XFER_ROUNDS) \
+	    > $(CHECKS_DIR)/toggle/seed$$seed.log 2>&1; echo $$? > $(CHECKS_DIR)/toggle/seed$$seed.status ) & \
+	done; wait; \
+	failed=0; \
+	for seed in $(XFER_SEEDS); do \
+	  status=$$(cat $(CHECKS_DIR)/toggle/seed$$seed.status); \
+	  last=$$(grep -E '^TOGGLE (PASS|FAIL)' $(CHECKS_DIR)/toggle/seed$$seed.log | tail -1); \
+	  if [ "$$status" != 0 ] || [ "$$last" != "TOGGLE PASS" ]; then \
+	    failed=1; echo "seed $$seed: exit $$status, $${last:-no verdict}"; \
+	    grep -m 3 '^ERROR' $(CHECKS_DIR)/toggle/seed$$seed.log; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check-toggle: PASS (seeds $(XFER_SEEDS), $(XFER_ROUNDS) random rounds each)"; \
+	else echo "check-toggle: FAIL"; exit 1; fi
+
 # HISTORY CLOCK
 # One bench run with a sleep and a wake, in which the check bound into every lane counts the history
 # clock's pulses against the edges of the sleep-gated core clock at which the history moves.

@@ -28,11 +28,16 @@ eco2_CONFIG := signoff/barrow_acq_eco2.toml
 eco2_FROZEN := signoff/barrow_acq_eco2.frozen.toml
 
 # Folder, design file, patches in order and sign-off configuration of a new run.
-RUN_RELEASES := rel14
+RUN_RELEASES := rel14 rel15
 rel14_DIR := build/rel14
 rel14_DESIGN := eco/resets/design.json
 rel14_PATCHES := $(eco2_PATCHES) $(wildcard eco/resets/*.patch)
 rel14_CONFIG := signoff/barrow_acq_rel14.toml
+
+rel15_DIR := build/rel15
+rel15_DESIGN := eco/start/design.json
+rel15_PATCHES := $(rel14_PATCHES) $(wildcard eco/start/*.patch)
+rel15_CONFIG := signoff/barrow_acq_rel15.toml
 
 # A release's own steps run on its folder in a second make, which must not see these rules.
 ifeq ($(filter $(FLOW_DIR),$(foreach release,$(ECO_RELEASES) $(RUN_RELEASES),$($(release)_DIR))),)

@@ -59,14 +59,15 @@ set_max_delay -ignore_clock_latency 13.333 -from [get_ports rst_core_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_apb_n reaches the APB reset synchronizer and the core's two flags of it, bounded by an APB period: the
-# flags mark the status word for sending and set the command link's synchronizer, and the reset lasts three
-# sleep cycles, so a late clear costs nothing
+# flags mark the status word for sending, clear the status sender's arm synchronizer and set the loop link's
+# synchronizer, and the reset lasts three sleep cycles, so a late clear costs nothing
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_apb_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_apb_n]
-# rst_sleep_n reaches the sleep reset synchronizer, the APB domain's flag for it and the core's flag of it,
-# bounded by an APB period since the sleep period says nothing about the wire, and the flags only mark words
-# for sending and set link synchronizers
+# rst_sleep_n reaches the sleep reset synchronizer, the APB domain's flag for it and the core's two flags of
+# it, bounded by an APB period since the sleep period says nothing about the wire. The flags mark words for
+# sending, set link synchronizers, clear arm synchronizers and clear the clock controller's copies of run and
+# ready, and each of these also sees the reset through the sleep unit's levels
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_sleep_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_sleep_n]

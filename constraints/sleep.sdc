@@ -43,13 +43,14 @@ set_output_delay {*}$outside -max $half $stopped_outputs
 set_max_delay -ignore_clock_latency 13.333 -from [get_ports rst_core_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_apb_n reaches the APB transfer ends and the core's flags of it, which mark the status word for sending
-# and set the command link's synchronizer, bounded by an APB period
+# rst_apb_n reaches the APB transfer ends and the core's flags of it, which mark the status word for sending,
+# clear the status sender's arm synchronizer and set the loop link's synchronizer, bounded by an APB period
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_apb_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_apb_n]
 # rst_sleep_n is asynchronous, and its wire is bounded by an APB period as in functional operation. It also
-# clears the core's flag of it, which marks the trim for sending and sets the reload link's synchronizer
+# clears the core's two flags of it, which mark the trim for sending, set the reload link's synchronizer,
+# clear the trim sender's arm synchronizer and clear the clock controller's copies of run and ready
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_sleep_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_sleep_n]

@@ -58,7 +58,12 @@ change opened a second way into an older fault, and the plan was revised.
 Rows AK1 to AK6 come from a second review, of the revised plan, made before
 its RTL patch was committed, and row AK7 from the bench written to cover
 them. Rows AL1 to AL5 come from a review of release 1.4 (the release 1.4
-plan and the specification), made before its first layout run.
+plan and the specification), made before its first layout run. Rows AM1 to
+AM8 come from a review of the first release 1.5 plan, in which the command
+link stayed four-phase, and rows AN1 to AN7 from a review of the two-phase
+command link that replaced it; both were made before the release's final
+layout run, as was the third review, of the revised link and clock controller, which
+gave rows AO1 to AO4.
 
 .. list-table::
    :header-rows: 1
@@ -1267,10 +1272,11 @@ plan and the specification), made before its first layout run.
        whole handshake after the clock runs, so the first sample came at
        core edge 26 after the wake. Shown in simulation.
      - moderate
-     - Not mended. No mend can take a word through a link whose receiving
-       clock is stopped. The specification states the condition under
-       Sleep and wake, and the README lists it.
-     - none; open item in the README
+     - Left open in release 1.4. Mended in release 1.5: ``START`` words go
+       alone on a two-phase command link with the run fields, and ``KI`` and
+       ``KP`` on a loop link of their own, so a ``START`` needs one word
+       after the wake.
+     - the wake check, stopped-clock variants
    * - AL3
      - A host that writes ``CONFIG`` faster than one link round trip holds a
        pending ``START`` back for as long as it writes (40 us in
@@ -1297,3 +1303,153 @@ plan and the specification), made before its first layout run.
      - The reasons were rewritten. The bounds stay, since every reset lasts
        three sleep periods.
      - sign-off timing of the resets
+   * - AM1
+     - A ``START`` written while the command sender waits for the
+       acknowledge of an earlier word to fall, with ``clk_apb`` stopped
+       before that word's acknowledge and ``clk_core`` stopped in the park:
+       the return to zero needs the core clock, and the first sample came
+       17 to 18 core cycles after the wake. Shown in simulation.
+     - serious
+     - The command link is two-phase, so a word needs no return to zero.
+     - the wake check, variant with an open handshake
+   * - AM2
+     - ``rst_apb_n`` or ``rst_core_n`` during a park with ``clk_core``
+       stopped: the command link reopens only with core edges, and the
+       first sample came at edge 28. Shown in simulation.
+     - serious
+     - ``rst_apb_n`` leaves the two-phase link's request level and its core
+       end alone, and ``rst_core_n`` clears both ends, so no link has to be
+       rebuilt. The clock controller keeps its copies of ``run`` and
+       ``ready`` through ``rst_core_n``, so the gate opens at the first edge
+       after the core reset.
+     - the wake check, variants with a reset in the park
+   * - AM3
+     - A ``START`` whose access ends less than a ``clk_apb`` period before
+       the sleep edge that wakes the block reaches the core late (edge 8).
+     - minor
+     - The specification states the margin under Sleep and wake.
+     - the wake check writes ``START`` well before the wake
+   * - AM4
+     - The specification said that the links into and out of the sleep unit
+       need no partner flag, while the slope and trim senders and the
+       snapshot and reload receivers take one.
+     - minor
+     - Only the sleep unit's own ends go without a flag; the text says so.
+     - reading
+   * - AM5
+     - The arm flag clears a synchronizer inside a running sender, so
+       ``lost``, ``load`` and ``done`` can change within a cycle. Each split
+       decision matches an order the specification allows.
+     - minor
+     - Kept. The release 1.5 plan gives the reason.
+     - reasoning only
+   * - AM6
+     - The transfer-pair check left the sender's new flag unconnected and
+       could not see a word taken twice.
+     - moderate
+     - The release 1.5 bench patch connects the flag and adds a rule on
+       words taken twice.
+     - release 1.5's transfer-pair check
+   * - AM7
+     - Wording: the run fields after ``rst_core_n``, the order of loop and
+       ``START`` words, ``KI`` and ``KP`` in a park with ``clk_core``
+       stopped.
+     - minor
+     - The specification was rewritten in those places.
+     - reading
+   * - AM8
+     - The integration notes, the README and the constraints' reasons for
+       the reset bounds still described release 1.4.
+     - minor
+     - Rewritten for release 1.5.
+     - reading
+   * - AN1
+     - The first two-phase plan reset the clock controller's ready copy with
+       a flag of ``rst_sleep_n`` but kept the run copy on the core reset, so
+       a core reset in a park opened the gate and could run a pending
+       ``START`` while asleep. Shown in simulation.
+     - serious
+     - Both copies follow the flag of ``rst_sleep_n`` only.
+     - the wake check, variant with ``rst_core_n`` in the park; release
+       1.5's bench
+   * - AN2
+     - In the first two-phase plan ``rst_apb_n`` cleared the core end of the
+       command link, so it could cut the ``start`` pulse within a core
+       cycle, and ten sequencer flops could disagree at the edge (a forced
+       split hung the sequencer).
+     - serious
+     - ``rst_apb_n`` no longer reaches the core end. Only ``rst_core_n``,
+       which resets the whole core, clears it.
+     - the pair check of the two-phase link; the fault ``request_cleared``
+   * - AN3
+     - In the same plan a late clear of the core end after ``rst_apb_n``
+       let the core take the last ``START`` word again (a run nobody
+       wrote). Shown in simulation with skew.
+     - moderate
+     - As AN2: the sender keeps its request level through its own reset.
+     - the pair check; the fault ``request_cleared``
+   * - AN4
+     - Step 6 of Sleep and wake needs a ``clk_apb`` edge after the access
+       and a ``rst_core_n`` ended three ``clk_apb`` periods before the wake.
+     - minor
+     - The specification states both.
+     - reading
+   * - AN5
+     - A ``START`` whose run the core took and finished while ``clk_apb``
+       was stopped runs a second time when ``rst_core_n`` comes before the
+       acknowledge reaches the APB domain.
+     - minor
+     - Kept, as the specification allows for a pending ``START``. The
+       specification and the integration notes say so.
+     - reading
+   * - AN6
+     - The Resets section still described the four-phase command link.
+     - minor
+     - Rewritten.
+     - reading
+   * - AN7
+     - No pair check or planted fault covered the two-phase link's resets.
+     - moderate
+     - ``tests/xfer/toggle_tb.sv`` (``make check-toggle``) and the faults
+       ``request_kept`` and ``request_cleared``.
+     - the pair check of the two-phase link
+   * - AO1
+     - The run copy of the clock controller, reset to 1 by the flag of
+       ``rst_sleep_n``, let ``parked`` fall through every sleep reset while
+       the gate was closed. A rebuilding sleep unit that saw the dip raised
+       ``run`` in a park, and a pending ``START`` ran with ``slp_ack`` high.
+       Shown in simulation.
+     - serious
+     - The run copy resets to 0, as the sleep unit's ``run`` does, so
+       ``parked`` follows the gate through a sleep reset.
+     - the reviewer's simulation only; the project's benches do not reach
+       it
+   * - AO2
+     - ``rst_core_n`` overlapping a short ``rst_sleep_n`` in a park can
+       wake the core while ``slp_req`` is high. This holds in releases 1.1
+       to 1.5 alike. Shown in simulation.
+     - moderate
+     - Not mended in release 1.5, which makes no other change; listed in the
+       README.
+     - none; open item in the README
+   * - AO3
+     - After ``rst_core_n`` the command sender launched at the fifth
+       ``clk_apb`` edge, so step 6's margin of three periods was short.
+     - minor
+     - The acknowledge synchronizer waits to refill only after the sender's
+       own reset. The specification gives five periods, which the two-stage
+       launch of AO4 needs.
+     - the wake check, variant with ``rst_core_n`` in the park
+   * - AO4
+     - A ``rst_apb_n`` whose clear reaches the command sender's flops
+       within an edge's window could launch a second word, withdraw a
+       waiting one or mix the fields of a word, since the request level and
+       the launch register keep their values through that reset. Shown in
+       simulation with forced reset skew.
+     - moderate
+     - ``load`` is the product of an idle flag and the pending ``START``,
+       both cleared by the reset, and the launch register takes the word one
+       edge before the request changes, so a reset can only take a word
+       away.
+     - the pair check of the two-phase link; reasoning for the skew, which
+       the zero-delay benches cannot reach

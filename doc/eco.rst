@@ -410,3 +410,110 @@ crossing, and plants seventeen faults in the copy: those of the own checks,
 the two of release 1.3, ``flag_as_data`` for the reset-arc check, and one
 for each release 1.4 mend that the bench covers. ``make signoff`` runs it
 (``runs/signoff-25.rst``).
+
+Release 1.5 plan
+================
+
+Release 1.5 mends two defects of release 1.4 at the transfer senders and
+the command link, and the same causes where they recur. Its RTL, bench and
+model are release 1.4's with the patches under ``eco/start/`` applied after
+release 1.4's, to a copy under ``build/rel15/src``. It is a new run of the
+whole flow in ``build/rel15``, as release 1.4 was, because the command link
+changes its registers and a new loop link adds registers on the ungated
+root. Release 1.4's files stay in the tree and in ``eco.mk``, outside
+``make signoff`` and CI.
+
+RTL change
+----------
+
+``eco/start/rtl.patch`` changes eight files and adds two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect of release 1.4
+     - Cause
+     - Mend
+   * - One ``START`` gave two runs when ``rst_core_n`` came twice and
+       ``clk_apb`` stopped between them, just before the command sender
+       left its wait state
+     - a sender loads a word while its synchronizer of ``arm`` is high, and
+       that synchronizer kept the receiver's armed level from before the
+       sender's clock stopped. The command receiver, on the ungated clock,
+       was reset and armed itself again during the stop. The sender loaded
+       the ``START`` on the old level, saw the reset two edges later, took
+       it as a lost link and sent the word again
+     - ``acq_xfer_tx``: the arm synchronizer is cleared by the receiver
+       domain's reset flag on the sender's clock too. The loop sender takes
+       the APB domain's flag of ``rst_core_n``, the slope sender its flag
+       of ``rst_sleep_n``, the status sender the core's flag of
+       ``rst_apb_n``, and the trim sender the FLL's flag of ``rst_sleep_n``.
+       The two senders of the sleep unit, whose clock never stops, tie it
+       high. The command link no longer uses these modules (below)
+   * - A ``START`` written behind a ``CONFIG`` while ``clk_core`` was
+       stopped at the port during a park took its first sample 22 to 29
+       core cycles after the wake
+     - a changed ``CONFIG`` went to the core in a word of its own ahead of
+       the ``START``, and neither word could be taken while the clock was
+       stopped. After the restart the ``CONFIG`` word's whole four-phase
+       handshake came before the ``START`` word could be loaded. The same
+       cause delays a ``START`` behind the return to zero of an earlier
+       word whose acknowledge ``clk_apb`` stopped before seeing (14 to 38
+       cycles), and behind the link's reopening after ``rst_apb_n`` or
+       ``rst_core_n`` during the park (44 to 50 cycles)
+     - ``acq_apb``, ``acq_seq``: the command link carries only ``START``
+       words, each with the fields that apply at a run start (``CAPTURES``,
+       ``SHIFT``, ``AGC``, ``GAIN`` and ``THRESHOLD``). ``KI`` and ``KP``
+       go on a new loop link to the same receiver clock. The command link is
+       two-phase (``acq_toggle_tx``, ``acq_toggle_rx``): a word changes the
+       request level and needs no return to zero. ``rst_core_n`` clears
+       both ends, the sender's request level through the APB domain's flag,
+       and ``rst_apb_n`` leaves the request level and the core's end alone,
+       so no link, echo or arm has to be rebuilt with the core clock.
+       The sender puts a word into its launch register one edge before it
+       changes the request, from an idle flag that the reset clears, so a
+       reset within a cycle can only take a word away.
+       ``acq_clkctl``: the controller's copies of ``run`` and ``ready`` are
+       cleared to 0 by a flag of ``rst_sleep_n`` on the root instead of the
+       core reset, so after ``rst_core_n`` the gate opens at the first edge
+       rather than after the copies have refilled
+
+A partner's flag clears protocol flops while the local clock runs, so their
+users can see the change within a cycle. At a four-phase sender the arm
+clear only moves ``lost``, ``load`` and ``done`` towards a lost link, and the
+same port edge resets the receiver at once, so each split decision matches
+an order that the specification allows. At the command sender the clear by
+``rst_core_n`` reaches only ``start_pending_q``, whose two outcomes are both
+allowed. The core end of the command link is cleared only by the core's own
+reset.
+
+``ID`` reads version 5. The command link's word shrinks from 32 to 23 bits,
+and its link, arm and echo registers go, with ``u_apb.request_seen_q``,
+``u_apb.config_ahead_q`` and ``u_apb.config_current_q``. New registers: the
+loop link's sender and receiver (8-bit word), ``u_apb.gains_current_q`` and
+the clock controller's flag of ``rst_sleep_n``.
+
+Checks
+------
+
+* The bench patch (``eco/start/bench.patch``) is written from the
+  specification, apart from the RTL patch. It repeats the double-start case,
+  stops the sender's clock through a receiver reset at the other senders,
+  and judges the order of ``KI``, ``KP`` and ``START`` on the two links.
+* The pair check of the two-phase link (``tests/xfer/toggle_tb.sv``,
+  ``make check-toggle``) resets either end and stops either clock at
+  random, and counts every word's takes.
+* The wake check (``tests/wake``) adds wakes with ``clk_core`` stopped at
+  the port through the park, restarted before and after ``run`` rises:
+  ``START`` alone and behind a changed ``CONFIG``, a ``START`` behind an
+  earlier word's open handshake, and ``rst_apb_n`` or ``rst_core_n``
+  during the park.
+
+Layout
+------
+
+The flow runs unchanged but for one rule of the clock trim: no gate keeps a
+padding buffer that puts its latest sink past 3.17 ns on the tree stage's
+estimate. On release 1.5's first layout the sleep gate's tree, padded to the
+bound of 3.279 ns, came out at 3.553 ns after routing against the target of
+3.5 ns.

@@ -10,24 +10,25 @@ and clock-stop reports under ``views_out/reports``. The interface
 specification gives every port, register and reset rule, and the plan gives
 the floorplan and clocking.
 
-Release 1.4 is release 1.3 with six defects at resets, sleep, wake and the
-command link mended, laid out by a new run of the whole flow (run final-12)
-on the same floorplan, pins and supply grid. ``make signoff`` writes its views
-and reports into ``build/rel14/views_out``. Releases 1.2 and 1.3 were
-functional ECOs on release 1.1's layout; their views are rebuilt at the commit
-that the README names. The notes below are for release 1.4 (``ID`` version 4).
+Release 1.5 is release 1.4 with the command link and the transfer senders
+mended, laid out by a new run of the whole flow (run final-13) on the same
+floorplan, pins and supply grid. ``make signoff`` writes its views and
+reports into ``build/rel15/views_out``. Earlier releases' views are rebuilt
+at the commits that the README names. The notes below are for release 1.5
+(``ID`` version 5).
 
 Resets, sleep and wake
 ----------------------
 
 * A ``START`` written while the block is parked is taken at the first gated
-  core edge after the wake, also behind a ``CONFIG`` written while parked,
-  since the command link now runs on the core clock ahead of the sleep gate.
+  core edge after the wake, also behind a ``CONFIG`` and also when the
+  source has stopped ``clk_core`` at the port while the words were written.
   The run's first sample is the front end's value at the sixth core edge
-  after ``run`` reaches the clock controller. This needs ``clk_core`` running
-  at the port while the words are written. Words written while the source
-  has stopped it reach the core only after it runs again, and a ``START``
-  behind a ``CONFIG`` then starts later.
+  after ``run`` reaches the clock controller, or the seventh after a
+  ``rst_core_n`` during the park with ``clk_core`` stopped. This needs two
+  ``clk_apb`` edges after the ``START`` access, the access ended two
+  ``clk_apb`` periods before the wake, and any ``rst_core_n`` ended five
+  periods before it.
 * ``slp_ack`` rises only once the clock controller has seen ``run`` low after
   its own reset, so a park asked during ``rst_core_n`` completes after the
   reset ends and needs ``clk_core`` running then. A core reset during a sleep
@@ -41,13 +42,19 @@ Resets, sleep and wake
   ends. A ``START`` written in the first two cycles of ``rst_core_n`` is
   therefore accepted, stays pending and is sent after the reset; one written
   in the first four cycles after it is refused.
-* A ``CONFIG`` written while a ``START`` waits is sent to the core in a word
-  of its own, once, so ``KI`` and ``KP`` apply to the next pilot also during
-  a run.
+* ``KI`` and ``KP`` travel to the core on a link of their own, so they apply
+  to the next pilot also during a run, in a park or while a ``START``
+  waits. The other ``CONFIG`` fields travel in each ``START`` word, as the
+  register holds them when the word is sent.
+* A ``START`` whose run the core took and finished while ``clk_apb`` was
+  stopped, before its acknowledge reached the APB domain, runs again if
+  ``rst_core_n`` comes first, since the ``START`` still reads pending.
+  After ``rst_apb_n`` a ``START`` that the APB domain had already sent, and
+  the core not yet taken, still runs once while ``COMMAND`` reads 0.
 * After a reset of one end of a transfer with the other end's clock stopped,
-  the link restarts cleanly when that clock runs again. In release 1.3 a
-  stale echo could keep the status link swinging, with ``STATUS`` stale for
-  as long as the clocks stayed locked.
+  the link restarts cleanly when that clock runs again, and no word is taken
+  twice for one request. In release 1.4 one ``START`` could give two runs
+  when ``rst_core_n`` came twice with ``clk_apb`` stopped between them.
 * A status word still on its way when the core parks is finished only after
   the wake, so ``STATUS`` may read a run as busy through a sleep.
 * The new flops are scan flops in the chains of their own domain. In test

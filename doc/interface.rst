@@ -12,7 +12,7 @@ This document gives everything that is seen at the ports and the registers,
 to the bit. The reference model implements the arithmetic sections exactly,
 and the testbench checks against it.
 
-This is the specification of release 1.4, which reads ``ID`` version 4.
+This is the specification of release 1.5, which reads ``ID`` version 5.
 
 Ports
 -----
@@ -461,9 +461,11 @@ Sleep and wake
 #. The core finishes any run in progress, including the hand-off of its peak
    word, stops taking pilots, and sends its final trim.
 #. The clock controller closes the core clock gate and raises ``parked``.
-   ``parked`` is low during ``rst_core_n`` and until the controller has
-   sampled ``run`` low after it, because a gate closed by that reset alone
-   opens again while ``run`` is high.
+   ``parked`` is low during ``rst_core_n``. The controller's copies of
+   ``run`` and ``ready`` are cleared to 0 only by ``rst_sleep_n``, as the
+   sleep unit's own levels are, and go on sampling through ``rst_core_n``.
+   After a core reset the gate and ``parked`` therefore follow the levels
+   last sampled, and through a sleep reset ``parked`` follows the gate.
 #. The sleep unit loads t_ref from ``slp_temp`` as registered in the previous
    cycle, raises ``slp_ack`` and starts the temperature steps.
 #. ``slp_req`` falls. The sleep unit stops stepping and raises ``run``.
@@ -473,13 +475,22 @@ Sleep and wake
    enable after edge 3, and edge 4 is the first gated edge. A ``START`` that
    waited through the park is taken at edge 4, the run starts at edge 5, and
    its first sample (t = 0) is the port's value at edge 6, 5 core cycles
-   after edge 1. The target allows 6. This holds when the ``START`` word
-   reached the core before the wake, which it does within the bound under
-   `Where requests meet`_ while both clocks run, also behind a ``CONFIG``
-   word, because the command link runs on the core clock ahead of the gate.
-   Words written while ``clk_core`` is stopped at the port reach the core
-   only once it runs again, and a ``START`` behind a ``CONFIG`` word then
-   misses the target.
+   after edge 1. The target allows 6. This holds for every ``START`` whose
+   access ended at least two ``clk_apb`` periods before the ``clk_sleep``
+   edge that samples ``slp_req`` low, with two ``clk_apb`` edges after the
+   access and any ``rst_core_n`` ended at least five ``clk_apb`` periods
+   before that edge. It holds also behind a ``CONFIG`` write and also while
+   ``clk_core`` is stopped at the port. The ``START`` word
+   carries every field that applies at the run start, so it is the only
+   word that the run waits for. The command link needs no core edge before
+   the word can be taken (see `Clock-domain transfers`_), and its receiver
+   runs on the core clock ahead of the gate, so its request synchronizer
+   fills at edges 1 and 2 as the controller's does. ``rst_apb_n`` during the
+   park leaves the command link's request level and its receiver as they
+   are. After ``rst_core_n`` during the park with ``clk_core`` stopped, the
+   receiver's reset is released at edges 1 and 2 first, the ``START`` is
+   taken at edge 5, and the first sample is at edge 7, 6 cycles after
+   edge 1.
 #. ``parked`` falls, and the sleep unit drops ``slp_ack``.
 #. The FLL asks the sleep unit for its trim. It loads T_s if the sleep unit
    marks it valid and otherwise sends its own T. It takes no pilot and sends
@@ -491,7 +502,8 @@ Until then ``STATUS``, ``PEAK`` and ``METRIC_SUM`` show the last word that
 the APB domain took, which may still read the run as busy.
 
 A ``START`` that arrives while the core is parked stays pending until the core
-wakes. ``CONFIG`` words are taken while it is parked. A ``slp_req`` that rises
+wakes. ``KI`` and ``KP`` words are taken while it is parked, as long as
+``clk_core`` runs at the port. A ``slp_req`` that rises
 and falls again while the core is still preparing to park completes a whole
 park and wake cycle.
 
@@ -516,8 +528,8 @@ unit has taken the first, which enters the table at its next sleep edge.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4241_04LL
-     - [7:0] ``LANES``, [15:8] version 4, [31:16] 0x4241
+     - 0x4241_05LL
+     - [7:0] ``LANES``, [15:8] version 5, [31:16] 0x4241
    * - 0x004
      - ``CONFIG``
      - RW
@@ -602,27 +614,25 @@ its access phase, and its answer and its effect always agree.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-* ``CONFIG`` and ``START`` travel to the core on one link. A ``CONFIG``
-  write that finds the link busy is sent after the word in flight, and only
-  its newest value is sent. A ``START`` goes in a word that carries the
-  ``CONFIG`` value that the core already holds, so a ``CONFIG`` written since
-  the last word goes first, in a word of its own. At most one such word goes
-  ahead of a pending ``START``, and the ``START`` word after it carries the
-  newest value. A ``START`` therefore never overtakes a ``CONFIG`` written
-  before it, and a ``CONFIG`` written while a ``START`` is pending may reach
-  the core first.
+* ``START`` travels to the core on the command link, in a word that carries
+  ``CAPTURES``, ``SHIFT``, ``AGC``, ``GAIN`` and ``THRESHOLD``, the fields
+  that apply at a run start, as the register holds them when the word is
+  sent. ``KI`` and ``KP`` travel on a link of their own, the loop link. A
+  write that changes them and finds the loop link busy is sent after the
+  word in flight, and only the newest value is sent. Neither link waits for
+  the other, so ``KI`` and ``KP`` written before a ``START`` may reach the
+  FLL after that run has begun.
 * The core takes a ``START`` word only when it is idle and not preparing to
   park, so a start stays pending while a run is in progress or the core is
-  asleep. ``CONFIG`` words are taken at any time. ``KI`` and ``KP`` apply to
-  the next pilot, and the other fields at the next run start. With the core
-  idle, awake and ``ready`` high, a pending ``START`` is taken within 48
-  ``clk_apb`` plus 32 ``clk_core`` periods.
-* ``THRESHOLD`` travels in the same word as the other ``CONFIG`` fields, and
-  like ``SHIFT`` and ``CAPTURES`` a run uses the value that its ``START``
-  word carried, which is the register's value when that word is sent. A
-  write that changes only ``THRESHOLD`` sends no word of its own. A
-  ``CONFIG`` write during a run, with any strobes, changes neither the
-  running run's threshold nor its result word. It applies to every run whose
+  asleep. Loop words are taken at any time, also during a run and while the
+  core is parked, and ``KI`` and ``KP`` apply to the next pilot. With the
+  core idle, awake and ``ready`` high, a pending ``START`` is taken within 48
+  ``clk_apb`` plus 32 ``clk_core`` periods, or that long after the core has
+  taken a ``START`` word that ``rst_apb_n`` left in the link.
+* A run uses the fields that its ``START`` word carried, which are the
+  register's values when that word is sent. A write that changes only those
+  fields sends no word of its own. A ``CONFIG`` write during a run, with any
+  strobes, changes neither the running run's threshold nor its result word. It applies to every run whose
   ``START`` is written after it. A ``START`` that was written before it and
   is still pending may carry either value. This holds for every field that
   applies at a run start.
@@ -638,8 +648,10 @@ Where requests meet
 Clock-domain transfers
 ----------------------
 
-Data words cross between domains by a four-phase request and acknowledge with
-a link level. The sender's launch register is never reset. After its own
+The loop, status, snapshot, slope, trim and reload links carry their words
+between domains by a four-phase request and acknowledge with a link level.
+The command link is two-phase and is described at the end of this section.
+The sender's launch register is never reset. After its own
 reset the sender drops ``link``, waits until the receiver's echo of it is low,
 raises ``link`` again, and starts a transfer only when the echo is high and
 the acknowledge is low. Both synchronizers of the echo and the acknowledge in
@@ -648,10 +660,18 @@ receiver's clock is stopped. The receiver's link synchronizer is set to 1 by
 its own reset and also by the sender's, through a flag of the sender's reset
 port on the receiver's clock. An echo low therefore always reports a link
 sampled low after the sender's reset, even when the receiver's clock stopped
-with the sender's earlier link in its stages. The links into the sleep unit
-need no such flag, since its clock never stops and a core or APB reset lasts
-three of its cycles. The receiver takes a word while its synchronized
-request and link are high and its acknowledge is low.
+with the sender's earlier link in its stages. The receiver takes a word
+while its synchronized request and link are high and its acknowledge is
+low.
+
+In the same way the sender's synchronizer of ``arm`` (below) is cleared by
+its own reset and also by the receiver's, through a flag of the receiver's
+reset port on the sender's clock. A sender whose clock stopped while the
+receiver was reset and armed itself again therefore sees that reset when
+its clock runs again, and never loads a word on the armed level from before
+the stop. The sleep unit's own ends need neither flag, since its clock
+never stops and a core or APB reset lasts three of its cycles. The other
+ends of its links take the flag of ``rst_sleep_n``.
 
 A receiver that leaves reset arms itself only once it has sampled the request
 low, and until then it takes no word. It reports this on a third level,
@@ -673,14 +693,41 @@ This gives the following outcomes, which the testbench checks.
   reset may still be taken once after the receiver's clock restarts. The
   sender then sends its next word, which is not lost.
 * If the receiver is reset, ``arm`` falls, the sender restarts the link and
-  loads a new word with its current values. If the sender's clock is stopped through
-  the receiver's whole reset while its link is idle, the receiver arms itself
-  again at once, and the link goes on as it was when the clock runs again.
+  loads a new word with its current values. This holds also when the
+  sender's clock is stopped through the receiver's whole reset and the
+  receiver has armed itself again before the clock runs. A word that is
+  still to be sent is then sent once, after the restart.
+
+The command link carries ``START`` words from the APB domain to the core's
+ungated clock by a two-phase request and acknowledge. The sender changes
+its request level with each word, and the receiver takes a word while its
+synchronized request differs from its acknowledge, which it then sets equal
+to the request. The sender counts the word as sent once its synchronized
+acknowledge equals its request, and loads the next only then. Neither level
+returns to zero, so a word can be sent as soon as the last one is
+acknowledged, whatever clock has stopped since, and the link needs no link
+level, echo or arm.
+
+``rst_core_n`` clears the receiver with the rest of the core, and clears the
+sender's request level and state through the APB domain's flag of
+``rst_core_n``, also while ``clk_apb`` is stopped, so both levels start
+equal. A word in flight is then lost, and a ``START`` still pending is sent
+again once the flag is released. ``rst_apb_n`` clears the sender's state
+but leaves its request level and launch register, and never touches the
+receiver, so the receiver sees no change that no word made. A word in
+flight when ``rst_apb_n`` comes is then still taken once. A word counts as
+taken at the core edge that takes it, even where ``rst_core_n`` then cuts
+its run short. After its own reset the sender reads the acknowledge only
+once its synchronizer has refilled; the core's reset clears the acknowledge
+and that synchronizer together. The sender puts a word into its launch
+register one ``clk_apb`` edge before it changes the request, and only while
+the acknowledge equals the request, so a reset that lands within a cycle can
+take a word away but never launch one or mix its fields.
 
 The levels ``run``, ``ready`` (sleep to core) and ``parked`` (core to sleep)
 are synchronized continuously by their receivers. A domain that comes out of
 reset follows the other side's current level. The clock controller raises
-``parked`` only once it has sampled ``run`` low after its reset (step 3 of
+``parked`` only once it has sampled ``run`` low (step 3 of
 `Sleep and wake`_).
 
 Resets
@@ -702,30 +749,37 @@ valid bit) are not.
    * - ``rst_core_n``
      - 3 ``clk_sleep`` periods
      - the run, the run tag, the exponent, the run's threshold, the FLL's T and e_prev, the peak port, the clock gate
-       (closed), the core ends of every transfer
+       (closed), the core ends of every transfer, the APB end of the
+       command link
      - ``CONFIG``, pending start, T_s, slopes, ``slp_ack``
    * - ``rst_apb_n``
      - 3 ``clk_sleep`` periods
      - ``CONFIG`` (with ``THRESHOLD``), pending start,
-       snapshots, the APB ends of every transfer
-     - every core and sleep register
+       snapshots, the APB ends of every transfer but the command link's
+       request level
+     - every core and sleep register but the link, arm and resend state
+       that the core's flags of ``rst_apb_n`` clear
    * - ``rst_sleep_n``
      - 3 ``clk_apb`` periods
      - T_s (invalid), t_ref, slopes, ``slp_ack``, ``run``, ``ready``, the
-       sleep ends of every transfer
-     - every core and APB register
+       sleep ends of every transfer, the clock controller's copies of
+       ``run`` and ``ready``
+     - every other core register and every APB register but the link,
+       arm and resend state that the flags of ``rst_sleep_n`` clear
 
 The minimum lengths let every running partner's synchronizers see the link,
-request and acknowledge low before the reset ends.
+request and acknowledge of a four-phase link low before the reset ends.
 
 After ``rst_core_n`` the gate starts closed and follows ``run``. The FLL asks
 for the sleep unit's trim as after a wake, and takes no pilot until the
 answer arrives. The core sends its status word once, so ``STATUS``, ``PEAK``
 and ``METRIC_SUM`` then show the core's reset state (no run, tag 0, peak and
-sum 0). The APB domain sends ``CONFIG`` again, so the core's copy of KI and
-KP follows the register. A run cut off by the reset hands off no word. A
-``START`` still pending is sent again with the ``CONFIG`` and ``THRESHOLD``
-of that moment, whatever the reset did to a word in flight. A reset while
+sum 0). The APB domain sends ``KI`` and ``KP`` again, so the core's copy
+follows the register. A run cut off by the reset hands off no word. A
+``START`` still pending is sent again with the run fields
+of that moment, whatever the reset did to a word in flight. That includes a
+``START`` whose run the core took and finished while ``clk_apb`` was stopped
+before its acknowledge arrived, which then runs a second time. A reset while
 the core is parked leaves ``slp_ack`` high, and the temperature steps go on.
 
 After ``rst_sleep_n`` the sleep unit holds ``ready`` low until its
@@ -743,18 +797,16 @@ as valid, and ``dm_pilot_ready`` is free to rise, at most 40 ``clk_sleep``
 periods after the latest of the reset's end, the core clock's restart and
 the wake.
 
-After ``rst_apb_n`` the APB domain resends ``CONFIG`` to the core, so that the
-core's copy follows the register's reset value. That includes
-``THRESHOLD`` = 0. A run in progress keeps the threshold that its
-``START`` word carried and ends with it. The next run uses what its own
-``START`` word carries, which is 0 unless ``CONFIG[31:24]`` has been written
-since the reset. The exception is a ``START`` word that was in flight when
-``rst_apb_n`` came. As any word in flight, it may still be taken once, even
-after a park, and it then starts one run with the ``CONFIG`` and
-``THRESHOLD`` that it was loaded with, while ``COMMAND`` reads no start
-pending. A ``CONFIG`` word that was in flight
-may likewise still reach the core once, and is then followed by the reset
-value. The snapshot registers read
+After ``rst_apb_n`` the APB domain resends ``KI`` and ``KP`` to the core, so
+that the core's copy follows the register's reset value. A run in progress
+keeps the fields that its ``START`` word carried, ``THRESHOLD`` among them,
+and ends with them. The next run uses what its own ``START`` word carries,
+which is the reset value (``THRESHOLD`` = 0) unless ``CONFIG`` has been
+written since the reset. The exception is a ``START`` word that was in flight when
+``rst_apb_n`` came. It is still taken once, even after a park, and it then
+starts one run with the run fields that it was loaded with, while
+``COMMAND`` reads no start pending. A loop word that was in flight may likewise still reach the core
+once, and is then followed by the reset value. The snapshot registers read
 their reset values until the core and the sleep unit have sent them again,
 which each does as soon as its link to the APB domain is up again.
 

@@ -193,9 +193,9 @@ Clocks and resets
 Each domain root passes an ``acq_clkmux`` that selects ``clk_scan`` when
 ``test_mode`` is 1. The core root then passes the sleep gate, owned by the
 park machine in ``acq_clkctl``, which runs on the ungated root together with
-the core reset synchronizer and the sequencer's command receiver. The
-receiver takes ``CONFIG`` words while the core is parked, so that a pending
-``START`` is taken at the first gated edge after a wake. The lanes gate their history with their own
+the core reset synchronizer and the sequencer's command and loop receivers.
+They take their words while the core is parked, so that a pending ``START``
+is taken at the first gated edge after a wake. The lanes gate their history with their own
 ``acq_icg``. Every gate's test enable is ``scan_en``. No clock is divided, and
 slower rates use enables.
 

@@ -33,25 +33,26 @@ model_cases() {
 }
 
 # MODEL AND BENCH
-# Release 1.4 is release 1.1's RTL, bench and model with the patches under eco/ applied to a copy.
+# Release 1.5 is release 1.1's RTL, bench and model with the patches under eco/ applied to a copy.
 step model model_cases
-step source make rel14-source
-step release-model python3 build/rel14/src/model/acq_model.py --selftest
-step function signoff run signoff/barrow_acq_rel14.toml -j "${NUM_THREADS:-8}" --out build/ci/function --only lock,design,bench,coverage,mutants
+step source make rel15-source
+step release-model python3 build/rel15/src/model/acq_model.py --selftest
+step function signoff run signoff/barrow_acq_rel15.toml -j "${NUM_THREADS:-8}" --out build/ci/function --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH PLACEMENT
-step flow make rel14-flow-ci
-step floorplan make rel14-check
-step equiv make rel14-equiv EQUIV_DIR=build/rel14/equiv
-step early signoff run signoff/barrow_acq_rel14.toml -j "${NUM_THREADS:-8}" --out build/ci/early --early build/rel14/placed.def
+step flow make rel15-flow-ci
+step floorplan make rel15-check
+step equiv make rel15-equiv EQUIV_DIR=build/rel15/equiv
+step early signoff run signoff/barrow_acq_rel15.toml -j "${NUM_THREADS:-8}" --out build/ci/early --early build/rel15/placed.def
 
 # OWN CHECKS
-step xprop make rel14-check-xprop
-step wake make rel14-check-wake
-step reset-arcs make rel14-check-reset-arcs
-step scan make rel14-check-scan
-step xfer make rel14-check-xfer
-step history make rel14-check-history-clock
+step xprop make rel15-check-xprop
+step wake make rel15-check-wake
+step reset-arcs make rel15-check-reset-arcs
+step scan make rel15-check-scan
+step xfer make rel15-check-xfer
+step toggle make rel15-check-toggle
+step history make rel15-check-history-clock
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -311,8 +311,8 @@ module wake_tb;
   endtask
 
   // OPEN HANDSHAKE
-  // START #1 is written with clk_core running, and clk_apb stops one period after the access, once the word
-  // has left but before the acknowledge can come back. The run ends and the core parks with the handshake
+  // START #1 is written with clk_core running, and clk_apb stops at the falling edge after the word has left
+  // and before the acknowledge can come back. The run ends and the core parks with the handshake
   // still open on the APB side, which closes only when clk_apb runs again with clk_core stopped.
   task automatic open_handshake(input logic [31:0] config_value, input logic held, input string label);
     logic        request;
@@ -328,8 +328,9 @@ module wake_tb;
     request = dut.cmd_req;
     words = peak_words;
     apb_write(ADDR_COMMAND, 32'h1);
+    for (int edges = 0; edges < 8 && dut.cmd_req === request; edges++) @(posedge clk_apb);
+    if (dut.cmd_req === request) verdict_fail("START #1 had not left 8 clk_apb edges after its access");
     stop_apb();
-    if (dut.cmd_req === request) verdict_fail("START #1 had not left when clk_apb stopped");
 
     // run of START #1
     fork
