@@ -114,6 +114,25 @@ foreach port [get_ports {test_mode scan_en scan_in* clk_scan}] {
   set_dont_touch $buffer
 }
 
+# The timing-driven placement buffers some input nets on its own and leaves its buffers deep in the core:
+# on release 1.5's first release build all ten slp_temp buffers stood 480 to 960 um from their pins, and the
+# constraints' driver reached slp_temp[8]'s buffer with a slew of 0.80 ns against the 0.75 ns limit. Each
+# buffer that an input port drives alone is moved beside its pin, and the repair below splits the wire
+# behind it.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^sky130_fd_sc_hd__(clk)?buf_} [[$inst getMaster] getName]]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+}
+
 # REPAIR
 # Nets of ports under case analysis keep all their loads unless asked, which left scan_en without a tree.
 estimate_parasitics -placement
