@@ -1436,9 +1436,9 @@ gave rows AO1 to AO4.
      - After ``rst_core_n`` the command sender launched at the fifth
        ``clk_apb`` edge, so step 6's margin of three periods was short.
      - minor
-     - The acknowledge synchronizer waits to refill only after the sender's
-       own reset. The specification gives five periods, which the two-stage
-       launch of AO4 needs.
+     - The sender's own reset no longer clears its acknowledge
+       synchronizer, so no wait for a refill remains. The specification
+       gives five periods, which the two-stage launch of AO4 needs.
      - the wake check, variant with ``rst_core_n`` in the park
    * - AO4
      - A ``rst_apb_n`` whose clear reaches the command sender's flops

@@ -717,9 +717,9 @@ but leaves its request level and launch register, and never touches the
 receiver, so the receiver sees no change that no word made. A word in
 flight when ``rst_apb_n`` comes is then still taken once. A word counts as
 taken at the core edge that takes it, even where ``rst_core_n`` then cuts
-its run short. After its own reset the sender reads the acknowledge only
-once its synchronizer has refilled; the core's reset clears the acknowledge
-and that synchronizer together. The sender puts a word into its launch
+its run short. The sender's own reset leaves its acknowledge synchronizer
+running, as it leaves the request level, and the core's reset clears both
+with the acknowledge. The sender puts a word into its launch
 register one ``clk_apb`` edge before it changes the request, and only while
 the acknowledge equals the request, so a reset that lands within a cycle can
 take a word away but never launch one or mix its fields.

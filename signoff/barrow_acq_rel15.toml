@@ -77,7 +77,7 @@ says = "check-xprop: FAIL"
 
 [[fault]]
 name = "wake_run_delay"
-build = "make rel15-source && patch -p1 -s -d build/rel15/src < tests/faults/wake_run_delay.patch"
+build = "make rel15-source && patch -p1 -s -d build/rel15/src < tests/faults/rel15/wake_run_delay.patch"
 command = "make rel15-check-wake"
 says = "check-wake: FAIL"
 

@@ -495,8 +495,8 @@ diff -ruN a/rtl/acq_toggle_rx.sv b/rtl/acq_toggle_rx.sv
 +endmodule
 diff -ruN a/rtl/acq_toggle_tx.sv b/rtl/acq_toggle_tx.sv
 --- a/rtl/acq_toggle_tx.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/acq_toggle_tx.sv	2026-12-25 20:28:35.055458201 +0000
-@@ -0,0 +1,106 @@
++++ b/rtl/acq_toggle_tx.sv	2026-12-25 21:08:45.564235200 +0000
+@@ -0,0 +1,97 @@
 +// Sending end of a two-phase clock-domain transfer that keeps its request level through its own reset.
 +module acq_toggle_tx #(
 +  parameter int WIDTH = 1
@@ -519,13 +519,13 @@ diff -ruN a/rtl/acq_toggle_tx.sv b/rtl/acq_toggle_tx.sv
 +  logic             done_q;
 +  logic [WIDTH-1:0] data_q;
 +  logic             ack_sync;
-+  logic             settled;
 +  logic             load;
 +
 +  // RESETS
-+  // The receiver's reset clears its acknowledge, so it clears the request here too, also while this clock
-+  // is stopped, and both levels start equal. This end's own reset leaves the request as it is, so the
-+  // receiver never sees a change that no word made, and the word in flight is still taken once.
++  // The receiver's reset clears its acknowledge, so it clears the request and the acknowledge synchronizer
++  // here too, also while this clock is stopped, and both levels start equal. This end's own reset leaves
++  // both as they are, so the receiver never sees a change that no word made, the word in flight is still
++  // taken once, and the synchronizer already holds the acknowledge when the reset ends.
 +  logic protocol_rst_n;
 +
 +  assign protocol_rst_n = rst_n && receiver_up;
@@ -540,18 +540,9 @@ diff -ruN a/rtl/acq_toggle_tx.sv b/rtl/acq_toggle_tx.sv
 +
 +  acq_sync #(.RESET_VALUE(1'b0)) u_ack_sync (
 +    .clk   (clk),
-+    .rst_n (protocol_rst_n),
++    .rst_n (receiver_up),
 +    .d     (ack_i),
 +    .q     (ack_sync)
-+  );
-+
-+  // After this end's own reset the acknowledge is read only once its synchronizer has refilled. The
-+  // receiver's reset clears the acknowledge and this synchronizer together, so it needs no wait.
-+  acq_sync #(.RESET_VALUE(1'b0)) u_settle (
-+    .clk   (clk),
-+    .rst_n (rst_n),
-+    .d     (1'b1),
-+    .q     (settled)
 +  );
 +
 +  // HANDSHAKE
@@ -572,7 +563,7 @@ diff -ruN a/rtl/acq_toggle_tx.sv b/rtl/acq_toggle_tx.sv
 +      done_q   <= busy_q && (ack_sync == req_q);
 +      if (load) begin
 +        idle_q <= 1'b0;
-+      end else if (settled && !launch_q && !busy_q && !done_q && (ack_sync == req_q)) begin
++      end else if (!launch_q && !busy_q && !done_q && (ack_sync == req_q)) begin
 +        idle_q <= 1'b1;
 +      end
 +      if (launch_q) begin
