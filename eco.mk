@@ -38,6 +38,9 @@ rel15_DIR := build/rel15
 rel15_DESIGN := eco/start/design.json
 rel15_PATCHES := $(rel14_PATCHES) $(wildcard eco/start/*.patch)
 rel15_CONFIG := signoff/barrow_acq_rel15.toml
+# Of the placer's seeds 1 to 6 on release 1.5's netlist only seed 4 keeps the core clock within its skew and
+# insertion targets (runs/final-13.rst).
+rel15_SEED := 4
 
 # A release's own steps run on its folder in a second make, which must not see these rules.
 ifeq ($(filter $(FLOW_DIR),$(foreach release,$(ECO_RELEASES) $(RUN_RELEASES),$($(release)_DIR))),)
@@ -45,7 +48,8 @@ ifeq ($(filter $(FLOW_DIR),$(foreach release,$(ECO_RELEASES) $(RUN_RELEASES),$($
 define copy_rules
 $(1)_FINAL := $$($(1)_DIR)/final/barrow_acq
 $(1)_RUN = $$(MAKE) --no-print-directory FLOW_DIR=$$($(1)_DIR) DESIGN=$$($(1)_DESIGN) \
-  CHECKS_DIR=$$($(1)_DIR)/checks BENCH_FILES=$$($(1)_DIR)/src/tb/barrow_acq_tb.sv XFER_DIR=$$($(1)_DIR)/src
+  CHECKS_DIR=$$($(1)_DIR)/checks BENCH_FILES=$$($(1)_DIR)/src/tb/barrow_acq_tb.sv XFER_DIR=$$($(1)_DIR)/src \
+  $$(if $$($(1)_SEED),PLACE_SEED=$$($(1)_SEED))
 
 .PHONY: $(1)-source $(1)-synth
 $(1)-source: $$($(1)_DIR)/src/done
