@@ -512,8 +512,21 @@ Checks
 Layout
 ------
 
-The flow runs unchanged but for one rule of the clock trim: no gate keeps a
-padding buffer that puts its latest sink past 3.17 ns on the tree stage's
-estimate. On release 1.5's first layout the sleep gate's tree, padded to the
-bound of 3.279 ns, came out at 3.553 ns after routing against the target of
-3.5 ns.
+The flow changes in two places. The clock trim keeps no padding buffer that
+puts a tree's latest sink past 3.17 ns on the tree stage's estimate: on
+release 1.5's first layout the sleep gate's tree, padded to the bound of
+3.279 ns, came out at 3.553 ns after routing against the target of 3.5 ns.
+The placement moves each buffer that an input port drives alone beside its
+pin, since the timing-driven placement left the ``slp_temp`` buffers up to
+960 µm inside the core and one of them past the slew limit. Release 1.5
+places with seed 4, the one of seeds 1 to 6 that meets the core clock's
+targets on its netlist (``runs/final-13.rst``).
+
+Sign-off
+--------
+
+``signoff/barrow_acq_rel15.toml`` includes the same limits and the common
+file, names the patched copy and its build folder, lists the parked level's,
+the loop link's and the two-phase command link's crossings, and plants
+twenty-two faults in the copy. ``make signoff`` runs it
+(``runs/signoff-28.rst``).

@@ -55,3 +55,17 @@ barrow_acq_rel14,setup_slack_ns,0.209239
 barrow_acq_rel14,synth_cells,36439
 barrow_acq_rel14,timed_endpoints,63558
 barrow_acq_rel14,wire_length_um,1.93155e+06
+barrow_acq_rel15,bench_capture_cycles,5199
+barrow_acq_rel15,cell_area_um2,648022
+barrow_acq_rel15,core_area_um2,3.36373e+06
+barrow_acq_rel15,die_area_um2,3.45999e+06
+barrow_acq_rel15,excepted_endpoints,532
+barrow_acq_rel15,exceptions,39
+barrow_acq_rel15,hold_slack_ns,0.09506
+barrow_acq_rel15,max_delays_ns,53.333
+barrow_acq_rel15,period_ns,13.333
+barrow_acq_rel15,power_mw,81.2872
+barrow_acq_rel15,setup_slack_ns,0.113983
+barrow_acq_rel15,synth_cells,36394
+barrow_acq_rel15,timed_endpoints,63616
+barrow_acq_rel15,wire_length_um,1.9022e+06

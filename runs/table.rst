@@ -38,7 +38,11 @@ signoff-22, in ``runs/eco-2.rst``), with overflow and slack read as for
 eco-1. Row final-12 is release 1.4, a new run of the whole flow on its
 patched copy (``runs/final-12.rst``), built by ``make signoff`` in a fresh
 clone of 17e6156, whose whole sign-off is ``runs/signoff-24.rst``; its
-trials at other seeds and on the first floorplan have no rows.
+trials at other seeds and on the first floorplan have no rows. Row final-13
+is release 1.5, a new run of the whole flow on its patched copy at placer
+seed 4 (``runs/final-13.rst``), built by ``make signoff`` in a fresh clone of
+59ac50d, whose whole sign-off is ``runs/signoff-28.rst``; its trials at other
+seeds and of earlier patches have no rows.
 
 .. list-table::
    :header-rows: 1
@@ -324,3 +328,11 @@ trials at other seeds and on the first floorplan have no rows.
      - 0
      - 0
      - 2,939,395
+   * - final-13
+     - final DEF and GDS
+     - 0.02
+     - 0.00
+     - 0.10
+     - 0
+     - 0
+     - 2,941,239

@@ -16,97 +16,109 @@ tt_025C_1v80 and ff_n40C_1v95.
 
 ![layout](doc/layout.png)
 
-The picture is release 1.4's layout (run final-12), written by `make
+The picture is release 1.5's layout (run final-13), written by `make
 doc-picture`.
 
 ## Status
 
-Release 1.4 is release 1.3 with six defects at resets, sleep, wake and the
-command link mended (`doc/eco.rst`, release 1.4 plan): a `START` that
-waited through a park is taken at the first gated edge after the wake, also
-behind a `CONFIG` written while parked; `slp_ack` rises only once the clock
-controller has seen `run` low after its reset; a sender's reset sets the
-receiver's link synchronizer, which ends the stale echo of review row AJ1;
-an APB access during the APB reset waits (row AK7); partner reset flags pass
-a second synchronizer before any use as data; and a `CONFIG` written while a
-`START` waits goes to the core first, once. `ID` reads version 4. The
-command receiver moves from the gated to the ungated core clock, which the
-ECO stage of releases 1.2 and 1.3 cannot do, so release 1.4 is a new run of
-the whole flow on its patched copy (run final-12, `runs/final-12.rst`). Its
-RTL, bench and model are release 1.1's `rtl/`, `tb/` and `model/` with the
-patches of `eco/`, `eco/status/` and `eco/resets/` applied in that order to
-a copy under `build/rel14`. `rtl/` and the locked patches are unchanged.
+Release 1.5 is release 1.4 with two defects at the command link and the
+transfer senders mended (`doc/eco.rst`, release 1.5 plan). One `START` now
+gives one run when `rst_core_n` comes twice with `clk_apb` stopped between
+the resets: every transfer sender's arm synchronizer is cleared by its
+receiver's reset flag too. A `START` now meets the wake target also when it
+was written behind a `CONFIG` while `clk_core` was stopped at the port,
+behind an earlier word whose acknowledge a stopped `clk_apb` never saw, and
+after `rst_apb_n` or `rst_core_n` during the park: `START` words travel
+alone with the run fields on a two-phase command link that needs no core
+edge before the wake, `KI` and `KP` go on a loop link of their own, and the
+clock controller keeps its copies of `run` and `ready` through a core reset.
+`ID` reads version 5. The command link's registers change and a loop link is
+added, so release 1.5 is a new run of the whole flow on its patched copy
+(run final-13, `runs/final-13.rst`), placed with seed 4. Its RTL, bench and
+model are release 1.1's `rtl/`, `tb/` and `model/` with the patches of
+`eco/`, `eco/status/`, `eco/resets/` and `eco/start/` applied in that order
+to a copy under `build/rel15`. `rtl/` and the locked patches are unchanged.
 
-`make signoff` in a fresh clone of c490cf7, beside the locked files and with
-an empty HOME, built release 1.4 and passed every step in 42 minutes
-(signoff-25): `SIGNOFF PASS barrow_acq_rel14: 30 passed; not applicable:
+`make signoff` in a fresh clone of 59ac50d, beside the locked files and with
+an empty HOME, built release 1.5 and passed every step in 31 minutes
+(signoff-28): `SIGNOFF PASS barrow_acq_rel15: 30 passed; not applicable:
 frozen, rebuilt, levels, record`, the clock report, the hand-off reports with
 the reset-arc check on the hand-off netlist, the Liberty comparison, the
 floorplan check, every own check and the equivalence proof of the routed
-netlist against the patched RTL. All seventeen planted faults were caught.
-The figures below come from signoff-25 unless a row names another source;
-release 1.3's are in `runs/signoff-21.rst`, and the earlier runs of release
-1.4 in `runs/final-12.rst`, `runs/signoff-23.rst` and `runs/signoff-24.rst`.
+netlist against the patched RTL. All twenty-two planted faults were caught.
+The figures below come from signoff-28 unless a row names another source;
+release 1.4's are in `runs/signoff-25.rst`, and the first try of release 1.5
+in `runs/signoff-27.rst`.
 
-Release 1.4 is signed off on `make signoff`. The release bars then passed
-on that layout from the records commit 9496c36 (signoff-26): `SIGNOFF PASS
-barrow_acq_rel14: 31 passed; not applicable: frozen, rebuilt, levels`.
-`.ci/run` passed 14 of 14 steps in about 18 minutes in a fresh clone of
-9496c36 with an empty HOME.
+Release 1.5 is signed off on `make signoff`. The release bars and `.ci/run`
+run from the commit that adds these records, and the commit after it gives
+their results.
 
-| Target | Release 1.4 | Source | State |
+| Target | Release 1.5 | Source | State |
 | --- | --- | --- | --- |
-| 75 MHz core clock, setup at ss in every mode | +0.209 ns worst | signoff-25 slack | met |
-| hold in every mode at ss, tt and ff | +0.100 ns worst | signoff-25 slack | met |
-| recovery and removal on every reset, all modes, ss and ff | met | signoff-25 slack, hand-off reset reports | met |
-| no multicycle or false path on reset arcs after the synchronizers; no reset synchronizer's output used as data | 852 pins behind 8 synchronizers, none excepted, no data load | `make rel14-check-reset-arcs` on the synthesis and on the hand-off netlist | met |
-| setup uncertainty 3% of each period, hold 50 ps | as required | signoff-25 sdc | met |
-| `clk_core` skew 0.6 ns, insertion 3.5 ns | 0.272 / 3.408 ns at ss (3.246 without derate); 0.189 / 1.910 at tt; 0.130 / 1.270 at ff | `make rel14-clock-report` in signoff-25 | met |
-| `clk_apb` 0.8 / 4.0 ns | 0.106 / 2.038 ns at ss | the same | met |
-| `clk_sleep` 0.8 / 4.0 ns | 0.019 / 2.131 ns at ss | the same | met |
-| clock-pin slew at tt, 150 ps | 131.0 ps worst | signoff-25 clocks | met |
-| port registers near the mean clock arrival | met in every mode | signoff-25 clocks | met |
-| wake request to first accepted sample, at most 6 core cycles | 5 cycles, `START` alone and behind a `CONFIG` written while parked, 20 wakes at 10 sleep-clock phases | `make rel14-check-wake` (the run's first sample found from `PEAK` and `METRIC_SUM`) | met while `clk_core` runs at the port; open with it stopped (row AL2) |
+| 75 MHz core clock, setup at ss in every mode | +0.114 ns worst | signoff-28 slack | met |
+| hold in every mode at ss, tt and ff | +0.095 ns worst | signoff-28 slack | met |
+| recovery and removal on every reset, all modes, ss and ff | met | signoff-28 slack, hand-off reset reports | met |
+| no multicycle or false path on reset arcs after the synchronizers; no reset synchronizer's output used as data | 861 pins behind 9 synchronizers, none excepted, no data load | `make rel15-check-reset-arcs` on the synthesis and on the hand-off netlist | met |
+| setup uncertainty 3% of each period, hold 50 ps | as required | signoff-28 sdc | met |
+| `clk_core` skew 0.6 ns, insertion 3.5 ns | 0.517 / 3.451 ns at ss (3.287 without derate); 0.302 / 1.911 at tt; 0.198 / 1.265 at ff | `make rel15-clock-report` in signoff-28 | met at placer seed 4 only (1 of seeds 1 to 6) |
+| `clk_apb` 0.8 / 4.0 ns | 0.044 / 1.878 ns at ss | the same | met |
+| `clk_sleep` 0.8 / 4.0 ns | 0.026 / 2.097 ns at ss | the same | met |
+| clock-pin slew at tt, 150 ps | 136.0 ps worst | signoff-28 clocks | met |
+| port registers near the mean clock arrival | met in every mode | signoff-28 clocks | met |
+| wake request to first accepted sample, at most 6 core cycles | 5 cycles, and 6 after `rst_core_n` during a park with `clk_core` stopped; 70 wakes at 10 sleep-clock phases: `START` alone or behind a `CONFIG`, with `clk_core` running or stopped at the port, behind an open handshake, and after `rst_apb_n` or `rst_core_n` in the park | `make rel15-check-wake` (the run's first sample found from `PEAK` and `METRIC_SUM`) | met |
 | 20 stops and restarts of core and APB clocks, bit-exact | bit-exact | bench run `stops` | met |
-| minimum pulse width at every gated clock | met | signoff-25 slack, hand-off clock-stop reports | met |
+| minimum pulse width at every gated clock | met | signoff-28 slack, hand-off clock-stop reports | met |
 | capture to peak, at most 5,999 core cycles | 5,199 | bench, `FIGURE capture_cycles` | met |
-| release 1.4's six mends: wake with a pending `START`, `slp_ack` after a core reset, stale echo, APB wait states after `rst_apb_n`, partner flags synchronized, `CONFIG` ahead of a waiting `START`; `ID` version 4 | each new test fails on release 1.3 and passes; each mend taken back out is caught | bench and transfer check of `signoff/barrow_acq_rel14.toml`, its faults, the reset-arc check | met |
-| static IR drop 2% per rail, 4 mW per SRAM | 0.166% (2.99 mV), fed at the met5 stripe ends | signoff-25 ir | met |
-| 3:2 outline at 45% starting utilization | core 2,248.48 x 1,496.00 µm (1.503), 45.18% | floorplan of final-12, `make rel14-check` | met (within the row step that the floorplan check allows) |
-| die area at most 3,460,000 µm² | 3,459,993 µm² | signoff-25 goals | met |
-| about 37,000 cells | 36,439 synthesized | signoff-25 size | met |
+| release 1.5's mends: one `START` per request across core resets with `clk_apb` stopped; the wake target in every stopped-clock and reset case above; `ID` version 5 | the double-start test, the stopped-clock wake variants and the pair check's double-take rule fail on release 1.4 and pass; each mend taken back out is caught | bench, wake check, transfer and two-phase pair checks of `signoff/barrow_acq_rel15.toml`, and its faults | met |
+| static IR drop 2% per rail, 4 mW per SRAM | 0.163% (2.94 mV), fed at the met5 stripe ends | signoff-28 ir | met |
+| 3:2 outline at 45% starting utilization | core 2,248.48 x 1,496.00 µm (1.503), 45.18% | floorplan of final-13, `make rel15-check` | met (within the row step that the floorplan check allows) |
+| die area at most 3,460,000 µm² | 3,459,993 µm² | signoff-28 goals | met |
+| about 37,000 cells | 36,394 synthesized | signoff-28 size | met |
 | nine SRAM macros as planned; four to seven lanes, one macro each, accepted | eight (`LANES` = 5 by the sizing rule) | `runs/sizing.rst` | met (within the accepted range) |
-| signals on met1 to met4, power on met4 and met5 | as required | signoff-25 routing | met |
-| no global-route overflow before detailed routing | 0 edges at the release's seed, and at seeds 2 to 9 | final-12, `runs/final-12.rst` | met |
-| equivalence of the routed netlist to the patched RTL | proved | the equivalence checker in `make signoff`; signoff-25 equiv and rtl | met |
-| DRC, LVS, antennas | clean, the nets into the SRAMs included | signoff-25 | met |
-| slew, capacitance, fanout, port buffers | clean | signoff-25 electrical | met |
-| port budgets, drivers and loads | as required | signoff-25 sdc | met |
-| coverage 90% of lines and branches | 99.1% lines, 98.9% branches | signoff-25 coverage | met |
-| mutants 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff-25 mutants | met |
+| signals on met1 to met4, power on met4 and met5 | as required | signoff-28 routing | met |
+| no global-route overflow before detailed routing | 0 edges at seeds 1 to 6 | final-13, `runs/final-13.rst` | met |
+| equivalence of the routed netlist to the patched RTL | proved | the equivalence checker in `make signoff`; signoff-28 equiv and rtl | met |
+| DRC, LVS, antennas | clean, the nets into the SRAMs included | signoff-28 | met |
+| slew, capacitance, fanout, port buffers | clean | signoff-28 electrical | met |
+| port budgets, drivers and loads | as required | signoff-28 sdc | met |
+| coverage 90% of lines and branches | 99.1% lines, 98.9% branches | signoff-28 coverage | met |
+| mutants 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff-28 mutants | met |
 
 Open and weak points:
 
-- A `START` written behind a `CONFIG` while `clk_core` is stopped at the
-  port, during a park, misses the wake target: the `CONFIG` word needs a
-  whole handshake once the clock runs again (review row AL2, 26 core edges
-  in the reviewer's simulation). No mend can take a word through a link
-  whose receiving clock is stopped; the specification states the condition
-  and the wake check runs with the clock running.
+- The core clock meets its skew and insertion targets at placer seed 4
+  only: seeds 1, 2, 3, 5 and 6 of the same netlist miss one or both
+  (`runs/final-13.rst`). Its margins (83 ps of skew and 49 ps of insertion at ss) rest on the placer's
+  draw.
+- The wake target is met with no cycle to spare after `rst_core_n` during a
+  park with `clk_core` stopped (edge 7, 6 cycles), in zero-delay simulation.
+  Step 6 of Sleep and wake states the margins that the bound needs: two
+  `clk_apb` edges after the `START` access, the access ended two `clk_apb`
+  periods before the wake, and any `rst_core_n` five.
+- `rst_core_n` overlapping a short `rst_sleep_n` in a park can wake the core
+  while `slp_req` is high (review row AO2). Every release behaves so; release
+  1.5 leaves it, and no bench covers it.
+- A `START` whose run the core took and finished while `clk_apb` was stopped
+  runs a second time if `rst_core_n` comes before its acknowledge reaches
+  the APB domain (row AN5). The specification allows it for a pending
+  `START`, and the integration notes say so.
+- A `rst_apb_n` whose clear reaches the command sender within an edge's
+  window can only take a word away (row AO4). That rests on the design's
+  structure; the zero-delay benches cannot reach the case.
+- The bench does not catch the planted faults that take the sender's arm
+  flag or the receiver's link flag back out; the transfer-pair check
+  catches both. Release 1.3's mend of the trim request is now redundant with
+  the clock controller's copy of `ready`, so its fault is no longer planted.
 - A status word in flight when the core parks is finished only after the
   wake (row AJ2), as the specification states.
-- The core clock's insertion meets at ss with 92 ps to spare at
-  placer seed 1. Seed 2 of the same floorplan misses it (3.542 ns), so the
-  margin rests on the placer's draw (`runs/final-12.rst`).
 - `fe_gain` takes a run's `GAIN` at the edge that registers the run's first
   sample, so that sample was taken under the previous gain. This is the
-  behaviour of every release; the specification now says so, and the bench
+  behaviour of every release; the specification says so, and the bench
   exempts that sample from its gain check.
-- The bench's twelve runs took 40.35 s in Verilator alone on the idle
-  machine (44 s inside the sign-off), over the 40 s that review row R11 set
-  for them. Release 1.3's bench took 40.09 s on the same machine, so the
-  release 1.4 tests add about a third of a second; signoff-21 measured 33.9 s
-  for it elsewhere.
+- The bench's twelve runs took 35.7 s alone on the idle machine (a
+  `--only bench` run after signoff-28), within the 40 s that review row R11
+  set for them, and 41.7 s inside signoff-28 beside the other checks.
 - Three mutant survivors of release 1.1 are argued in `runs/mutants-1.rst`.
 
 RTL freeze: release 1.1's RTL, frozen at commit 9b0dbe4 and changed since
@@ -115,27 +127,31 @@ release is a patch applied to a copy.
 
 There is no hierarchy, so no flat timing across levels is needed. SRAM
 timing rests on the typical-only view, derated at each corner, and is an
-estimate. The equivalence checker proves the placed and the routed netlist
-equal to the patched RTL in functional mode; scan shift is covered by
-`make rel14-check-scan` instead.
+estimate. The equivalence checker proves the routed netlist equal to the
+patched RTL in functional mode; scan shift is covered by `make
+rel15-check-scan` instead.
 
 ## Releases
 
-Release 1.4 is the layout that `make signoff` builds from commit 17e6156 or
-later (run final-12). Its hand-off views and reports are in
-`build/rel14/views_out`, and `doc/integration.rst` describes what changed
+Release 1.5 is the layout that `make signoff` builds from commit 59ac50d or
+later (run final-13). Its hand-off views and reports are in
+`build/rel15/views_out`, and `doc/integration.rst` describes what changed
 for the host. The release build is `make signoff` from a clean checkout,
-then `signoff run signoff/barrow_acq_rel14.toml -j 8 --release`.
+then `signoff run signoff/barrow_acq_rel15.toml -j 8 --release`.
 
-Releases 1.1 to 1.3 are signed off at commit 9a012d8, where `make signoff`
-rebuilds release 1.1 (run final-11, commit e9975c2) and the functional ECOs
-of release 1.2 (run eco-1) and release 1.3 (run eco-2) on it
-(`runs/signoff-21.rst`). Their ECO stage (`eco/layout.tcl`,
-`scripts/eco_cones.py`, the settings under `eco/` and `eco/status/`), their
-sign-off configurations and `[frozen]` tables stay in the tree and in
-`eco.mk` (`make eco-signoff`, `make eco2-signoff`), outside `make signoff`
-and CI, and run as signed off at that commit. Release 1.0 was commit ae5da4a
-(`runs/release-1.0.rst`).
+Release 1.4 is signed off at commit b419182, where `make signoff` rebuilds
+it (run final-12, `runs/signoff-25.rst`); its configuration and patches stay
+in the tree and in `eco.mk` (`make rel14-signoff`), outside `make signoff`
+and CI. At later commits release 1.4 fails the wake check's stopped-clock
+variants, whose misses release 1.5 mends. Releases 1.1 to 1.3 are signed off
+at commit 9a012d8, where `make signoff` rebuilds release 1.1 (run final-11,
+commit e9975c2) and the functional ECOs of release 1.2 (run eco-1) and
+release 1.3 (run eco-2) on it (`runs/signoff-21.rst`). Their ECO stage
+(`eco/layout.tcl`, `scripts/eco_cones.py`, the settings under `eco/` and
+`eco/status/`), their sign-off configurations and `[frozen]` tables stay in
+the tree and in `eco.mk` (`make eco-signoff`, `make eco2-signoff`), outside
+`make signoff` and CI, and run as signed off at that commit. Release 1.0 was
+commit ae5da4a (`runs/release-1.0.rst`).
 
 ## Documents
 
@@ -144,8 +160,8 @@ and CI, and run as signed off at that commit. Release 1.0 was commit ae5da4a
 - `doc/interface.rst`: every port, register, reset and transfer rule, and
   the search arithmetic to the bit; the bench and the model are written
   from it.
-- `doc/eco.rst`: how releases 1.2 and 1.3 were made as ECOs and release 1.4
-  as a new run.
+- `doc/eco.rst`: how releases 1.2 and 1.3 were made as ECOs and releases
+  1.4 and 1.5 as new runs.
 - `doc/design_review.rst`: the reviews and what covers each case.
 - `doc/integration.rst`: notes for the chip integrator.
 - `runs/`: the table of layout runs and a record of each run that decided
@@ -160,13 +176,13 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (about 18 minutes) |
-| `make rel14-source` | release 1.4's patched copy of the RTL, bench and model in `build/rel14/src` |
-| `make rel14` | the whole flow on that copy: synthesis to GDS, the picture and the hand-off views, in `build/rel14` |
-| `make rel14-TARGET` | any other target on release 1.4's folder, such as `make rel14-check-wake` or `make rel14-handoff-reports` |
-| `make signoff` | release 1.4 from a clean checkout: the flow, the hand-off reports, the whole sign-off with `--record`, the clock report, the floorplan check, the project's own checks and the equivalence proof |
-| `make rel14-clock-report` | skew and insertion of each clock at each corner, with and without the late derate |
-| `make rel14-checks rel14-check` | the project's own checks and the floorplan check |
+| `make ci` | the test command that CI runs (about 20 minutes) |
+| `make rel15-source` | release 1.5's patched copy of the RTL, bench and model in `build/rel15/src` |
+| `make rel15` | the whole flow on that copy at placer seed 4: synthesis to GDS, the picture and the hand-off views, in `build/rel15` |
+| `make rel15-TARGET` | any other target on release 1.5's folder, such as `make rel15-check-wake`, `make rel15-check-toggle` or `make rel15-handoff-reports` |
+| `make signoff` | release 1.5 from a clean checkout: the flow, the hand-off reports, the whole sign-off with `--record`, the clock report, the floorplan check, the project's own checks and the equivalence proof |
+| `make rel15-clock-report` | skew and insertion of each clock at each corner, with and without the late derate |
+| `make rel15-checks rel15-check` | the project's own checks and the floorplan check |
 | `make` | release 1.1's synthesis through placement into `build/flow` |
 | `python3 model/gen_cases.py` | regenerates the bench's cases under `tests/cases` |
 
