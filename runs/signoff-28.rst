@@ -82,5 +82,14 @@ Release 1.5 against release 1.4 (signoff-25):
      - 28/30, 19/20
      - 29/30, 19/20
 
-Not run here: the release bars (``--release``), which run from the records
-commit on this layout.
+Release bars and CI
+-------------------
+
+The release bars then ran in the same clone, moved to the records commit
+469f54e (documents and records only since 59ac50d), on this layout
+(signoff-29): ``signoff run signoff/barrow_acq_rel15.toml -j 8 --release``
+exited 0 after 24 minutes with ``SIGNOFF PASS barrow_acq_rel15: 31 passed;
+not applicable: frozen, rebuilt, levels``, the ``record`` check finding the
+figures within 2% of the row that signoff-28 wrote. ``.ci/run`` passed 15 of
+15 steps in 11 minutes in a fresh clone of 469f54e with an empty HOME, the
+two running side by side.

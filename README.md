@@ -50,9 +50,11 @@ The figures below come from signoff-28 unless a row names another source;
 release 1.4's are in `runs/signoff-25.rst`, and the first try of release 1.5
 in `runs/signoff-27.rst`.
 
-Release 1.5 is signed off on `make signoff`. The release bars and `.ci/run`
-run from the commit that adds these records, and the commit after it gives
-their results.
+Release 1.5 is signed off on `make signoff`. The release bars then passed
+on that layout from the records commit 469f54e (signoff-29): `SIGNOFF PASS
+barrow_acq_rel15: 31 passed; not applicable: frozen, rebuilt, levels`.
+`.ci/run` passed 15 of 15 steps in 11 minutes in a fresh clone of 469f54e
+with an empty HOME. Later commits change only documents and records.
 
 | Target | Release 1.5 | Source | State |
 | --- | --- | --- | --- |
@@ -176,7 +178,7 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (about 20 minutes) |
+| `make ci` | the test command that CI runs (about 11 minutes) |
 | `make rel15-source` | release 1.5's patched copy of the RTL, bench and model in `build/rel15/src` |
 | `make rel15` | the whole flow on that copy at placer seed 4: synthesis to GDS, the picture and the hand-off views, in `build/rel15` |
 | `make rel15-TARGET` | any other target on release 1.5's folder, such as `make rel15-check-wake`, `make rel15-check-toggle` or `make rel15-handoff-reports` |
