@@ -1,6 +1,8 @@
 REPORTS := $(FLOW_DIR)/views_out/reports
 REPORT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 RESET_ARCS_REPORT := $(FLOW_DIR)/checks/reset_arcs/report.txt
+# The levels between the sleep unit and the clock controller, by the name of their synchronizers
+SLEEP_LEVELS ?= run ready parked
 
 .PHONY: handoff-reports handoff-reports-bad views-compare
 
@@ -19,7 +21,7 @@ handoff-reports: $(FLOW_DIR)/views_out/done scripts/handoff_reports.tcl scripts/
 	      $(PNR_RUN) $(FLOW_DIR)/handoff_$${mode}_$$corner.log scripts/handoff_reports.tcl > /dev/null || exit 1; \
 	  done; \
 	done
-	@python3 scripts/check_reports.py $(REPORTS) --modes "$(MODES)" --corners "$(REPORT_CORNERS)" \
+	@python3 scripts/check_reports.py $(REPORTS) --modes "$(MODES)" --corners "$(REPORT_CORNERS)" --levels "$(SLEEP_LEVELS)" \
 	  > $(REPORTS)/check.txt; status=$$?; cat $(REPORTS)/check.txt; exit $$status
 
 # The reports under tests/cases/handoff lack a section and a figure, and the check must refuse them.

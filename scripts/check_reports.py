@@ -20,12 +20,12 @@ SECTIONS = {
 }
 HEADER = ["design", "mode", "corner", "layout", "parasitics"]
 RESET_PORTS = ["rst_core_n", "rst_apb_n", "rst_sleep_n"]
-LEVELS = ["run", "ready", "parked"]
 
 
 class Report:
-    def __init__(self, path, kind, mode, corner):
+    def __init__(self, path, kind, mode, corner, levels):
         self.path = path
+        self.levels = levels
         self.kind = kind
         self.mode = mode
         self.corner = corner
@@ -159,7 +159,7 @@ class Report:
             self.number(row, "max_delay", row[5])
         if self.mode == "func" and "CROSSINGS" in self.sections:
             signals = {row[3] for row in crossings}
-            for level in LEVELS:
+            for level in self.levels:
                 if level not in signals:
                     self.problem(f"the {level} level has no maximum-delay slack")
             if not any(row[3] == "data_q" for row in crossings):
@@ -171,6 +171,8 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--modes", default="func sleep shift")
     parser.add_argument("--corners", default="ss_100C_1v60 ff_n40C_1v95")
+    parser.add_argument("--levels", default="run ready parked",
+                        help="the sleep levels, by the name of their synchronizers, that need a maximum-delay slack")
     args = parser.parse_args()
 
     problems = []
@@ -182,7 +184,7 @@ def main():
                 if not os.path.isfile(path):
                     problems.append(f"{os.path.basename(path)} is missing")
                     continue
-                report = Report(path, kind, mode, corner)
+                report = Report(path, kind, mode, corner, args.levels.split())
                 report.read()
                 if kind == "resets":
                     report.check_resets()
