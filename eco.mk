@@ -28,7 +28,7 @@ eco2_CONFIG := signoff/barrow_acq_eco2.toml
 eco2_FROZEN := signoff/barrow_acq_eco2.frozen.toml
 
 # Folder, design file, patches in order and sign-off configuration of a new run.
-RUN_RELEASES := rel14 rel15
+RUN_RELEASES := rel14 rel15 rel16
 rel14_DIR := build/rel14
 rel14_DESIGN := eco/resets/design.json
 rel14_PATCHES := $(eco2_PATCHES) $(wildcard eco/resets/*.patch)
@@ -42,6 +42,14 @@ rel15_CONFIG := signoff/barrow_acq_rel15.toml
 # insertion targets (runs/final-13.rst).
 rel15_SEED := 4
 
+rel16_DIR := build/rel16
+rel16_DESIGN := eco/park/design.json
+rel16_PATCHES := $(rel15_PATCHES) $(wildcard eco/park/*.patch)
+rel16_CONFIG := signoff/barrow_acq_rel16.toml
+rel16_SEED := 4
+# The clock controller shows the sleep unit its gate and an echo of its run copy in place of the parked level.
+rel16_LEVELS := run ready closed echo
+
 # A release's own steps run on its folder in a second make, which must not see these rules.
 ifeq ($(filter $(FLOW_DIR),$(foreach release,$(ECO_RELEASES) $(RUN_RELEASES),$($(release)_DIR))),)
 
@@ -49,7 +57,7 @@ define copy_rules
 $(1)_FINAL := $$($(1)_DIR)/final/barrow_acq
 $(1)_RUN = $$(MAKE) --no-print-directory FLOW_DIR=$$($(1)_DIR) DESIGN=$$($(1)_DESIGN) \
   CHECKS_DIR=$$($(1)_DIR)/checks BENCH_FILES=$$($(1)_DIR)/src/tb/barrow_acq_tb.sv XFER_DIR=$$($(1)_DIR)/src \
-  $$(if $$($(1)_SEED),PLACE_SEED=$$($(1)_SEED))
+  $$(if $$($(1)_SEED),PLACE_SEED=$$($(1)_SEED)) $$(if $$($(1)_LEVELS),SLEEP_LEVELS="$$($(1)_LEVELS)")
 
 .PHONY: $(1)-source $(1)-synth
 $(1)-source: $$($(1)_DIR)/src/done

@@ -67,7 +67,8 @@ set_false_path -hold -from [get_ports rst_apb_n]
 # rst_sleep_n reaches the sleep reset synchronizer, the APB domain's flag for it and the core's two flags of
 # it, bounded by an APB period since the sleep period says nothing about the wire. The flags mark words for
 # sending, set link synchronizers, clear arm synchronizers and clear the clock controller's copies of run and
-# ready, and each of these also sees the reset through the sleep unit's levels
+# ready (and, from release 1.6, its echo of run, which the sleep unit synchronizes), and each of these also
+# sees the reset through the sleep unit's levels
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_sleep_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_sleep_n]
@@ -89,7 +90,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # Unrelated clocks have no hold relation
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
-# Core to sleep trim words and the parked level, bounded by the core period
+# Core to sleep trim words and the levels of the clock controller that the sleep unit follows, bounded by the
+# core period
 set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk_core] -to [get_clocks clk_sleep]
 # Unrelated clocks have no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sleep]

@@ -39,7 +39,8 @@ set_output_delay {*}$outside -max $half $stopped_outputs
 # A core or APB reset during sleep still moves the levels and requests that the sleep unit synchronizes,
 # through the asynchronous clears of the stopped domains' flops, so those wires are bounded too. The reset
 # inputs carry no input delay, since no clock times an asynchronous reset: the maximum delays bound them.
-# rst_core_n reaches the parked level and the core's transfer ends, bounded by a core period as in functional operation
+# rst_core_n reaches the clock controller's levels that the sleep unit follows and the core's transfer ends, bounded
+# by a core period as in functional operation
 set_max_delay -ignore_clock_latency 13.333 -from [get_ports rst_core_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_core_n]
@@ -50,7 +51,8 @@ set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_apb_n]
 set_false_path -hold -from [get_ports rst_apb_n]
 # rst_sleep_n is asynchronous, and its wire is bounded by an APB period as in functional operation. It also
 # clears the core's two flags of it, which mark the trim for sending, set the reload link's synchronizer,
-# clear the trim sender's arm synchronizer and clear the clock controller's copies of run and ready
+# clear the trim sender's arm synchronizer and clear the clock controller's copies of run and ready (and,
+# from release 1.6, its echo of run, which the sleep unit synchronizes)
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports rst_sleep_n]
 # No hold check applies to an asynchronous reset input
 set_false_path -hold -from [get_ports rst_sleep_n]

@@ -530,3 +530,88 @@ file, names the patched copy and its build folder, lists the parked level's,
 the loop link's and the two-phase command link's crossings, and plants
 twenty-two faults in the copy. ``make signoff`` runs it
 (``runs/signoff-28.rst``).
+
+Release 1.6 plan
+================
+
+Release 1.6 mends the wake of a parked block by ``rst_core_n`` across a short
+``rst_sleep_n`` (row AO2 of the design review), and the same cause wherever
+it recurs. Its RTL, bench and model are release 1.5's with the patches under
+``eco/park/`` applied after release 1.5's, to a copy under
+``build/rel16/src``. It is a new run of the whole flow in ``build/rel16``, as
+releases 1.4 and 1.5 were: the clock controller loses a register and gains
+one, and the sleep unit gains a synchronizer. Release 1.5's files stay in the
+tree and in ``eco.mk``, outside ``make signoff`` and CI.
+
+RTL change
+----------
+
+``eco/park/rtl.patch`` changes four files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect of release 1.5
+     - Cause
+     - Mend
+   * - With the block parked and ``slp_req`` high, ``rst_core_n`` across a
+       ``rst_sleep_n`` of minimum length woke the core, which took a
+       pending ``START``, and ``slp_ack`` then rose while the run was in
+       progress
+     - the clock controller's ``parked`` level was cleared by the core's
+       reset. The rebuilding sleep unit read that forced low as a running
+       core and took the awake state at once. Its synchronizer still held
+       the ``parked`` high from before the gate opened, and the parking
+       state took it for the core's park. A level that does not yet answer
+       the sleep unit's current ``run`` could be taken in the same way
+       after any rebuild that found the gate open, for example when a core
+       reset closed it just after the sleep unit had looked
+     - ``acq_clkctl``: ``parked`` goes. The controller shows the sleep unit
+       its gate (``closed_q``, which the core's reset sets, as it closes the
+       gate) and an echo of its copy of ``run`` (``echo_q``, the copy one
+       root edge late, cleared with the copy by the flag of
+       ``rst_sleep_n``). ``acq_sleep``: the two levels have a synchronizer
+       each. The unit takes a park only from a closed gate with a low echo,
+       and leaves the waking state only on a high echo. After its rebuild
+       it keeps ``run`` low while ``slp_req`` is high, and takes the asleep
+       state on a park or else waits for one. While ``slp_req`` is low it
+       raises ``run`` through the waking state, so it never goes on without
+       the controller's answer
+
+Neither level is forced by the core's reset: the gate is closed through it,
+and the copy of ``run`` goes on sampling. So a core in reset reads as parked
+while the controller's copy of ``run`` is low, which is what it is: the gate
+stays closed until the copy rises. The echo is the copy one edge late, so the
+one edge at which both levels change, a gate that opens on a copy that has
+just risen, shows no park in any mixed sample; and a gate never opens at the
+edge where the echo falls. The sleep unit raises ``run`` only in states that
+then wait for a high echo, and drops it only after one, so any low echo that
+it sees while its ``run`` is low was shown after the controller saw ``run``
+fall. After a sleep reset the controller's copy starts low with the sleep
+unit's ``run``, so every level that the rebuilding unit sees answers ``run``
+low, and a closed gate then stays closed.
+
+``ID`` reads version 6. Registers: ``u_clkctl.parked_q`` goes;
+``u_clkctl.echo_q`` and the sleep unit's second synchronizer come.
+
+Checks
+------
+
+* The bench patch (``eco/park/bench.patch``) is written from the
+  specification, apart from the RTL patch. It repeats the park with both
+  resets across the span of ``rst_core_n`` releases that shows the defect,
+  and adds the cases of the second half of the cause.
+* Three faults take the mends back out one at a time: the rebuild takes the
+  awake state at once on an open gate (``rebuild_awake``), the rebuild
+  raises ``run`` on a gate that is not parked while ``slp_req`` is high
+  (``rebuild_wakes``), and a closed gate counts as a park without the low
+  echo (``park_without_echo``). The bench must catch all three.
+
+Sign-off
+--------
+
+``signoff/barrow_acq_rel16.toml`` includes the same limits and the common
+file, names the patched copy and its build folder, and lists the gate's and
+the echo's crossings in place of the parked level's. The hand-off reports'
+check looks for a maximum-delay slack on the ``closed`` and ``echo`` levels in
+place of ``parked``. ``make signoff`` runs it.

@@ -12,7 +12,7 @@ This document gives everything that is seen at the ports and the registers,
 to the bit. The reference model implements the arithmetic sections exactly,
 and the testbench checks against it.
 
-This is the specification of release 1.5, which reads ``ID`` version 5.
+This is the specification of release 1.6, which reads ``ID`` version 6.
 
 Ports
 -----
@@ -460,12 +460,15 @@ Sleep and wake
 #. ``slp_req`` rises. The sleep unit drops ``run``.
 #. The core finishes any run in progress, including the hand-off of its peak
    word, stops taking pilots, and sends its final trim.
-#. The clock controller closes the core clock gate and raises ``parked``.
-   ``parked`` is low during ``rst_core_n``. The controller's copies of
-   ``run`` and ``ready`` are cleared to 0 only by ``rst_sleep_n``, as the
-   sleep unit's own levels are, and go on sampling through ``rst_core_n``.
-   After a core reset the gate and ``parked`` therefore follow the levels
-   last sampled, and through a sleep reset ``parked`` follows the gate.
+#. The clock controller closes the core clock gate. It shows the sleep
+   unit two levels: the gate, and an echo of its copy of ``run``, one core
+   edge behind the copy. The core is parked when the sleep unit sees the
+   gate closed and the echo low. The gate is closed during ``rst_core_n``,
+   which clears neither the controller's copies of ``run`` and ``ready`` nor
+   the echo: those are cleared to 0 only by ``rst_sleep_n``, as the sleep
+   unit's own levels are, and go on sampling through ``rst_core_n``. After
+   a core reset the gate therefore follows the levels last sampled, and
+   through a sleep reset the gate holds.
 #. The sleep unit loads t_ref from ``slp_temp`` as registered in the previous
    cycle, raises ``slp_ack`` and starts the temperature steps.
 #. ``slp_req`` falls. The sleep unit stops stepping and raises ``run``.
@@ -491,7 +494,7 @@ Sleep and wake
    receiver's reset is released at edges 1 and 2 first, the ``START`` is
    taken at edge 5, and the first sample is at edge 7, 6 cycles after
    edge 1.
-#. ``parked`` falls, and the sleep unit drops ``slp_ack``.
+#. The echo rises, and the sleep unit drops ``slp_ack``.
 #. The FLL asks the sleep unit for its trim. It loads T_s if the sleep unit
    marks it valid and otherwise sends its own T. It takes no pilot and sends
    no trim until the answer has arrived.
@@ -528,8 +531,8 @@ unit has taken the first, which enters the table at its next sleep edge.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4241_05LL
-     - [7:0] ``LANES``, [15:8] version 5, [31:16] 0x4241
+     - 0x4241_06LL
+     - [7:0] ``LANES``, [15:8] version 6, [31:16] 0x4241
    * - 0x004
      - ``CONFIG``
      - RW
@@ -724,11 +727,13 @@ register one ``clk_apb`` edge before it changes the request, and only while
 the acknowledge equals the request, so a reset that lands within a cycle can
 take a word away but never launch one or mix its fields.
 
-The levels ``run``, ``ready`` (sleep to core) and ``parked`` (core to sleep)
-are synchronized continuously by their receivers. A domain that comes out of
-reset follows the other side's current level. The clock controller raises
-``parked`` only once it has sampled ``run`` low (step 3 of
-`Sleep and wake`_).
+The levels ``run``, ``ready`` (sleep to core), the gate and the echo (core
+to sleep) are synchronized continuously by their receivers. A domain that
+comes out of reset follows the other side's current level. The sleep unit
+takes a park only from a closed gate with a low echo while its ``run`` is
+low, and a wake only from a high echo while its ``run`` is high, so it never
+acts on a level that the controller showed before it had seen the current
+``run`` (step 3 of `Sleep and wake`_).
 
 Resets
 ------
@@ -781,14 +786,25 @@ of that moment, whatever the reset did to a word in flight. That includes a
 ``START`` whose run the core took and finished while ``clk_apb`` was stopped
 before its acknowledge arrived, which then runs a second time. A reset while
 the core is parked leaves ``slp_ack`` high, and the temperature steps go on.
+A reset while the sleep unit waits for the core to park cuts the run off and
+closes the gate, and the sleep unit raises ``slp_ack`` once it sees the echo
+low with the gate closed, which may be during the reset.
 
 After ``rst_sleep_n`` the sleep unit holds ``ready`` low until its
-synchronizer of ``parked`` has refilled (three sleep cycles), and then
-follows the core: if the core is running it raises
-``run``, and if it is parked it takes the asleep state when ``slp_req`` is
-high and wakes the core when it is low. While ``ready`` is low the clock
-controller keeps the gate as it is. When ``ready`` rises, the FLL sends its
-trim again, or repeats its request if it was waiting for an answer.
+synchronizers of the gate and the echo have refilled (three sleep cycles),
+and then follows the core. The reset cleared the clock controller's copy of
+``run`` with the sleep unit's own, so what the unit then sees answers ``run``
+low. While ``slp_req`` is high it keeps ``run`` low: if it sees the gate
+closed it takes the asleep state at once, and otherwise it waits for the
+park as in step 2, while the core finishes any run in progress and closes
+the gate. While ``slp_req`` is low it raises ``run`` and waits for the echo
+as in a wake. While ``ready`` is low the clock controller keeps the gate as
+it is, and ``rst_core_n`` closes it. So after ``rst_sleep_n`` the sleep
+unit raises ``run`` only on a low ``slp_req``: a block that is parked with ``slp_req`` high stays
+parked through ``rst_core_n`` and ``rst_sleep_n``, alone or overlapping in
+any order, and ``slp_ack`` is high again from the fifth ``clk_sleep`` edge
+after ``rst_sleep_n`` rises. When ``ready`` rises, the FLL sends
+its trim again, or repeats its request if it was waiting for an answer.
 
 The FLL does this after every ``rst_sleep_n``, also when the core clock was
 stopped at the port through the whole reset and so never saw ``ready`` low.
