@@ -50,7 +50,13 @@ $(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/synth.v flow/libraries.tcl flow/floorplan
 	$(stamp)
 $(FLOW_DIR)/scan.sum: $(FLOW_DIR)/floorplan.odb flow/libraries.tcl flow/scan.tcl flow/scan_chains.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/place.sum: $(FLOW_DIR)/scan.odb flow/libraries.tcl flow/place.tcl flow/scan_chains.tcl flow/density.tcl $(CONSTRAINTS) FORCE
+# The placer's seed is an input of placement, so that a run at another seed places again.
+$(FLOW_DIR)/place_seed.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(or $(PLACE_SEED),1)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/scan.odb $(FLOW_DIR)/place_seed.txt flow/libraries.tcl flow/place.tcl flow/scan_chains.tcl \
+  flow/density.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/placed.odb flow/libraries.tcl flow/cts.tcl flow/clock_trim.tcl flow/clock_spread.tcl flow/clock_path.tcl flow/test_clock.tcl tools/pnr_hooks.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
