@@ -63,7 +63,9 @@ AM8 come from a review of the first release 1.5 plan, in which the command
 link stayed four-phase, and rows AN1 to AN7 from a review of the two-phase
 command link that replaced it; both were made before the release's final
 layout run, as was the third review, of the revised link and clock controller, which
-gave rows AO1 to AO4.
+gave rows AO1 to AO4. Rows AP1 to AP9 come from a review of the first release
+1.6 change and from the bench written for it, both before the release's final
+layout run.
 
 .. list-table::
    :header-rows: 1
@@ -1429,9 +1431,12 @@ gave rows AO1 to AO4.
        wake the core while ``slp_req`` is high. This holds in releases 1.1
        to 1.5 alike. Shown in simulation.
      - moderate
-     - Not mended in release 1.5, which makes no other change; listed in the
-       README.
-     - none; open item in the README
+     - Left open in release 1.5. Mended in release 1.6: the clock
+       controller shows its gate, which the core's reset clears, and a run
+       echo, and the rebuilding sleep unit keeps ``run`` low while
+       ``slp_req`` is high (rows AP1 to AP9).
+     - release 1.6's bench, run ``sleep_resets``; the faults
+       ``rebuild_awake`` and ``rebuild_wakes``
    * - AO3
      - After ``rst_core_n`` the command sender launched at the fifth
        ``clk_apb`` edge, so step 6's margin of three periods was short.
@@ -1453,3 +1458,77 @@ gave rows AO1 to AO4.
        away.
      - the pair check of the two-phase link; reasoning for the skew, which
        the zero-delay benches cannot reach
+   * - AP1
+     - In the first release 1.6 change the run echo was the copy one edge
+       late. A copy left high by ``rst_core_n`` and ``clk_core`` stopping
+       just after it opens the gate one edge before the echo falls, so a
+       gate wire that is late by more than a core period against the
+       echo's gives a sample of a closed gate with a low echo while the gate
+       is open. Shown in simulation with a forced wire delay of 14 ns and
+       more.
+     - moderate
+     - The run echo is the copy two edges late, so it falls two edges after
+       the gate opens at the earliest, more than the wire bound of one core
+       period.
+     - reasoning, which the zero-delay benches cannot reach
+   * - AP2
+     - The same change took a gate that ``rst_core_n`` closed for a park:
+       ``slp_ack`` rose during the reset with the run cut off, against the
+       request that the sleep unit acts on no level forced by that reset.
+       Shown in simulation.
+     - moderate
+     - The sleep unit sees a twin of the gate that the core's reset clears,
+       so a park waits for the end of that reset, as in release 1.5.
+     - release 1.6's bench; the fault ``shown_in_reset``
+   * - AP3
+     - The change came without its bench patch, so every planted fault was
+       caught by the ``ID`` check alone, and the rebuild's waking step of
+       that change differed from taking the awake state only for a
+       ``rst_core_n`` shorter than its minimum.
+     - moderate
+     - The bench patch reads version 6 and adds the run ``sleep_resets``;
+       each planted fault is judged by that run's own messages.
+     - release 1.6's bench
+   * - AP4
+     - The Resets table did not list the run echo under ``rst_sleep_n``.
+     - minor
+     - Listed, with the gate as the sleep unit sees it under ``rst_core_n``.
+     - reading
+   * - AP5
+     - The RTL comments said that the core's reset forced neither level,
+       while it sets the gate.
+     - minor
+     - Rewritten for the shown gate.
+     - reading
+   * - AP6
+     - The specification called the new level "the echo", as it calls the
+       four-phase links' echo, and its rule against stale levels held only
+       within AP1's bound.
+     - minor
+     - It is the run echo, and the specification states the bound.
+     - reading
+   * - AP7
+     - The plan's crossing table, the integration notes and the scan fault
+       of the sign-off file still named the parked level or release 1.5's
+       design file.
+     - minor
+     - Updated.
+     - reading
+   * - AP8
+     - At power-up with ``slp_req`` high and ``clk_core`` stopped, the first
+       change raised ``slp_ack`` at the fifth sleep edge with the core never
+       clocked; release 1.5 waited for the clock.
+     - remark
+     - With the shown gate cleared by the core's reset the park waits for
+       the controller to leave its reset, as in release 1.5.
+     - reasoning
+   * - AP9
+     - A rebuild that found the gate open while ``slp_req`` was high raised
+       ``run``; a ``rst_core_n`` that then closed the gate was followed by a
+       wake that took a pending ``START`` with ``slp_req`` high. Shown in
+       simulation of the first change.
+     - moderate
+     - While ``slp_req`` is high the rebuilding unit keeps ``run`` low and
+       waits for the park.
+     - release 1.6's bench, run ``sleep_resets``; the fault
+       ``rebuild_wakes``

@@ -540,7 +540,7 @@ it recurs. Its RTL, bench and model are release 1.5's with the patches under
 ``eco/park/`` applied after release 1.5's, to a copy under
 ``build/rel16/src``. It is a new run of the whole flow in ``build/rel16``, as
 releases 1.4 and 1.5 were: the clock controller loses a register and gains
-one, and the sleep unit gains a synchronizer. Release 1.5's files stay in the
+three, and the sleep unit gains a synchronizer. Release 1.5's files stay in the
 tree and in ``eco.mk``, outside ``make signoff`` and CI.
 
 RTL change
@@ -567,32 +567,40 @@ RTL change
        after any rebuild that found the gate open, for example when a core
        reset closed it just after the sleep unit had looked
      - ``acq_clkctl``: ``parked`` goes. The controller shows the sleep unit
-       its gate (``closed_q``, which the core's reset sets, as it closes the
-       gate) and an echo of its copy of ``run`` (``echo_q``, the copy one
-       root edge late, cleared with the copy by the flag of
-       ``rst_sleep_n``). ``acq_sleep``: the two levels have a synchronizer
-       each. The unit takes a park only from a closed gate with a low echo,
-       and leaves the waking state only on a high echo. After its rebuild
-       it keeps ``run`` low while ``slp_req`` is high, and takes the asleep
-       state on a park or else waits for one. While ``slp_req`` is low it
-       raises ``run`` through the waking state, so it never goes on without
-       the controller's answer
+       its gate through ``shown_q``, a twin of the gate register that the
+       core's reset clears, so no park shows while the controller is in that
+       reset, and the run echo (``echo_q``), its copy of ``run`` two root
+       edges late, cleared with the copy by the flag of ``rst_sleep_n``.
+       ``acq_sleep``: the two levels have a synchronizer each. The unit
+       takes a park only from a closed gate with a low run echo, and leaves
+       the waking state only on a high run echo. After its rebuild it keeps
+       ``run`` low while ``slp_req`` is high, and takes the asleep state on a
+       park or else waits for one. While ``slp_req`` is low it raises
+       ``run`` through the waking state, so it never goes on without the
+       controller's answer
 
-Neither level is forced by the core's reset: the gate is closed through it,
-and the copy of ``run`` goes on sampling. So a core in reset reads as parked
-while the controller's copy of ``run`` is low, which is what it is: the gate
-stays closed until the copy rises. The echo is the copy one edge late, so the
-one edge at which both levels change, a gate that opens on a copy that has
-just risen, shows no park in any mixed sample; and a gate never opens at the
-edge where the echo falls. The sleep unit raises ``run`` only in states that
-then wait for a high echo, and drops it only after one, so any low echo that
-it sees while its ``run`` is low was shown after the controller saw ``run``
-fall. After a sleep reset the controller's copy starts low with the sleep
-unit's ``run``, so every level that the rebuilding unit sees answers ``run``
-low, and a closed gate then stays closed.
+The core's reset clears the shown gate and leaves the run echo, so the sleep
+unit takes no park while the controller is in that reset, and takes no
+answer from it. A rebuild that sees no park while ``slp_req`` is high waits
+in the parking state with ``run`` low, so a core in its reset, or running, is
+never woken against ``slp_req``: it finishes its run or leaves its reset, and
+the gate closes or stays closed. After a sleep reset the controller's copy of
+``run`` starts low with the sleep unit's ``run``, so every level that the
+rebuilding unit sees answers ``run`` low.
+
+The two levels cross through separate synchronizers, and the sleep unit
+combines them. The gate opens only on a high copy of ``run``, so the run echo
+falls two root edges after it opens at the earliest (on a copy that fell as
+the gate opened, after ``rst_core_n``); the gate closes only on a copy that
+has been low for two edges, so the run echo is low from that edge on. As
+each wire is bounded by a core period, no sample shows a closed gate with a
+low run echo while the gate is open. With the echo one edge late, a stale
+copy that opened the gate one edge before the echo fell would have left a
+margin of no more than the wire bound.
 
 ``ID`` reads version 6. Registers: ``u_clkctl.parked_q`` goes;
-``u_clkctl.echo_q`` and the sleep unit's second synchronizer come.
+``u_clkctl.shown_q``, ``u_clkctl.echo_early_q``, ``u_clkctl.echo_q`` and the
+sleep unit's second synchronizer come.
 
 Checks
 ------
@@ -601,17 +609,18 @@ Checks
   specification, apart from the RTL patch. It repeats the park with both
   resets across the span of ``rst_core_n`` releases that shows the defect,
   and adds the cases of the second half of the cause.
-* Three faults take the mends back out one at a time: the rebuild takes the
-  awake state at once on an open gate (``rebuild_awake``), the rebuild
-  raises ``run`` on a gate that is not parked while ``slp_req`` is high
-  (``rebuild_wakes``), and a closed gate counts as a park without the low
-  echo (``park_without_echo``). The bench must catch all three.
+* Four faults take the mends back out one at a time: the rebuild takes the
+  awake state at once when it does not see the gate closed
+  (``rebuild_awake``), the rebuild raises ``run`` on such a gate while
+  ``slp_req`` is high (``rebuild_wakes``), a closed gate counts as a park
+  without the low run echo (``park_without_echo``), and the sleep unit sees
+  the gate itself during the core's reset (``shown_in_reset``).
 
 Sign-off
 --------
 
 ``signoff/barrow_acq_rel16.toml`` includes the same limits and the common
-file, names the patched copy and its build folder, and lists the gate's and
-the echo's crossings in place of the parked level's. The hand-off reports'
+file, names the patched copy and its build folder, and lists the shown gate's and
+the run echo's crossings in place of the parked level's. The hand-off reports'
 check looks for a maximum-delay slack on the ``closed`` and ``echo`` levels in
 place of ``parked``. ``make signoff`` runs it.

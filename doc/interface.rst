@@ -461,14 +461,14 @@ Sleep and wake
 #. The core finishes any run in progress, including the hand-off of its peak
    word, stops taking pilots, and sends its final trim.
 #. The clock controller closes the core clock gate. It shows the sleep
-   unit two levels: the gate, and an echo of its copy of ``run``, one core
-   edge behind the copy. The core is parked when the sleep unit sees the
-   gate closed and the echo low. The gate is closed during ``rst_core_n``,
-   which clears neither the controller's copies of ``run`` and ``ready`` nor
-   the echo: those are cleared to 0 only by ``rst_sleep_n``, as the sleep
-   unit's own levels are, and go on sampling through ``rst_core_n``. After
-   a core reset the gate therefore follows the levels last sampled, and
-   through a sleep reset the gate holds.
+   unit two levels: the gate, shown closed only while the controller is out
+   of ``rst_core_n``, and the run echo, its copy of ``run`` two core edges
+   late. The core is parked when the sleep unit sees the gate closed and the
+   run echo low. The controller's copies of ``run`` and ``ready`` and the
+   run echo are cleared to 0 only by ``rst_sleep_n``, as the sleep unit's
+   own levels are, and go on sampling through ``rst_core_n``. After a core
+   reset the gate therefore follows the levels last sampled, and through a
+   sleep reset the gate holds.
 #. The sleep unit loads t_ref from ``slp_temp`` as registered in the previous
    cycle, raises ``slp_ack`` and starts the temperature steps.
 #. ``slp_req`` falls. The sleep unit stops stepping and raises ``run``.
@@ -494,7 +494,7 @@ Sleep and wake
    receiver's reset is released at edges 1 and 2 first, the ``START`` is
    taken at edge 5, and the first sample is at edge 7, 6 cycles after
    edge 1.
-#. The echo rises, and the sleep unit drops ``slp_ack``.
+#. The run echo rises, and the sleep unit drops ``slp_ack``.
 #. The FLL asks the sleep unit for its trim. It loads T_s if the sleep unit
    marks it valid and otherwise sends its own T. It takes no pilot and sends
    no trim until the answer has arrived.
@@ -727,13 +727,17 @@ register one ``clk_apb`` edge before it changes the request, and only while
 the acknowledge equals the request, so a reset that lands within a cycle can
 take a word away but never launch one or mix its fields.
 
-The levels ``run``, ``ready`` (sleep to core), the gate and the echo (core
-to sleep) are synchronized continuously by their receivers. A domain that
-comes out of reset follows the other side's current level. The sleep unit
-takes a park only from a closed gate with a low echo while its ``run`` is
-low, and a wake only from a high echo while its ``run`` is high, so it never
-acts on a level that the controller showed before it had seen the current
-``run`` (step 3 of `Sleep and wake`_).
+The levels ``run``, ``ready`` (sleep to core), the gate and the run echo
+(core to sleep) are synchronized continuously by their receivers. A domain
+that comes out of reset follows the other side's current level. The sleep
+unit takes a park only from a closed gate with a low run echo while its
+``run`` is low, and a wake only from a high run echo while its ``run`` is
+high, so it never acts on a level that the controller showed before it had
+seen the current ``run`` (step 3 of `Sleep and wake`_). The gate opens only
+on a high copy of ``run``, and the run echo falls two core edges after it at
+the earliest, so with each level's wire within a core period no sample shows
+a closed gate with a low run echo while the gate is open.
+
 
 Resets
 ------
@@ -754,7 +758,7 @@ valid bit) are not.
    * - ``rst_core_n``
      - 3 ``clk_sleep`` periods
      - the run, the run tag, the exponent, the run's threshold, the FLL's T and e_prev, the peak port, the clock gate
-       (closed), the core ends of every transfer, the APB end of the
+       (closed) and the gate as the sleep unit sees it (not closed), the core ends of every transfer, the APB end of the
        command link
      - ``CONFIG``, pending start, T_s, slopes, ``slp_ack``
    * - ``rst_apb_n``
@@ -768,7 +772,7 @@ valid bit) are not.
      - 3 ``clk_apb`` periods
      - T_s (invalid), t_ref, slopes, ``slp_ack``, ``run``, ``ready``, the
        sleep ends of every transfer, the clock controller's copies of
-       ``run`` and ``ready``
+       ``run`` and ``ready`` and its run echo
      - every other core register and every APB register but the link,
        arm and resend state that the flags of ``rst_sleep_n`` clear
 
@@ -787,23 +791,24 @@ of that moment, whatever the reset did to a word in flight. That includes a
 before its acknowledge arrived, which then runs a second time. A reset while
 the core is parked leaves ``slp_ack`` high, and the temperature steps go on.
 A reset while the sleep unit waits for the core to park cuts the run off and
-closes the gate, and the sleep unit raises ``slp_ack`` once it sees the echo
-low with the gate closed, which may be during the reset.
+closes the gate. The gate is shown closed only once the reset has ended, so
+the park completes after the reset, with ``clk_core`` running then.
 
 After ``rst_sleep_n`` the sleep unit holds ``ready`` low until its
-synchronizers of the gate and the echo have refilled (three sleep cycles),
+synchronizers of the gate and the run echo have refilled (three sleep cycles),
 and then follows the core. The reset cleared the clock controller's copy of
 ``run`` with the sleep unit's own, so what the unit then sees answers ``run``
 low. While ``slp_req`` is high it keeps ``run`` low: if it sees the gate
 closed it takes the asleep state at once, and otherwise it waits for the
 park as in step 2, while the core finishes any run in progress and closes
-the gate. While ``slp_req`` is low it raises ``run`` and waits for the echo
-as in a wake. While ``ready`` is low the clock controller keeps the gate as
+the gate, or the controller leaves ``rst_core_n``. While ``slp_req`` is low
+it raises ``run`` and waits for the run echo as in a wake. While ``ready`` is low the clock controller keeps the gate as
 it is, and ``rst_core_n`` closes it. So after ``rst_sleep_n`` the sleep
 unit raises ``run`` only on a low ``slp_req``: a block that is parked with ``slp_req`` high stays
 parked through ``rst_core_n`` and ``rst_sleep_n``, alone or overlapping in
 any order, and ``slp_ack`` is high again from the fifth ``clk_sleep`` edge
-after ``rst_sleep_n`` rises. When ``ready`` rises, the FLL sends
+after ``rst_sleep_n`` rises, or, if ``rst_core_n`` ends later, from the third
+after it ends, with ``clk_core`` running. When ``ready`` rises, the FLL sends
 its trim again, or repeats its request if it was waiting for an answer.
 
 The FLL does this after every ``rst_sleep_n``, also when the core clock was

@@ -248,7 +248,8 @@ Crossings
    * - core
      - sleep
      - level
-     - ``parked``
+     - the gate as the clock controller shows it and the run echo (from
+       release 1.6; ``parked`` before)
    * - core
      - sleep
      - transfer

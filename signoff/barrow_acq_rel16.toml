@@ -25,8 +25,8 @@ reason = "the reserved bit of CONFIG, which the APB carries and the register ign
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkctl.closed_q", "u_clkctl.echo_q"]
-reason = "the gate and the echo of the run copy, which the sleep unit follows through a two-flop synchronizer each"
+from = ["u_clkctl.shown_q", "u_clkctl.echo_q"]
+reason = "the gate as shown to the sleep unit and the run echo, which the sleep unit follows through a two-flop synchronizer each"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -90,7 +90,7 @@ says = "check-reset-arcs: FAIL"
 
 [[fault]]
 name = "scan_enable_cut"
-build = "make FLOW_DIR=build/rel16 DESIGN=eco/start/design.json CHECKS_DIR=build/rel16/checks build/rel16/checks/scan/placed.v && python3 tests/faults/cut_scan_enable.py build/rel16/checks/scan/placed.v build/rel16/checks/scan/placed.v"
+build = "make FLOW_DIR=build/rel16 DESIGN=eco/park/design.json CHECKS_DIR=build/rel16/checks build/rel16/checks/scan/placed.v && python3 tests/faults/cut_scan_enable.py build/rel16/checks/scan/placed.v build/rel16/checks/scan/placed.v"
 command = "make rel16-check-scan"
 says = "check-scan: FAIL"
 needs = ["$flow/placed.odb"]
@@ -212,9 +212,9 @@ command = "make rel16-check-wake"
 says = "check-wake: FAIL"
 
 # The release 1.6 mends taken back out one at a time, which the bench must catch: a rebuilding sleep unit
-# that takes the awake state at once on an open gate, one that raises run on a gate that is not parked while
-# slp_req is high, and a closed gate taken for a park without the low echo (release 1.4's parked_in_reset
-# fault, on the new levels).
+# that takes the awake state at once when it does not see the gate closed, one that raises run on such a gate
+# while slp_req is high, a closed gate taken for a park without the low run echo (release 1.4's
+# parked_in_reset fault, on the new levels), and the gate shown to the sleep unit during the core's reset.
 
 [[fault]]
 name = "rebuild_awake"
@@ -229,4 +229,9 @@ fails = "bench"
 [[fault]]
 name = "rebuild_wakes"
 build = "patch -p1 -s -d build/rel16/src < tests/faults/rel16/rebuild_wakes.patch"
+fails = "bench"
+
+[[fault]]
+name = "shown_in_reset"
+build = "patch -p1 -s -d build/rel16/src < tests/faults/rel16/shown_in_reset.patch"
 fails = "bench"
