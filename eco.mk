@@ -46,7 +46,9 @@ rel16_DIR := build/rel16
 rel16_DESIGN := eco/park/design.json
 rel16_PATCHES := $(rel15_PATCHES) $(wildcard eco/park/*.patch)
 rel16_CONFIG := signoff/barrow_acq_rel16.toml
-rel16_SEED := 4
+# On release 1.6's netlist seeds 1, 2 and 3 meet the core clock's skew and insertion targets and seed 4
+# misses them; seed 2 leaves the most margin (runs/final-14.rst).
+rel16_SEED := 2
 # The clock controller shows the sleep unit its gate and an echo of its run copy in place of the parked level.
 rel16_LEVELS := run ready closed echo
 

@@ -42,7 +42,9 @@ trials at other seeds and on the first floorplan have no rows. Row final-13
 is release 1.5, a new run of the whole flow on its patched copy at placer
 seed 4 (``runs/final-13.rst``), built by ``make signoff`` in a fresh clone of
 59ac50d, whose whole sign-off is ``runs/signoff-28.rst``; its trials at other
-seeds and of earlier patches have no rows.
+seeds and of earlier patches have no rows. Row final-14 is release 1.6, a new run of
+the whole flow on its patched copy at placer seed 2 (``runs/final-14.rst``);
+its trials at other seeds and of earlier patches have no rows.
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +338,11 @@ seeds and of earlier patches have no rows.
      - 0
      - 0
      - 2,941,239
+   * - final-14
+     - final DEF and GDS
+     - 0.25
+     - 0.00
+     - 0.11
+     - 0
+     - 0
+     - 2,938,141
