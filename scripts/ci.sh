@@ -33,26 +33,26 @@ model_cases() {
 }
 
 # MODEL AND BENCH
-# Release 1.5 is release 1.1's RTL, bench and model with the patches under eco/ applied to a copy.
+# Release 1.6 is release 1.1's RTL, bench and model with the patches under eco/ applied to a copy.
 step model model_cases
-step source make rel15-source
-step release-model python3 build/rel15/src/model/acq_model.py --selftest
-step function signoff run signoff/barrow_acq_rel15.toml -j "${NUM_THREADS:-8}" --out build/ci/function --only lock,design,bench,coverage,mutants
+step source make rel16-source
+step release-model python3 build/rel16/src/model/acq_model.py --selftest
+step function signoff run signoff/barrow_acq_rel16.toml -j "${NUM_THREADS:-8}" --out build/ci/function --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH PLACEMENT
-step flow make rel15-flow-ci
-step floorplan make rel15-check
-step equiv make rel15-equiv EQUIV_DIR=build/rel15/equiv
-step early signoff run signoff/barrow_acq_rel15.toml -j "${NUM_THREADS:-8}" --out build/ci/early --early build/rel15/placed.def
+step flow make rel16-flow-ci
+step floorplan make rel16-check
+step equiv make rel16-equiv EQUIV_DIR=build/rel16/equiv
+step early signoff run signoff/barrow_acq_rel16.toml -j "${NUM_THREADS:-8}" --out build/ci/early --early build/rel16/placed.def
 
 # OWN CHECKS
-step xprop make rel15-check-xprop
-step wake make rel15-check-wake
-step reset-arcs make rel15-check-reset-arcs
-step scan make rel15-check-scan
-step xfer make rel15-check-xfer
-step toggle make rel15-check-toggle
-step history make rel15-check-history-clock
+step xprop make rel16-check-xprop
+step wake make rel16-check-wake
+step reset-arcs make rel16-check-reset-arcs
+step scan make rel16-check-scan
+step xfer make rel16-check-xfer
+step toggle make rel16-check-toggle
+step history make rel16-check-history-clock
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
