@@ -10,12 +10,12 @@ and clock-stop reports under ``views_out/reports``. The interface
 specification gives every port, register and reset rule, and the plan gives
 the floorplan and clocking.
 
-Release 1.5 is release 1.4 with the command link and the transfer senders
-mended, laid out by a new run of the whole flow (run final-13) on the same
+Release 1.6 is release 1.5 with the sleep unit's view of the core's park
+mended, laid out by a new run of the whole flow (run final-14) on the same
 floorplan, pins and supply grid. ``make signoff`` writes its views and
-reports into ``build/rel15/views_out``. Earlier releases' views are rebuilt
-at the commits that the README names. The notes below are for release 1.5
-(``ID`` version 5).
+reports into ``build/rel16/views_out``. Earlier releases' views are rebuilt
+at the commits that the README names. The notes below are for release 1.6
+(``ID`` version 6).
 
 Resets, sleep and wake
 ----------------------
@@ -29,10 +29,15 @@ Resets, sleep and wake
   ``clk_apb`` edges after the ``START`` access, the access ended two
   ``clk_apb`` periods before the wake, and any ``rst_core_n`` ended five
   periods before it.
-* ``slp_ack`` rises only once the clock controller has seen ``run`` low after
-  its own reset, so a park asked during ``rst_core_n`` completes after the
-  reset ends and needs ``clk_core`` running then. A core reset during a sleep
-  leaves ``slp_ack`` high and the temperature steps going.
+* ``slp_ack`` rises only once the clock controller, out of its own reset,
+  shows its gate closed with its copy of ``run`` low, so a park asked during
+  ``rst_core_n`` completes after the reset ends and needs ``clk_core``
+  running then. A core reset during a sleep leaves ``slp_ack`` high and the
+  temperature steps going.
+* While ``slp_req`` is high the block is never woken by a reset: after
+  ``rst_sleep_n`` the sleep unit keeps ``run`` low, and a parked block stays
+  parked through ``rst_core_n`` and ``rst_sleep_n`` alone or together. A
+  ``START`` written meanwhile stays pending until ``slp_req`` falls.
 * An APB access set up while the APB domain is in reset, up to the second
   ``clk_apb`` edge after ``rst_apb_n`` rises, waits with ``apb_pready`` low
   and is then answered as any other, at the fourth edge at the earliest.
@@ -348,7 +353,9 @@ refusing a pair of damaged reports.
   has no gating check, since ``test_mode`` is constant in every mode.
 * ``CROSSINGS``, the maximum-delay slack of every transfer word and every
   synchronized level between two clocks, by receiving register (``run``,
-  ``ready`` and ``parked`` among them), in ``func`` only.
+  ``ready``, ``closed`` and ``echo`` among them, the last two for the gate as
+  the clock controller shows it and the run echo; ``parked`` before release
+  1.6), in ``func`` only.
 
 To read them, the integrator looks for the worst figure of each table and
 for ``none`` where a figure is expected. The last line of the check,

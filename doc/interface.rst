@@ -806,9 +806,13 @@ it raises ``run`` and waits for the run echo as in a wake. While ``ready`` is lo
 it is, and ``rst_core_n`` closes it. So after ``rst_sleep_n`` the sleep
 unit raises ``run`` only on a low ``slp_req``: a block that is parked with ``slp_req`` high stays
 parked through ``rst_core_n`` and ``rst_sleep_n``, alone or overlapping in
-any order, and ``slp_ack`` is high again from the fifth ``clk_sleep`` edge
-after ``rst_sleep_n`` rises, or, if ``rst_core_n`` ends later, from the third
-after it ends, with ``clk_core`` running. When ``ready`` rises, the FLL sends
+any order. ``slp_ack`` is high again from the fifth ``clk_sleep`` edge after
+``rst_sleep_n`` rises. If the controller is still in ``rst_core_n`` at the
+third of those edges, which samples the gate, ``slp_ack`` rises instead at
+the third ``clk_sleep`` edge after the controller shows the gate closed
+again, which it does at the third ``clk_core`` edge after ``rst_core_n``
+rises. A ``rst_core_n`` that begins after that third edge does not delay
+``slp_ack``. When ``ready`` rises, the FLL sends
 its trim again, or repeats its request if it was waiting for an answer.
 
 The FLL does this after every ``rst_sleep_n``, also when the core clock was
