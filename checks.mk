@@ -69,6 +69,10 @@ $(CHECKS_DIR)/scan/placed.v: $(SCAN_DB)
 	@mkdir -p $(@D)
 	SCAN_DB=$< SCAN_NETLIST=$@ $(PNR_RUN) $(CHECKS_DIR)/scan/write_netlist.log tests/scan/write_netlist.tcl > /dev/null
 
+# The scan netlist alone, so that a planted fault can cut it in a release's folder before the check reads it.
+.PHONY: scan-netlist
+scan-netlist: $(SCAN_NETLIST)
+
 check-scan: $(SCAN_NETLIST)
 	$(call need_simulator,check-scan)
 	$(call file_list,$(CHECKS_DIR)/scan/files.f,$(SCAN_NETLIST) tests/scan/scan_tb.sv)

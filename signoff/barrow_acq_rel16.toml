@@ -90,7 +90,7 @@ says = "check-reset-arcs: FAIL"
 
 [[fault]]
 name = "scan_enable_cut"
-build = "make FLOW_DIR=build/rel16 DESIGN=eco/park/design.json CHECKS_DIR=build/rel16/checks build/rel16/checks/scan/placed.v && python3 tests/faults/cut_scan_enable.py build/rel16/checks/scan/placed.v build/rel16/checks/scan/placed.v"
+build = "make rel16-scan-netlist && python3 tests/faults/cut_scan_enable.py build/rel16/checks/scan/placed.v build/rel16/checks/scan/placed.v"
 command = "make rel16-check-scan"
 says = "check-scan: FAIL"
 needs = ["$flow/placed.odb"]
