@@ -1435,7 +1435,7 @@ layout run.
        controller shows its gate, which the core's reset clears, and a run
        echo, and the rebuilding sleep unit keeps ``run`` low while
        ``slp_req`` is high (rows AP1 to AP9).
-     - release 1.6's bench, run ``sleep_resets``; the faults
+     - release 1.6's bench, run ``reset_min``; the faults
        ``rebuild_awake`` and ``rebuild_wakes``
    * - AO3
      - After ``rst_core_n`` the command sender launched at the fifth
@@ -1486,8 +1486,9 @@ layout run.
        that change differed from taking the awake state only for a
        ``rst_core_n`` shorter than its minimum.
      - moderate
-     - The bench patch reads version 6 and adds the run ``sleep_resets``;
-       each planted fault is judged by that run's own messages.
+     - The bench patch reads version 6 and adds the cases of
+       ``sleep_resets`` to the run ``reset_min``; each planted fault fails
+       it with those cases' own messages.
      - release 1.6's bench
    * - AP4
      - The Resets table did not list the run echo under ``rst_sleep_n``.
@@ -1530,5 +1531,5 @@ layout run.
      - moderate
      - While ``slp_req`` is high the rebuilding unit keeps ``run`` low and
        waits for the park.
-     - release 1.6's bench, run ``sleep_resets``; the fault
+     - release 1.6's bench, run ``reset_min``; the fault
        ``rebuild_wakes``

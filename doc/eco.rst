@@ -606,21 +606,35 @@ Checks
 ------
 
 * The bench patch (``eco/park/bench.patch``) is written from the
-  specification, apart from the RTL patch. It repeats the park with both
-  resets across the span of ``rst_core_n`` releases that shows the defect,
-  and adds the cases of the second half of the cause.
+  specification, apart from the RTL patch. Its run ``reset_min`` goes on to
+  the cases of ``sleep_resets``: the park with both resets across the span
+  of ``rst_core_n`` releases that shows the defect, then the wake, and the
+  resets around a park with a run in progress, a peak word refused or
+  ``clk_core`` stopped. The design file keeps twelve bench runs, the most
+  that sign-off takes.
 * Four faults take the mends back out one at a time: the rebuild takes the
   awake state at once when it does not see the gate closed
   (``rebuild_awake``), the rebuild raises ``run`` on such a gate while
   ``slp_req`` is high (``rebuild_wakes``), a closed gate counts as a park
   without the low run echo (``park_without_echo``), and the sleep unit sees
-  the gate itself during the core's reset (``shown_in_reset``).
+  the gate itself during the core's reset (``shown_in_reset``). The bench
+  catches all four.
 
 Sign-off
 --------
 
 ``signoff/barrow_acq_rel16.toml`` includes the same limits and the common
-file, names the patched copy and its build folder, and lists the shown gate's and
-the run echo's crossings in place of the parked level's. The hand-off reports'
-check looks for a maximum-delay slack on the ``closed`` and ``echo`` levels in
-place of ``parked``. ``make signoff`` runs it.
+file, names the patched copy and its build folder, lists the shown gate's
+and the run echo's crossings in place of the parked level's, and plants
+twenty-five faults in the copy. The hand-off reports' check looks for a
+maximum-delay slack on the ``closed`` and ``echo`` levels in place of
+``parked``. ``make signoff`` runs it (``runs/signoff-31.rst``).
+
+Layout
+------
+
+The flow changes in two places. The ECO stage's slow-load step hands the
+loads of a driver that has no stronger size to a ``buf_8`` placed on it,
+since on the first layout an ``or2_4`` left a net at 0.774 ns of slew in
+sign-off. The placer's seed is an input of the place stage. Release 1.6
+places with seed 2 (``runs/final-14.rst``).

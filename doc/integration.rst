@@ -92,8 +92,8 @@ core, which are the block's supply pins. Signals use met1 to met4 only, so the
 top can route met5 over the block's edge but no signal layer across it.
 
 The static drop inside the block is held to 2% of the supply, with 4 mW for
-each active SRAM. The sign-off run signoff-28 on release 1.5's layout
-measured 0.163% (2.94 mV) with the grid fed at the ends of its met5 stripes,
+each active SRAM. The sign-off run signoff-31 on release 1.6's layout
+measured 0.165% (2.98 mV) with the grid fed at the ends of its met5 stripes,
 so the block uses about a twelfth of its budget. In a hierarchy the drops of the levels add, so the chip's budget for
 this block must leave room for the drop from the pads to the block's pins.
 
@@ -139,8 +139,8 @@ constraints put on cells and wires, which is the figure the targets are
 judged on, and nominal, without that derate. A top that applies its own
 derate should balance on the nominal figure.
 
-The figures below come from release 1.5's layout (run final-13), measured
-with ``make rel15-clock-report`` in the sign-off run signoff-28.
+The figures below come from release 1.6's layout (run final-14), measured
+with ``make rel16-clock-report`` in the sign-off run signoff-31.
 
 .. list-table::
    :header-rows: 1
@@ -150,17 +150,17 @@ with ``make rel15-clock-report`` in the sign-off run signoff-28.
      - tt_025C_1v80, derated / nominal (ns)
      - ff_n40C_1v95, derated / nominal (ns)
    * - ``clk_core``
-     - 3.451 / 3.287
-     - 1.911 / 1.820
-     - 1.265 / 1.205
+     - 3.264 / 3.108
+     - 1.818 / 1.732
+     - 1.207 / 1.149
    * - ``clk_apb``
-     - 1.878 / 1.788
-     - 1.054 / 1.004
-     - 0.705 / 0.671
+     - 1.855 / 1.766
+     - 1.046 / 0.996
+     - 0.703 / 0.670
    * - ``clk_sleep``
-     - 2.097 / 1.997
-     - 1.189 / 1.133
-     - 0.793 / 0.755
+     - 2.107 / 2.006
+     - 1.197 / 1.140
+     - 0.801 / 0.763
 
 ``clk_scan`` reaches the three domains through the test muxes and delay
 cells that match the core's arrival. It is timed in the ``shift`` mode only,
@@ -220,8 +220,8 @@ The constraints come in three modes, which the top merges into its own:
 
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 5 hold the core domain's flops, chain 6 the APB domain's and chain 7 the
-sleep domain's. In release 1.5 they hold 2,392, 2,392, 2,392, 2,392, 2,392,
-2,392, 282 and 368 flops, and the longest shift takes 2,392 cycles.
+sleep domain's. In release 1.6 they hold 2,393, 2,393, 2,393, 2,393, 2,393,
+2,389, 282 and 370 flops, and the longest shift takes 2,393 cycles.
 
 Views
 -----
@@ -255,8 +255,8 @@ clock-to-output.
    * - netlist
      - ``barrow_acq.v``
      - ``write_verilog`` in the slow session
-     - the reset-arc check reads it (861 asynchronous pins behind 9
-       synchronizers in release 1.5)
+     - the reset-arc check reads it (865 asynchronous pins behind 9
+       synchronizers in release 1.6)
      - equivalence with the RTL on this file. It holds the tap and fill
        cells, which have no timing view.
    * - timing models

@@ -80,7 +80,7 @@ Figures
 -------
 
 From the flow's own reports (``eco_after.rpt`` and ``make clock-report``) of
-the kept layout. The sign-off figures are in the sign-off run's record.
+the kept layout. The sign-off figures are in ``runs/signoff-31.rst``.
 
 .. list-table::
    :header-rows: 1

@@ -69,3 +69,17 @@ barrow_acq_rel15,setup_slack_ns,0.113983
 barrow_acq_rel15,synth_cells,36394
 barrow_acq_rel15,timed_endpoints,63616
 barrow_acq_rel15,wire_length_um,1.9022e+06
+barrow_acq_rel16,bench_capture_cycles,5199
+barrow_acq_rel16,cell_area_um2,644924
+barrow_acq_rel16,core_area_um2,3.36373e+06
+barrow_acq_rel16,die_area_um2,3.45999e+06
+barrow_acq_rel16,excepted_endpoints,534
+barrow_acq_rel16,exceptions,39
+barrow_acq_rel16,hold_slack_ns,0.102925
+barrow_acq_rel16,max_delays_ns,53.333
+barrow_acq_rel16,period_ns,13.333
+barrow_acq_rel16,power_mw,80.748
+barrow_acq_rel16,setup_slack_ns,0.367111
+barrow_acq_rel16,synth_cells,36344
+barrow_acq_rel16,timed_endpoints,63645
+barrow_acq_rel16,wire_length_um,1.88808e+06

@@ -43,8 +43,10 @@ is release 1.5, a new run of the whole flow on its patched copy at placer
 seed 4 (``runs/final-13.rst``), built by ``make signoff`` in a fresh clone of
 59ac50d, whose whole sign-off is ``runs/signoff-28.rst``; its trials at other
 seeds and of earlier patches have no rows. Row final-14 is release 1.6, a new run of
-the whole flow on its patched copy at placer seed 2 (``runs/final-14.rst``);
-its trials at other seeds and of earlier patches have no rows.
+the whole flow on its patched copy at placer seed 2 (``runs/final-14.rst``),
+built by ``make signoff`` in a fresh clone of 232cb85, whose whole sign-off
+is ``runs/signoff-31.rst``; its trials at other seeds and of earlier patches
+have no rows.
 
 .. list-table::
    :header-rows: 1
