@@ -100,5 +100,11 @@ Release 1.6 against release 1.5 (signoff-28):
 Release bars and CI
 -------------------
 
-``.ci/run`` passed 15 of 15 steps in 12.7 minutes in a fresh clone of
-232cb85 with an empty HOME, beside this sign-off.
+The release bars then ran in the same clone, moved to the records commit
+3264704 (documents and records only since 232cb85), on this layout
+(signoff-32): ``signoff run signoff/barrow_acq_rel16.toml -j 8 --release``
+exited 0 after 25 minutes with ``SIGNOFF PASS barrow_acq_rel16: 31 passed;
+not applicable: frozen, rebuilt, levels``, the ``record`` check finding the
+figures within 2% of the row that signoff-31 wrote. ``.ci/run`` passed 15 of
+15 steps in 12.7 minutes in a fresh clone of 232cb85 with an empty HOME,
+beside signoff-31.

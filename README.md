@@ -52,6 +52,13 @@ again at the wrong seed; the same record describes it. The figures below
 come from signoff-31 unless a row names another source; release 1.5's are
 in `runs/signoff-28.rst`.
 
+Release 1.6 is signed off on `make signoff`. The release bars then passed
+on that layout from the records commit 3264704 (signoff-32): `SIGNOFF PASS
+barrow_acq_rel16: 31 passed; not applicable: frozen, rebuilt, levels`.
+`.ci/run` passed 15 of 15 steps in 13 minutes in a fresh clone of 232cb85
+with an empty HOME, beside signoff-31. Later commits change only documents
+and records.
+
 | Target | Release 1.6 | Source | State |
 | --- | --- | --- | --- |
 | 75 MHz core clock, setup at ss in every mode | +0.367 ns worst | signoff-31 slack | met |
@@ -193,7 +200,7 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (about 11 minutes) |
+| `make ci` | the test command that CI runs (about 13 minutes) |
 | `make rel16-source` | release 1.6's patched copy of the RTL, bench and model in `build/rel16/src` |
 | `make rel16` | the whole flow on that copy at placer seed 2: synthesis to GDS, the picture and the hand-off views, in `build/rel16` |
 | `make rel16-TARGET` | any other target on release 1.6's folder, such as `make rel16-check-wake`, `make rel16-check-toggle` or `make rel16-handoff-reports` |
